@@ -164,9 +164,9 @@ in channels.
      - floorplan stage
 
 The plan estimated 0.62 mm² of standard cells for about 29,000 logic cells,
-which gave a core of about 1,820 x 2,360 um. The floorplan stage computes the
-outline from the synthesized netlist each time, so the figures above follow
-the RTL. The first synthesis and the lane count are recorded in runs/.
+which gave a core of about 1,820 x 2,360 um. The outline above is fixed in
+the Damson-EQ specification, section Outline, and in the floorplan stage, so
+it no longer follows the netlist. The die is 1,939.2 x 2,513.7 um.
 
 Memory strips
 ~~~~~~~~~~~~~

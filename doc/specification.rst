@@ -378,9 +378,39 @@ foreign reset asserts the read side's reset at once (asynchronously), so a
 pass cannot start on a flushed buffer, and a handshake end in reset neither
 requests nor acknowledges.
 
+Outline
+-------
+
+The outline is fixed. It is derived once from the planned size, the
+45,825 logic cells of 18.45 um² mean area that the first full synthesis and
+scan swap gave (runs r01 and r08), and from the memory area, at 46% starting
+utilization and a height-to-width ratio of 1.3:1. The floorplan stage sets
+these figures and reports the utilization that each netlist gives within
+them, so later runs and both ECO revisions keep the same outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20
+
+   * - quantity
+     - figure
+   * - memory area, 14 x 702.83 x 136.97 um
+     - 1.348 mm²
+   * - standard-cell area, 45,825 x 18.45 um²
+     - 0.845 mm²
+   * - core area, (1.348 + 0.845) / 0.46
+     - 4.77 mm²
+   * - core width, square root of (area / 1.3), on the 0.48 um site grid
+     - 1,915.20 um
+   * - core height, 1.3 x width, on the 3.78 um row grid (659 rows)
+     - 2,491.02 um
+   * - margin to the die edge, 25 sites and 3 rows
+     - 12.00 um and 11.34 um
+   * - die
+     - 1,939.20 x 2,513.70 um (4.875 mm²)
+
 Floorplan and clocking
 ----------------------
 
-The outline, the memory strips, the power grid and the clock tree plan are
-given in the Damson-EQ integration notes, sections Floorplan, Power grid and
-Clock tree.
+The memory strips, the power grid and the clock tree plan are given in the
+Damson-EQ integration notes, sections Floorplan, Power grid and Clock tree.

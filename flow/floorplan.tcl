@@ -10,9 +10,14 @@ set dbu [$block getDbUnitsPerMicron]
 remove_buffers
 replace_flops
 
-# outline from cell and memory area
-set utilization 0.46
-set aspect 1.3
+# fixed outline, derived in the specification, section Outline; the netlist only reports its utilization
+set core_width 1915.20
+set core_height 2491.02
+set margin_x 12.0
+set margin_y 11.34
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
 set cell_area 0.0
 set memory_area 0.0
 set logic_cells 0
@@ -26,15 +31,6 @@ foreach inst [$block getInsts] {
     if {![string match sg13g2_tie* [$master getName]]} { incr logic_cells }
   }
 }
-set site_width 0.48
-set row_height 3.78
-set core_area [expr {($cell_area + $memory_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($aspect * $core_width / $row_height)}]
-set margin_x [expr {25 * $site_width}]
-set margin_y [expr {3 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 set summary [open $out/floorplan_area.txt w]
 puts $summary [format "logic_cells %d\ncell_area_um2 %.1f\nmean_cell_area_um2 %.2f\nmemory_area_um2 %.1f" \
   $logic_cells $cell_area [expr {$cell_area / $logic_cells}] $memory_area]

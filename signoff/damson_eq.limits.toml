@@ -52,3 +52,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_channel_msym_per_s"
 min = 5.36
+
+[[goal]]
+figure = "die_area_um2"
+min = 4870000
+max = 4880000

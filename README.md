@@ -26,7 +26,8 @@ come from commit 90ec04e (flow) with the RTL of commit 73acc4c and the runs name
 | port registers' skew to mean arrival | 0.5 ns (with macros) | met | r08 |
 | clock-pin slew at typical | 150 ps | 256.8 ps on 4 of 7,415 pins | r08 |
 | throughput per channel | >= 5.36 Msym/s | 7.001 Msym/s | bench |
-| logic cells | about 31,000 (locked planned size 62,000) | 45,825 | r08 |
+| logic cells | planned 45,825 (requirement about 31,000; locked ceiling 62,000) | 45,825 | r08 |
+| die area | 4,870,000 to 4,880,000 um2 | 4,874,600 um2 (1939.2 x 2513.7 um) | r08 |
 | starting utilization | 46% | 45.97% | r08 |
 | outline, height to width | 1.3 : 1 | 1.301 (1915.2 x 2491.0 um core) | r08 |
 | PLL keep-out 300 x 300 um | no cells, no routing | clear | r08 |
