@@ -32,10 +32,38 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# sign-off extracts once and scales wire capacitance by corner (slow 1.12, fast 0.88), so the
+# flow's estimates and extractions take the same factors, or repair sees 0.45 ns less than sign-off
+set ::wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
 proc set_layers {} {
   global platform
   source $platform/setRC.tcl
+  set handle [open $platform/setRC.tcl]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach corner $::corners {
+    set scale [dict get $::wire_cap_scale $corner]
+    foreach line $lines {
+      if {![regexp {^set_(layer|wire)_rc } $line]} continue
+      set words [regexp -inline -all {\S+} $line]
+      set at [lsearch -exact $words -capacitance]
+      if {$at < 0} continue
+      lset words [expr {$at + 1}] [expr {$scale * [lindex $words [expr {$at + 1}]]}]
+      {*}$words -corner $corner
+    }
+  }
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+# one scaled copy of an extraction for each corner
+proc read_extracted {spef} {
+  foreach corner $::corners {
+    set scaled [file rootname $spef]_$corner.spef
+    set scale [dict get $::wire_cap_scale $corner]
+    exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $spef > $scaled
+    read_spef -corner $corner $scaled
+  }
 }
 
 # worst and total negative slack per clock: setup at the slow corner, hold at both

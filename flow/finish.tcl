@@ -29,7 +29,7 @@ write_sdc $out/final.sdc
 # timing on extracted wires
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/final.spef
-foreach corner $::corners { read_spef -corner $corner $out/final.spef }
+read_extracted $out/final.spef
 write_timing_figures $out/final_timing.txt
 report_design_area
 

@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # the routing stage's extraction; extracting here would drop the router's patches and leave
 # wires that the router cannot read again (DRT-1010, non-orthogonal wire)
-foreach corner $::corners { read_spef -corner $corner $out/routed.spef }
+read_extracted $out/routed.spef
 write_timing_figures $out/repair_before_timing.txt
 
 # each net's pins and their places, so that only changed nets lose their wires
@@ -101,6 +101,6 @@ write_db $out/repaired.odb
 # figures on extracted wires
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/repaired.spef
-foreach corner $::corners { read_spef -corner $corner $out/repaired.spef }
+read_extracted $out/repaired.spef
 write_timing_figures $out/repair_timing.txt
 report_design_area

@@ -168,6 +168,6 @@ write_db $out/routed.odb
 puts "router violations [count_markers $out/route_drc.rpt]"
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/routed.spef
-foreach corner $::corners { read_spef -corner $corner $out/routed.spef }
+read_extracted $out/routed.spef
 write_timing_figures $out/route_timing.txt
 report_design_area
