@@ -90,10 +90,13 @@ module damson_eq #(
   logic [3:0]  ffe_step_q;
   logic [3:0]  dfe_step_q;
   logic [3:0]  pred_step_q;
+  logic        read_slot_valid;
+  logic [3:0]  read_slot_index;
+  logic        read_slot_channel;
+  logic [5:0]  read_slot_symbol;
   logic        slot_valid;
   logic [3:0]  slot_index;
   logic        slot_channel;
-  logic [5:0]  slot_symbol;
   logic        slot_update;
   logic [LANES-1:0]    window_valid;
   logic                window_write;
@@ -334,10 +337,13 @@ module damson_eq #(
     .ffe_step_q         (ffe_step_q),
     .dfe_step_q         (dfe_step_q),
     .pred_step_q        (pred_step_q),
+    .read_slot_valid    (read_slot_valid),
+    .read_slot_index    (read_slot_index),
+    .read_slot_channel  (read_slot_channel),
+    .read_slot_symbol   (read_slot_symbol),
     .slot_valid         (slot_valid),
     .slot_index         (slot_index),
     .slot_channel       (slot_channel),
-    .slot_symbol        (slot_symbol),
     .slot_update        (slot_update),
     .window_valid       (window_valid),
     .window_write       (window_write),
@@ -380,10 +386,13 @@ module damson_eq #(
       .rst_n              (core_rst_n),
       .test_hold          (test_hold),
       .scan_en            (scan_en),
+      .read_slot_valid    (read_slot_valid),
+      .read_slot_index    (read_slot_index),
+      .read_slot_channel  (read_slot_channel),
+      .read_slot_symbol   (read_slot_symbol),
       .slot_valid         (slot_valid),
       .slot_index         (slot_index),
       .slot_channel       (slot_channel),
-      .slot_symbol        (slot_symbol),
       .slot_update        (slot_update),
       .window_valid       (window_valid[l]),
       .window_write       (window_write),

@@ -7,10 +7,14 @@ module eq_lane #(
   input  logic        test_hold,
   input  logic        scan_en,
 
+  input  logic        read_slot_valid,
+  input  logic [3:0]  read_slot_index,
+  input  logic        read_slot_channel,
+  input  logic [5:0]  read_slot_symbol,
+
   input  logic        slot_valid,
   input  logic [3:0]  slot_index,
   input  logic        slot_channel,
-  input  logic [5:0]  slot_symbol,
   input  logic        slot_update,
 
   input  logic        window_valid,
@@ -202,6 +206,8 @@ module eq_lane #(
     return result;
   endfunction
 
+  slot_info_t read_decoded;
+  logic       read_load;
   slot_info_t decoded;
   logic       address_load;
 
@@ -227,9 +233,12 @@ module eq_lane #(
   logic [31:0] coef_dout_i;
   logic [31:0] coef_dout_q;
   logic [31:0] data_dout;
+  logic        data_read_valid;
   logic [31:0] capture_i;
   logic [31:0] capture_q;
   logic [31:0] capture_data;
+  logic        capture_data_valid;
+  logic [31:0] relay_data;
   logic        capture_valid;
   stage_info_t capture_info;
 
@@ -305,10 +314,13 @@ module eq_lane #(
   logic [ACC_WIDTH-1:0] acc_p_q;
   logic                 acc_channel;
 
+  logic clk_data_address;
+  logic clk_capture_data;
+  logic clk_relay_data;
   logic clk_address;
   logic clk_memory;
   logic clk_capture_coef;
-  logic clk_capture_data;
+  logic clk_capture_info;
   logic clk_operand;
   logic clk_delta;
   logic clk_write_back;
@@ -318,7 +330,74 @@ module eq_lane #(
   logic clk_acc;
   logic clk_sum;
 
-  // address stage, cycle s
+  // data-bank address, cycle s - 1
+  assign read_decoded = decode_slot(read_slot_index);
+  assign read_load = read_slot_valid & read_decoded.present;
+
+  eq_clock_gate u_gate_data_address (
+    .clk(clk),
+    .enable(read_load),
+    .test_enable(scan_en),
+    .gated_clk(clk_data_address)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_a_men <= 1'b0;
+      data_read_valid <= 1'b0;
+      capture_data_valid <= 1'b0;
+    end else begin
+      data_a_men <= read_load;
+      data_read_valid <= data_a_men;
+      capture_data_valid <= data_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk_data_address or negedge rst_n) begin
+    if (!rst_n) begin
+      data_a_address <= '0;
+    end else if (read_decoded.filter == FILTER_FFE) begin
+      data_a_address <= {read_slot_channel, 1'b0, {read_slot_symbol[4:0], 1'b0} + read_decoded.offset};
+    end else begin
+      data_a_address <= {read_slot_channel, 1'b1, read_slot_symbol + read_decoded.offset};
+    end
+  end
+
+  // data-bank capture next to the macro, cycle s + 1
+  eq_clock_gate u_gate_capture_data (
+    .clk(clk),
+    .enable(data_read_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_capture_data)
+  );
+
+  always_ff @(posedge clk_capture_data or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_data <= '0;
+    end else begin
+      capture_data <= data_dout;
+    end
+  end
+
+  // relay into the a channel, cycle s + 2
+  // The relay takes the capture register with no logic in front, so the wire round the
+  // strip pair gets a cycle of its own.
+  eq_clock_gate u_gate_relay_data (
+    .clk(clk),
+    .enable(capture_data_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_relay_data)
+  );
+
+  always_ff @(posedge clk_relay_data or negedge rst_n) begin
+    if (!rst_n) begin
+      relay_data <= '0;
+    end else begin
+      relay_data <= capture_data;
+    end
+  end
+
+  // coefficient address, cycle s
   assign decoded = decode_slot(slot_index);
   assign address_load = (slot_valid & decoded.present) | window_valid;
 
@@ -333,13 +412,11 @@ module eq_lane #(
     if (!rst_n) begin
       coef_a_men <= 1'b0;
       coef_a_wen <= 1'b0;
-      data_a_men <= 1'b0;
       address_valid <= 1'b0;
       address_window_read <= 1'b0;
     end else begin
       coef_a_men <= address_load;
       coef_a_wen <= window_valid & window_write;
-      data_a_men <= slot_valid & decoded.present;
       address_valid <= slot_valid & decoded.present;
       address_window_read <= window_valid & ~window_write;
     end
@@ -348,16 +425,10 @@ module eq_lane #(
   always_ff @(posedge clk_address or negedge rst_n) begin
     if (!rst_n) begin
       coef_a_address <= '0;
-      data_a_address <= '0;
       address_info <= '0;
       address_source <= '0;
     end else begin
       coef_a_address <= {slot_channel, 3'b000, slot_index};
-      if (decoded.filter == FILTER_FFE) begin
-        data_a_address <= {slot_channel, 1'b0, {slot_symbol[4:0], 1'b0} + decoded.offset};
-      end else begin
-        data_a_address <= {slot_channel, 1'b1, slot_symbol + decoded.offset};
-      end
       address_info.channel <= slot_channel;
       address_info.filter <= decoded.filter;
       address_source <= decoded.source;
@@ -472,8 +543,8 @@ module eq_lane #(
 
   // previous operand and error signs for the update, cycle s + 1
   always_comb begin
-    previous_operand = ({24{memory_from_dfe}} & select_operand(capture_data, FILTER_DFE))
-                       | ({24{memory_from_pred}} & select_operand(capture_data, FILTER_PRED))
+    previous_operand = ({24{memory_from_dfe}} & select_operand(relay_data, FILTER_DFE))
+                       | ({24{memory_from_pred}} & select_operand(relay_data, FILTER_PRED))
                        | ({24{memory_from_operand}} & operand)
                        | ({24{memory_from_last}} & last_pass[memory_info.channel][memory_info.top_index]);
 
@@ -527,7 +598,7 @@ module eq_lane #(
     end
   end
 
-  // capture next to the macros, cycle s + 2
+  // coefficient capture next to the macros, cycle s + 2
   eq_clock_gate u_gate_capture_coef (
     .clk(clk),
     .enable(memory_valid | memory_window_read),
@@ -535,11 +606,11 @@ module eq_lane #(
     .gated_clk(clk_capture_coef)
   );
 
-  eq_clock_gate u_gate_capture_data (
+  eq_clock_gate u_gate_capture_info (
     .clk(clk),
     .enable(memory_valid),
     .test_enable(scan_en),
-    .gated_clk(clk_capture_data)
+    .gated_clk(clk_capture_info)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -560,12 +631,10 @@ module eq_lane #(
     end
   end
 
-  always_ff @(posedge clk_capture_data or negedge rst_n) begin
+  always_ff @(posedge clk_capture_info or negedge rst_n) begin
     if (!rst_n) begin
-      capture_data <= '0;
       capture_info <= '0;
     end else begin
-      capture_data <= data_dout;
       capture_info <= memory_info;
     end
   end
@@ -669,7 +738,7 @@ module eq_lane #(
   end
 
   // operands at the multiplier, cycle s + 3
-  assign operand_next = select_operand(capture_data, capture_info.filter);
+  assign operand_next = select_operand(relay_data, capture_info.filter);
 
   eq_clock_gate u_gate_operand (
     .clk(clk),

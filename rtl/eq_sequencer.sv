@@ -27,10 +27,14 @@ module eq_sequencer #(
   output logic [3:0]            dfe_step_q,
   output logic [3:0]            pred_step_q,
 
+  output logic                  read_slot_valid,
+  output logic [3:0]            read_slot_index,
+  output logic                  read_slot_channel,
+  output logic [5:0]            read_slot_symbol,
+
   output logic                  slot_valid,
   output logic [3:0]            slot_index,
   output logic                  slot_channel,
-  output logic [5:0]            slot_symbol,
   output logic                  slot_update,
 
   output logic [LANES-1:0]      window_valid,
@@ -93,7 +97,7 @@ module eq_sequencer #(
   localparam int HISTORY = SPACING - 1;
 
   localparam logic [3:0] LAST_PHASE = 4'(PERIOD - 1);
-  localparam logic [3:0] DECIDE_PHASE = 4'(PERIOD - 2);
+  localparam logic [3:0] DECIDE_PHASE = 4'(PERIOD - 3);
   localparam logic [3:0] WINDOW_PHASE = 4'(PERIOD - 3);
   localparam logic [3:0] LAST_SLOT = 4'(SLOTS - 1);
   localparam logic [2:0] COMBINER_TARGET = 3'd7;
@@ -123,6 +127,7 @@ module eq_sequencer #(
   logic               start_channel;
   logic [1:0]         discard;
 
+  logic        read_slot_update;
   logic [5:0]  symbol [2];
   logic [1:0]  started;
   logic [5:0]  dr_index [2];
@@ -240,13 +245,15 @@ module eq_sequencer #(
     end
   end
 
+  // The data banks are read one cycle ahead of the coefficient banks, so the read stream
+  // carries slot s in cycle s - 2 and the slot stream carries it in cycle s - 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid <= 1'b0;
-      slot_index <= '0;
-      slot_channel <= 1'b0;
-      slot_symbol <= '0;
-      slot_update <= 1'b0;
+      read_slot_valid <= 1'b0;
+      read_slot_index <= '0;
+      read_slot_channel <= 1'b0;
+      read_slot_symbol <= '0;
+      read_slot_update <= 1'b0;
       symbol[0] <= '0;
       symbol[1] <= '0;
       started <= '0;
@@ -256,21 +263,17 @@ module eq_sequencer #(
       last_channel <= 1'b1;
     end else begin
       if (start) begin
-        slot_valid <= 1'b1;
-        slot_index <= '0;
-        slot_channel <= start_channel;
-        slot_symbol <= symbol[start_channel];
-        slot_update <= started[start_channel];
+        read_slot_valid <= 1'b1;
+        read_slot_index <= '0;
+        read_slot_channel <= start_channel;
+        read_slot_symbol <= symbol[start_channel];
+        read_slot_update <= started[start_channel];
         symbol[start_channel] <= symbol[start_channel] + 6'd1;
         started[start_channel] <= 1'b1;
-      end else if (window_go) begin
-        slot_valid <= 1'b0;
-        slot_index <= win_slot;
-        slot_channel <= win_channel;
-      end else if (slot_valid && slot_index != LAST_SLOT) begin
-        slot_index <= slot_index + 4'd1;
+      end else if (read_slot_valid && read_slot_index != LAST_SLOT) begin
+        read_slot_index <= read_slot_index + 4'd1;
       end else begin
-        slot_valid <= 1'b0;
+        read_slot_valid <= 1'b0;
       end
       // The pop leaves with the decision, on the edge that takes pair_ready. A flush that
       // follows cannot then strand a started pass without its pair.
@@ -289,6 +292,27 @@ module eq_sequencer #(
           recent_channel[i] <= recent_channel[i-1];
         end
       end
+    end
+  end
+
+  // the window address takes the slot stream in the cycle that the read stream leaves free
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+      slot_index <= '0;
+      slot_channel <= 1'b0;
+      slot_update <= 1'b0;
+    end else begin
+      if (window_go) begin
+        slot_valid <= 1'b0;
+        slot_index <= win_slot;
+        slot_channel <= win_channel;
+      end else begin
+        slot_valid <= read_slot_valid;
+        slot_index <= read_slot_index;
+        slot_channel <= read_slot_channel;
+      end
+      slot_update <= read_slot_update;
     end
   end
 
@@ -341,7 +365,7 @@ module eq_sequencer #(
       write_address_q <= sweep_address;
       write_data_q <= '0;
     end else begin
-      write_address_q <= {sample_channel, 1'b0, slot_symbol[4:0], sample_phase};
+      write_address_q <= {sample_channel, 1'b0, read_slot_symbol[4:0], sample_phase};
       write_data_q <= {8'h00, sample_word};
     end
   end
