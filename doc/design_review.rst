@@ -181,6 +181,26 @@ crossings had been written into the specification.
        ``rst_fe_n``. A toggle handshake carries snapshots to ``clk_apb``, and a
        second handshake carries the clear back.
      - overflow, reset_fe
+   * - R3-1
+     - Sign-off run r08 on the routed layout missed setup by 1.161 ns at the
+       slow corner (207 of 15,870 endpoints). The data-bank capture register
+       sits in the B channel, and in the same cycle its word went through the
+       operand select to the multiplier operand and through the update shift
+       to the delta registers, both in the A channel round the strip pair.
+       Among the failing endpoints were the delta registers (from the slot
+       information and from the previous-operand selects), the multiplier's
+       first stage behind the operand register and the capture register
+       itself.
+     - high
+     - A relay register (``relay_data``) on its own clock gate takes the
+       capture register with no logic in front, and the operand select and
+       the update shift read the relay. The data bank is read one cycle ahead
+       (address at s - 1), so the operand still reaches the multiplier at
+       s + 3 and the lane sums, slicer and decision loop keep their cycles.
+       The pass decision moves to cycle -2. The data bank's port-A reads
+       fall at edges 0 to 8 against port-B writes at edges 2, 4 and 5 of
+       other words, so no read meets a write of its word.
+     - workload, cw, idle, window_live; sign-off on the next layout
 
 Bench runs cannot observe the loop latency of DR-2 or the race of R2-3
 directly. DR-2 shows in the decisions, which change when a first-tap product

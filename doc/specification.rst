@@ -229,10 +229,13 @@ pass.
    ============= ==========================================================
    cycle         event
    ============= ==========================================================
-   -1            pass decided at the grid position and the pair popped
+   -2            pass decided at the grid position and the pair popped
    0             pass start
-   s             port-A address of slot s (coefficient I, Q and data bank)
-   s + 2         DOUT captured next to the macro
+   s - 1         data-bank port-A address of slot s
+   s             coefficient port-A address of slot s (I and Q bank)
+   s + 1         data-bank DOUT captured next to the macro
+   s + 2         coefficient DOUT captured next to the macro; data word in
+                 the relay register
    s + 3         operands at the multiplier; updated coefficient at port B
    s + 4, s + 5  multiplier stages; coefficient written at edge s + 4
    s + 6         accumulation
@@ -248,9 +251,23 @@ pass.
    22            error signs in every lane's per-channel register
    ============= ==========================================================
 
-The sample pair is written to every data bank on port B at edges 5 and 6
-(address and data at cycles 4 and 5). Lane 0 reads the newer sample at slot 7
-and the newest at slot 8, after both writes.
+A data word takes four cycles from its address register to the multiplier
+operand (s - 1 to s + 3), and a coefficient word three (s to s + 3). The data
+bank is read one cycle ahead because its B channel lies round a strip pair
+from the A channel. The capture register drives only the relay register
+(``relay_data``), so the wire round the strip pair has a cycle to itself, and
+the operand select and the update's previous operand read the relay.
+
+The decision loop closes in two register stages. The decision registered at
+cycle 19 gives the first-tap products registered at 21, and these are the
+operands of the y adder for the channel's next symbol. The decision thus
+reaches the slicer input path 2 cycles after its register, within the 10
+cycles that the architecture allows. At the closest spacing that next symbol's
+y is formed at cycle 37 and its slicer input z at 38.
+
+The sample pair is written to every data bank on port B at edges 4 and 5
+(address and data at cycles 3 and 4). Lane 0 reads the newer sample of slot 7
+at edge 7 and the newest of slot 8 at edge 8, after both writes.
 
 .. table:: Port occupancy in one grid interval of P cycles (edges mod 10)
 
@@ -260,11 +277,11 @@ and the newest at slot 8, after both writes.
    coefficient, A     1 to 9     read of slots 0 to 8
    coefficient, A     0          APB tap window (read or write)
    coefficient, B     4 to 12    write-back of slots 0 to 8 (wraps to 0 to 2)
-   data, A            1 to 9     operand read of slots 0 to 8
-   data, B            5, 6       write of the new sample pair
+   data, A            0 to 8     operand read of slots 0 to 8
+   data, B            4, 5       write of the new sample pair
    data, B            2          write of the decision and residual of the
                                  pass two grid positions earlier
-   elastic buffer, B  1, 2       read of the pair (both samples)
+   elastic buffer, B  0, 1       read of the pair (both samples)
    ================== ========== ================================================
 
 Port B of the coefficient banks is written at edges 4 to 12 of a pass, so the

@@ -379,7 +379,7 @@ module eq_lane #(
     end
   end
 
-  // relay into the a channel, cycle s + 2
+  // relay, cycle s + 2
   // The relay takes the capture register with no logic in front, so the wire round the
   // strip pair gets a cycle of its own.
   eq_clock_gate u_gate_relay_data (
