@@ -246,7 +246,7 @@ pass.
    19            decision and error registered in the slicer
    20            residual, prediction error, error signs and decision stream
    21            data-bank write of decision and residual (edge 22); first-tap
-                 products registered
+                 products registered, 2 cycles after the decision (limit 10)
    22, 23        first-tap words updated (DFE at 22, predictor at 23)
    22            error signs in every lane's per-channel register
    ============= ==========================================================
@@ -259,11 +259,10 @@ from the A channel. The capture register drives only the relay register
 the operand select and the update's previous operand read the relay.
 
 The decision loop closes in two register stages. The decision registered at
-cycle 19 gives the first-tap products registered at 21, and these are the
-operands of the y adder for the channel's next symbol. The decision thus
-reaches the slicer input path 2 cycles after its register, within the 10
-cycles that the architecture allows. At the closest spacing that next symbol's
-y is formed at cycle 37 and its slicer input z at 38.
+cycle 19 gives the first-tap products registered at 21, which are operands of
+the y adder for the channel's next symbol, so a decision reaches the slicer
+input path within 2 of the 10 cycles allowed. At the closest pass spacing
+that symbol's y is formed at cycle 37 and its slicer input z at 38.
 
 The sample pair is written to every data bank on port B at edges 4 and 5
 (address and data at cycles 3 and 4). Lane 0 reads the newer sample of slot 7
