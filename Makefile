@@ -6,7 +6,7 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 SYNTH_INPUTS = design.json $(RTL) flow/synth.tcl
 FLOORPLAN_INPUTS = $(FLOW)/synth.v flow/setup.tcl flow/scan.tcl flow/floorplan.tcl
 PDN_INPUTS = $(FLOW)/floorplan.odb flow/setup.tcl flow/pdn.tcl
-PLACE_INPUTS = $(FLOW)/pdn.odb flow/setup.tcl flow/scan.tcl flow/place.tcl constraints/func.sdc
+PLACE_INPUTS = $(FLOW)/pdn.odb flow/setup.tcl flow/scan.tcl flow/guide.tcl flow/place.tcl constraints/func.sdc
 
 .PHONY: synth floorplan pdn place check_floorplan clean_flow
 

@@ -250,6 +250,54 @@ dict for {key item} $hung {
 }
 estimate_parasitics -placement
 
+# sinks far from a tree buffer get a buffer of their own beside them: the estimate draws a straight wire
+# where the router goes round the strips (clk_fe reached the input registers below the buffer strip
+# through 250 fF, 256.8 ps at typical, in sign-off run r08)
+set far_limit [expr {300 * $dbu}]
+set far_buffers 0
+set added {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set source [driver $net]
+  if {$source eq "NULL" || ![string match clkbuf_* [[$source getInst] getName]]} continue
+  lassign [location $source] x0 y0
+  while {1} {
+    set far {}
+    foreach iterm [sinks $net] {
+      if {[dict exists $added [[$iterm getInst] getName]]} continue
+      lassign [location $iterm] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$distance > $far_limit} { lappend far [list $distance $x $y $iterm] }
+    }
+    if {![llength $far]} break
+    lassign [lindex [lsort -integer -decreasing -index 0 $far] 0] distance far_x far_y
+    set group {}
+    foreach item $far {
+      lassign $item distance x y iterm
+      if {abs($x - $far_x) + abs($y - $far_y) <= 100 * $dbu && [llength $group] < 8} { lappend group $item }
+    }
+    set index [incr far_buffers]
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] far_sink_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set added [$buffer getName] 1
+    set branch [odb::dbNet_create $block far_sink_net_$index]
+    $branch setSigType CLOCK
+    foreach item $group {
+      set iterm [lindex $item 3]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+  }
+}
+puts "far sinks: $far_buffers buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # spare sinks for the ECO flip-flops: slicer, first taps and the rest of the combiner,
 # the adaptation enables, and the status read registers on both clocks
 set spare_patterns {u_comb.* u_seq.adapt_q* u_seq.pred_adapt_q* u_regs.response_i* u_regs.overflow_reg* apb_prdata*}

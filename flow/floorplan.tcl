@@ -144,7 +144,8 @@ proc ports {patterns} {
 }
 set west_low [expr {$keepout + 10}]
 set_io_pin_constraint -pin_names [ports $west] -region left:$west_low-[expr {$west_low + 300}]
-set_io_pin_constraint -pin_names [ports $east] -region right:[expr {$b_channel_y - 150}]-[expr {$b_channel_y + 150}]
+# the decision pins face the data channel, where their registers sit
+set_io_pin_constraint -pin_names [ports $east] -region right:[expr {$b_channel_y + 20}]-[expr {$b_channel_y + $data_channel - 20}]
 set_io_pin_constraint -pin_names [ports $north] -region top:[expr {$spine_left + 20}]-[expr {$spine_right - 20}]
 set_io_pin_constraint -pin_names [ports $south] -region bottom:[expr {$keepout + 40}]-[expr {$keepout + 340}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2

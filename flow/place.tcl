@@ -8,10 +8,50 @@ set ::env(MAX_ROUTING_LAYER) Metal5
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# global placement
+# lane guidance, then global placement
+source $root/flow/guide.tcl
+# lane regions stay off: at placement they cost 0.7 ns of setup, and compact ones stop
+# timing-driven placement with RSZ-2008 (runs/r09); GUIDE_LANES=1 turns them on for trials
+set ::guide_lane_regions [expr {[info exists ::env(GUIDE_LANES)] ? $::env(GUIDE_LANES) : 0}]
+set lanes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_lane\[(\d+)\]\.u_unit\.u_data\.u_mem$} [plain_name $inst] -> lane]} {
+    lappend lanes $lane
+  }
+}
 set start [clock seconds]
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+set handle [open $out/guide.txt w]
+if {$::guide_lane_regions} {
+  puts $handle [join [guide_lanes [lsort -integer $lanes]] \n]
+}
+set ::guide_lane_anchors [expr {[info exists ::env(GUIDE_ANCHORS)] ? $::env(GUIDE_ANCHORS) : 1}]
+if {$::guide_lane_anchors} {
+  puts $handle [join [anchor_lanes [lsort -integer $lanes]] \n]
+}
+close $handle
+puts "guidance [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+# the resizer's rebuffering inside timing-driven placement stops with RSZ-2008 on the core reset,
+# whose loads lie in every lane region: nets of that size wait for repair_design
+set held {}
+if {$::guide_lane_regions} {
+  foreach net [get_nets *] {
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 1000} {
+      set_dont_touch $net
+      lappend held $net
+    }
+  }
+}
+# buffers that timing-driven placement keeps join no region and land outside it
+set keep [expr {$::guide_lane_regions ? {-keep_resize_below_overflow 0} : {}}]
+global_placement -timing_driven {*}$keep -density 0.60 -pad_left 1 -pad_right 1
 puts "global placement [expr {[clock seconds] - $start}] s"
+release_guidance
+release_anchors
+foreach net $held { unset_dont_touch $net }
+set handle [open $out/guide.txt a]
+puts $handle [place_port_registers dec_* 40]
+close $handle
 write_db $out/place_global.odb
 
 # scan chains by location

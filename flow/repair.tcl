@@ -13,11 +13,12 @@ set dbu [$block getDbUnitsPerMicron]
 read_extracted $out/routed.spef
 write_timing_figures $out/repair_before_timing.txt
 
-# each net's pins and their places, so that only changed nets lose their wires
+# each net's pins, their places and cells, so that only changed nets lose their wires
 proc signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]"
   }
   return [lsort $pins]
 }
@@ -69,9 +70,11 @@ foreach net [$block getNets] {
 puts "clock nets split $split"
 
 # slew, load and timing on extracted wires
-repair_design -match_cell_footprint
-repair_timing -setup -setup_margin 0.02 -max_passes 5 -max_utilization 70
-repair_timing -hold -hold_margin 0.03 -max_utilization 70
+# margins over sign-off's limits and slack: r08 left +0.001 ns of hold at a flow margin of 0.03
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.08 -max_passes 10 -max_utilization 70
+repair_timing -hold -hold_margin 0.06 -max_utilization 70
+repair_timing -setup -setup_margin 0.04 -max_passes 3 -max_utilization 70
 detailed_placement
 check_placement -verbose
 
