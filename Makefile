@@ -47,6 +47,7 @@ clean_flow:
 
 NETLIST ?= $(FLOW)/final.v
 CLOCK_DB ?= $(FLOW)/final.odb
+CLOCK_SPEF ?= $(basename $(CLOCK_DB))
 
 check-scan:
 	scripts/scan_flush $(NETLIST)
@@ -54,8 +55,9 @@ check-scan:
 check-x:
 	scripts/xcheck
 
+# extracted wires of each corner: CLOCK_SPEF_slow.spef, _typ.spef and _fast.spef
 check-clocks:
-	scripts/clock_report.tcl $(CLOCK_DB)
+	FLOW_THREADS=2 scripts/clock_report.tcl $(CLOCK_DB) $(CLOCK_SPEF)
 
 .PHONY: ci ci-function ci-flow ci-early ci-model
 

@@ -358,11 +358,16 @@ channel and the north end of the spine, and use the plain tree.
      - in the RTL through ``eq_clock_gate``
    * - insertion delay and skew by clock
      - registers at ports within 0.5 ns of their mean arrival
-     - see runs/ and signoff/pending
+     - 0.343 ns at most (clock report, run r08)
    * - clock slew at every tree pin
-     - within Liberty's limits at every corner, 150 ps at the register
-       clock pins at the typical corner
-     - see runs/ and signoff/pending
+     - within Liberty's limits at every corner, and at the register clock
+       pins 230, 150 and 150 ps at the slow, typical and fast corners
+     - 4 register clock pins of ``clk_fe`` over, 344.7 ps at slow and
+       256.8 ps at typical (clock report, run r08)
+
+The targets are derived in the Damson-EQ specification, section Clock tree
+targets. ``make check-clocks`` measures them on the extracted layout, one
+timing session a mode and corner, and fails where one is missed.
 
 The memories' clock-to-output time is 5.3 ns of the 7.142 ns period at the
 slow corner (5.6 ns with the 5% derate), and their inputs need up to 1.03 ns

@@ -36,6 +36,46 @@ period (0.215, 0.3 and 0.6 ns) and hold uncertainty is 50 ps. Two modes are
 timed: ``func`` with the periods above, and ``shift`` (``test_mode`` = 1,
 ``scan_en`` = 1) with every clock at 40 ns and 1.2 ns setup uncertainty.
 
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The clock trees are measured on the extracted layout in both modes at every
+corner. A register's clock arrival is taken midway between its early and late
+arrival, and the insertion delay of a clock is the mean of its registers'
+arrivals.
+
+.. table::
+
+   ================================== ======== ======== ========
+   figure                             slow     typical  fast
+   ================================== ======== ======== ========
+   slew at a register clock pin       230 ps   150 ps   150 ps
+   slew at any other pin of the tree  Liberty  Liberty  Liberty
+   port register from the mean        0.5 ns   0.5 ns   0.5 ns
+   ================================== ======== ======== ========
+
+The other pins of a tree are the buffer, inverter and clock-gate pins and the
+memory clock pins, each held to its Liberty ``max_transition`` at that corner
+(476 ps at a memory clock pin at the typical corner). A port register is one
+that captures from a data input or launches to an output, and its clock
+arrival must lie within 0.5 ns of the insertion delay of its clock. The
+insertion delay and the spread of all register arrivals are reported but have
+no limit of their own, because the port budgets count from the mean arrival
+and the Liberty views carry the insertion delay to the chip.
+
+The 150 ps bound at the typical corner is the sign-off limit, and the
+slow-corner target is derived from it. For the tree's buffers
+(``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``) the Liberty rising
+output transition at the slow corner is 1.53 to 1.54 times the typical one at
+every load that gives 100 to 450 ps at typical, for input slews up to 174 ps.
+Falling transitions grow by 1.6 but stay about 23% shorter than rising ones
+at the same load, so the rising edge binds. A tree that meets 150 ps at
+typical therefore reaches 150 x 1.54 = 231 ps at the slow corner, and the
+target is 230 ps. It leaves out the 12% more wire capacitance of the slow
+extraction, so it is slightly tighter than the typical bound. Fast-corner
+transitions are 0.65 times the typical ones, and the typical bound is kept
+there.
+
 Number formats
 --------------
 

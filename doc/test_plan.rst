@@ -169,10 +169,13 @@ each is shown to fail once on a damaged input before it is relied on.
        1.3:1 outline, a keep-out clear of cells and wiring, pin sides, macro
        places and orientations, eight unmixed chains and the routing layers.
    * - clock slew measurement
-     - The slew at every clock-tree pin of the final layout stays within the
-       constraints' limit at every corner and mode.
+     - On the extracted wires of each corner, in both modes, every pin of
+       each clock tree stays within its Liberty limit, and every register
+       clock pin within 230, 150 and 150 ps at the slow, typical and fast
+       corners.
    * - clock skew and insertion measurement
-     - Skew and insertion delay by clock, the memory clock lead (about 0.7 ns
-       at the slow corner) and at most 6 sinks on each spare leaf.
+     - Insertion delay, skew and the memory clock lead by clock, and every
+       port register within 0.5 ns of its clock's mean arrival. The spare
+       sinks on the leaves are not counted by it yet.
 
 The block is one flat level, so no timing check across a hierarchy is needed.

@@ -30,6 +30,8 @@ write_sdc $out/final.sdc
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/final.spef
 read_extracted $out/final.spef
+# a typical copy as well, for the clock report and the hand-off views
+exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT [dict get $::wire_cap_scale typ] PF/" $out/final.spef > $out/final_typ.spef
 write_timing_figures $out/final_timing.txt
 report_design_area
 

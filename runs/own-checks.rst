@@ -24,9 +24,15 @@ A missing input fails each of them too.
    * - scripts/xcheck
      - reset of ``dec_index`` removed in a copy of the slicer
      - 357 unknown samples on ``dec_index``
-   * - scripts/clock_report.tcl
+   * - scripts/clock_report.tcl (placement estimates)
      - a 0.1 ns clock-path slew limit added to a copy of shift.sdc
      - 235 clock-tree pins over the limit in shift at the slow corner
+   * - scripts/clock_report.tcl (extracted wires)
+     - a copy of the r08 typical SPEF in which the capacitance of the
+       ``clk_apb`` leaf net that drives ``u_regs.win_wdata_i_reg[17]`` is
+       multiplied by 20; a SPEF prefix with no files
+     - 4 ``clk_apb`` register clock pins at 343.9 ps against 150 ps at
+       typical in both modes, and ``missing .../nothing_slow.spef``
 
 On the current design (runs at commit 73acc4c and later): log_gate and
 check_floorplan pass on the placed database in CI; xcheck passes on the RTL
@@ -34,3 +40,110 @@ check_floorplan pass on the placed database in CI; xcheck passes on the RTL
 on the placed scan netlist (chains of 1,094 x 5, 1,089, 205 and 318
 flip-flops, every flip-flop on a chain). The runs on the final netlist are in
 the record of the final layout.
+
+Clock report on the final layout
+--------------------------------
+
+``make check-clocks`` on the r08 layout (``final.odb`` with
+``final_slow.spef``, ``final_typ.spef`` and ``final_fast.spef``), one
+OpenROAD session a mode and corner, 235 s on two threads. The ``shift`` rows
+equal the ``func`` rows. Insertion is the mean register arrival, skew the
+spread of all register arrivals, and port the largest distance of a port
+register from the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - insertion
+     - skew
+     - port
+     - register pin slew
+     - memory pin slew
+     - tree pin slew
+   * - slow
+     - ``clk_core``
+     - 3.806 ns
+     - 0.744 ns
+     - 0.343 ns
+     - 161.8 ps
+     - 294.9 ps
+     - 768.2 ps
+   * - slow
+     - ``clk_fe``
+     - 2.393 ns
+     - 0.536 ns
+     - 0.239 ns
+     - 344.7 ps (4 over 230)
+     - 274.2 ps
+     - 567.3 ps
+   * - slow
+     - ``clk_apb``
+     - 0.912 ns
+     - 0.228 ns
+     - 0.031 ns
+     - 56.6 ps
+     -
+     - 139.5 ps
+   * - typical
+     - ``clk_core``
+     - 2.381 ns
+     - 0.435 ns
+     - 0.187 ns
+     - 109.9 ps
+     - 204.7 ps
+     - 461.2 ps
+   * - typical
+     - ``clk_fe``
+     - 1.497 ns
+     - 0.337 ns
+     - 0.150 ns
+     - 256.8 ps (4 over 150)
+     - 192.4 ps
+     - 376.8 ps
+   * - typical
+     - ``clk_apb``
+     - 0.577 ns
+     - 0.146 ns
+     - 0.023 ns
+     - 35.4 ps
+     -
+     - 91.7 ps
+   * - fast
+     - ``clk_core``
+     - 1.595 ns
+     - 0.318 ns
+     - 0.099 ns
+     - 80.5 ps
+     - 158.1 ps
+     - 280.2 ps
+   * - fast
+     - ``clk_fe``
+     - 1.006 ns
+     - 0.224 ns
+     - 0.098 ns
+     - 203.8 ps (2 over 150)
+     - 144.3 ps
+     - 272.0 ps
+   * - fast
+     - ``clk_apb``
+     - 0.384 ns
+     - 0.096 ns
+     - 0.014 ns
+     - 22.9 ps
+     -
+     - 62.2 ps
+
+The report fails on ``clk_fe`` at every corner in both modes, as sign-off's
+clocks check does at typical. The four pins are ``u_eb0.in_i[0]``,
+``u_eb0.in_q[10]``, ``u_eb0.in_i[8]`` and ``u_eb1.wr_gray[7]`` (256.8, 236.1,
+177.6 and 169.9 ps at typical). The worst pin and its slew equal sign-off's
+(256.81 ps, 4 of 7,415 pins), and the insertion delays, the skew and the port
+figure equal sign-off's clock arrival, clock skew (0.7436 ns) and port skew
+(0.3425 ns) figures. Every tree pin lies within its Liberty limit. The memory
+clock pins of the elastic buffers reach 204.7 ps at typical, within their
+476 ps Liberty limit but over the register pins' bound, which does not apply
+to them. ``ANTENNA_107``, a diode on a ``clk_fe`` net, is listed as a clock
+load that is neither register nor tree cell.
+

@@ -49,8 +49,9 @@ Open: setup on clk_core at the slow corner, slew and load on nets that detour
 round the memory strips, four clock pins over the typical slew bound, two
 antenna nets (all in signoff/pending with their figures), and the two
 functional ECOs. The project's own scripts (scan flush, four-state reset
-check, clock report, floorplan and scan targets, the placement gate) pass on
-the final layout.
+check, floorplan and scan targets, the placement gate) pass on the final
+layout. The clock report, which reads the extracted wires of each corner,
+fails on the same four `clk_fe` clock pins as sign-off (runs/own-checks.rst).
 
 There is one level, so there is no separate flat timing script: sign-off times
 the whole block flat.
