@@ -316,12 +316,63 @@ Power grid
      - not used by the block, left to the chip
 
 Signals route on Metal2 to Metal5, so the chip may cross the block on
-TopMetal2 only. The static drop is held within 3% of the supply on ``VDD`` and
-on ``VSS``, at the power of the workload run, with the sources placed where
-the chip's TopMetal2 grid would cross the TopMetal1 pins. The measured drop is
-not yet available. Drops of the block and of the chip's grid add, so the
-chip's own budget from its pads to these pins must leave the block its 3%. A
-chip grid whose straps cross the pins elsewhere needs the drop recomputed.
+TopMetal2 only.
+
+The supply pins are 25 ``VDD`` and 25 ``VSS`` straps on TopMetal1, each
+4 um wide, with their centres at the x positions below (block coordinates)
+and running from the south core edge to the north one. The seven straps west
+of x = 300 um start at y = 301.64 um, above the PLL keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - pin
+     - strap centres
+     - extent in y
+   * - ``VDD``
+     - x = 87.6 + 75.6 k um, k = 0 to 24
+     - 11.12 to 2,502.58 um (301.64 um upward for k = 0 to 2)
+   * - ``VSS``
+     - x = 49.8 + 75.6 k um, k = 0 to 24
+     - 10.71 to 2,502.58 um (301.64 um upward for k = 0 to 3)
+
+The block's drop is analysed with the chip's grid taken as horizontal
+TopMetal2 straps over the block, a ``VDD`` strap at y = 100 + 200 k um and a
+``VSS`` strap at y = 200 + 200 k um (k = 0 to 11), so each rail has a strap
+every 200 um. Every crossing of a strap with a pin of its rail is one feed
+point on the pin, at the strap's centre line: 294 on ``VDD`` and 296 on
+``VSS``, listed in the sign-off configuration under ``[power] sources``. A chip
+grid whose straps cross the pins elsewhere, or at a wider pitch, needs the
+drop recomputed.
+
+The static drop is held within 3% of the supply on each rail, at the power of
+the workload run (160.5 mW at the typical corner, run r08). Drops of the block
+and of the chip's grid add, so the chip's own budget from its pads to these
+pins must leave the block its share.
+
+.. list-table:: Static drop, r08 layout, ``signoff run --only ir``
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - rail
+     - drop
+     - share of 3%
+     - worst point
+     - feed points
+   * - ``VDD``
+     - 1.47 mV (0.122%)
+     - 4.1%
+     - ``input18352`` (13.9, 664.8 um)
+     - 294
+   * - ``VSS``
+     - 1.33 mV (0.111%)
+     - 3.7%
+     - a lane 3 memory (1365.1, 1916.3 um)
+     - 296
+
+Fed at every point of every TopMetal1 pin, the same layout dropped 1.42 mV
+(0.118%) on its worse rail, so the 200 um strap pitch adds little.
 
 Clock tree
 ----------

@@ -32,7 +32,7 @@ come from commit 90ec04e (flow) with the RTL of commit 73acc4c and the runs name
 | outline, height to width | 1.3 : 1 | 1.301 (1915.2 x 2491.0 um core) | r08 |
 | PLL keep-out 300 x 300 um | no cells, no routing | clear | r08 |
 | signal layers | Metal2 to Metal5 | held | r08 |
-| static IR drop per rail | within 3% | 0.12% (1.42 mV), fed at every TopMetal1 pin | r08 |
+| static IR drop per rail | within 3% | 0.122% (1.47 mV) on VDD, 0.111% on VSS, fed where the chip's TopMetal2 straps cross the pins | r08 |
 | power, workload at typical | none | 160.5 mW (memories 57.6, clock 47.4) | r08 |
 | DRC, LVS | clean | clean (kit deck, no waiver) | r08 |
 | ECO size | at most 150 cells added, 300 moved | not started | |
@@ -72,8 +72,8 @@ copied).
 | `bash .ci/run` | the test command: `make ci` after installing what is missing |
 | `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (about 20 minutes) |
 | `make place`, `cts`, `route`, `repair`, `finish` | the flow into build/flow, one checkpoint a stage, each redone when its inputs' content changes |
-| `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and the SDC files into build/handoff/base |
-| `make signoff` | every stage to GDS, the whole `signoff` run and the project's own checks |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and a standalone SDC per mode into build/handoff/base; `VARIANT=eco` or `eco2` takes an ECO's final layout from build/eco or build/eco2 |
+| `make signoff` | every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks |
 | `make check-scan`, `check-x`, `check-clocks`, `check_floorplan` | scan flush through every chain, four-state reset check, clock report, floorplan and scan targets |
 
 `build/` is a link to a folder under /var/cache and is not committed. A whole
