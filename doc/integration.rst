@@ -263,7 +263,8 @@ PLL keep-out
 
 A 300 x 300 um region at the block's south-west corner is kept free for the
 chip's sampling PLL. It holds no cell and no wiring of the block on any layer,
-the power grid included. The LEF view shows no obstruction there (planned).
+the power grid included. The abstract (LEF) has no pin and no obstruction
+there on any layer.
 
 Pins
 ~~~~

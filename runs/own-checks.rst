@@ -24,6 +24,13 @@ A missing input fails each of them too.
    * - scripts/xcheck
      - reset of ``dec_index`` removed in a copy of the slicer
      - 357 unknown samples on ``dec_index``
+   * - scripts/check_abstract.tcl, and scripts/check_floorplan.tcl with
+       ``HANDOFF_LEF``
+     - the r08 abstract as ``write_abstract_lef -bloat_occupied_layers``
+       writes it, before its obstructions are cut back
+     - ``FAIL abstract: 14 faults``: an obstruction over the whole outline
+       on each of Metal1 to Metal5, TopMetal1 and TopMetal2, the keep-out
+       included
    * - scripts/clock_report.tcl (placement estimates)
      - a 0.1 ns clock-path slew limit added to a copy of shift.sdc
      - 235 clock-tree pins over the limit in shift at the slow corner

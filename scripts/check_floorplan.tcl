@@ -1,4 +1,5 @@
-# usage: openroad -no_init -exit scripts/check_floorplan.tcl; FLOORPLAN_DB and PLACED_DB name other databases
+# usage: openroad -no_init -exit scripts/check_floorplan.tcl; FLOORPLAN_DB and PLACED_DB name other databases,
+# and HANDOFF_LEF an abstract to check against the keep-out
 set root [file normalize [file dirname [info script]]/..]
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$root/build/flow/floorplan.odb"}]
 set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$root/build/flow/place.odb"}]
@@ -291,6 +292,15 @@ foreach net [$block getNets] {
   }
 }
 result layers [expr {[llength $wrong] == 0}] "flow routes signals on Metal2 to Metal5, no wire above Metal5, no supply on TopMetal2: [expr {[llength $wrong] ? [join [lrange $wrong 0 4] {, }] : {held}}]"
+
+# the hand-off abstract, where HANDOFF_LEF names one
+if {[info exists ::env(HANDOFF_LEF)]} {
+  set ok [expr {![catch {exec tclsh $root/scripts/check_abstract.tcl $::env(HANDOFF_LEF)} output]}]
+  set verdict "no verdict from check_abstract.tcl"
+  regexp -line {^(?:PASS|FAIL) abstract: (.*)$} $output -> verdict
+  if {![regexp -line {^PASS abstract: } $output]} { set ok 0 }
+  result abstract $ok $verdict
+}
 
 if {$failures} {
   puts "floorplan check: $failures failed"
