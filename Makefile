@@ -83,19 +83,16 @@ ci-early: place
 
 # after placement: clock tree, routing, finish and the hand-off views
 SDC ?= constraints/func.sdc
-VARIANT ?= base
-HANDOFF := build/handoff/$(VARIANT)
 LATE = FLOW_OUT=$(abspath $(FLOW)) FLOW_SDC=$(abspath $(SDC))
 CTS_INPUTS = $(FLOW)/place.odb $(SDC) flow/corners.tcl flow/cts.tcl
 ROUTE_INPUTS = $(FLOW)/cts.odb $(SDC) flow/corners.tcl flow/route.tcl
 REPAIR_INPUTS = $(FLOW)/routed.odb $(FLOW)/routed.spef $(SDC) flow/corners.tcl flow/repair.tcl
 FINISH_INPUTS = $(FLOW)/repaired.odb $(SDC) flow/corners.tcl flow/finish.tcl flow/stream.py flow/picture.py
-HANDOFF_INPUTS = $(FLOW)/final.odb $(FLOW)/final.gds $(SDC) flow/corners.tcl flow/handoff.tcl
 corner_slow := slow_1p08V_125C
 corner_typ := typ_1p20V_25C
 corner_fast := fast_1p32V_m40C
 
-.PHONY: cts route repair finish handoff handoff-slow handoff-typ handoff-fast
+.PHONY: cts route repair finish
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(FLOW)/cts.odb,$(LATE) FLOW_THREADS=4 $(OPENROAD) -log $(FLOW)/cts.log flow/cts.tcl)
@@ -110,26 +107,58 @@ repair: route
 finish: repair
 	$(call stage,finish,$(FINISH_INPUTS),$(FLOW)/final.gds,$(LATE) FLOW_THREADS=4 $(OPENROAD) -log $(FLOW)/finish.log flow/finish.tcl)
 
-# one corner a session, see flow/handoff.tcl
-handoff-slow handoff-typ handoff-fast: handoff-%: finish
-	$(call stage,handoff_$(VARIANT)_$*,$(HANDOFF_INPUTS),$(HANDOFF)/damson_eq_$(corner_$*).lib,$(LATE) FLOW_THREADS=4 HANDOFF_CORNER=$* HANDOFF_OUT=$(abspath $(HANDOFF)) $(OPENROAD) -log $(FLOW)/handoff_$*.log flow/handoff.tcl)
+# hand-off views of a revision, taken from the folder of its final layout: the
+# flow's own for base, the ECO stages' for eco and eco2, or FINAL=folder
+VARIANT ?= base
+FINAL_base := $(FLOW)
+FINAL_eco := build/eco
+FINAL_eco2 := build/eco2
+FINAL ?= $(FINAL_$(VARIANT))
+HANDOFF := build/handoff/$(VARIANT)
+HANDOFF_WORK := build/handoff/$(VARIANT)_work
+HANDOFF_RUN = FLOW_OUT=$(abspath $(FINAL)) HANDOFF_OUT=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) FLOW_THREADS=2
+FINAL_FILES := final.odb final.gds final.v final_slow.spef final_typ.spef final_fast.spef
+# only the flow's own folder is built here; an ECO's comes from its stage
+HANDOFF_BUILD := $(if $(filter $(FLOW),$(FINAL)),finish)
 
-handoff: handoff-slow handoff-typ handoff-fast
-	cp $(FLOW)/final.gds $(HANDOFF)/damson_eq.gds
-	cp $(FLOW)/final.v $(HANDOFF)/damson_eq.v
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+.PHONY: handoff handoff-inputs handoff-sdc handoff-lef handoff-slow handoff-typ handoff-fast
+
+handoff-inputs: $(HANDOFF_BUILD)
+	@test -n "$(FINAL)" || { echo "handoff: no final layout folder for VARIANT=$(VARIANT)"; exit 1; }
+	@for file in $(FINAL_FILES); do test -f $(FINAL)/$$file || { echo "handoff: missing $(FINAL)/$$file"; exit 1; }; done
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+
+# standalone constraints by mode, then one corner a session for the timing views
+handoff-sdc: handoff-inputs
+	$(HANDOFF_RUN) HANDOFF_MODE=func $(OPENROAD) -log $(HANDOFF_WORK)/sdc_func.log flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_func.out 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_func.out; exit 1; }
+	$(HANDOFF_RUN) HANDOFF_MODE=shift $(OPENROAD) -log $(HANDOFF_WORK)/sdc_shift.log flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_shift.out 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_shift.out; exit 1; }
+	@if grep -n 'source' $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc; then echo "handoff: an SDC sources a script"; exit 1; fi
+	@if grep -nE '(^|[[:space:]{"'"'"'])/' $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc; then echo "handoff: an SDC names a path"; exit 1; fi
+
+handoff-slow handoff-typ handoff-fast: handoff-%: handoff-sdc
+	$(HANDOFF_RUN) HANDOFF_CORNER=$* $(OPENROAD) -log $(HANDOFF_WORK)/liberty_$*.log flow/handoff.tcl > $(HANDOFF_WORK)/liberty_$*.out 2>&1 || { tail -20 $(HANDOFF_WORK)/liberty_$*.out; exit 1; }
+	cp $(FINAL)/final_$*.spef $(HANDOFF)/damson_eq_$(corner_$*).spef
+
+handoff-lef: handoff-inputs
+	$(HANDOFF_RUN) $(OPENROAD) -log $(HANDOFF_WORK)/lef.log flow/handoff_lef.tcl > $(HANDOFF_WORK)/lef.out 2>&1 || { tail -20 $(HANDOFF_WORK)/lef.out; exit 1; }
+	scripts/check_abstract.tcl $(HANDOFF)/damson_eq.lef
+
+handoff: handoff-slow handoff-typ handoff-fast handoff-lef
+	cp $(FINAL)/final.gds $(HANDOFF)/damson_eq.gds
+	cp $(FINAL)/final.v $(HANDOFF)/damson_eq.v
 
 .PHONY: signoff
 
-# the whole sign-off: every stage to GDS, the command's full run and the
-# project's own checks; every check runs even after one fails
+# the whole sign-off: every stage to GDS, the command's full run, the
+# hand-off views and the project's own checks; every check runs even after one fails
 signoff: finish
 	@failed=0; \
 	signoff run signoff/damson_eq.toml -j $(SIGNOFF_CORES) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-scan NETLIST=$(FLOW)/final.v || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-x || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(FLOW)/final.odb || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory check_floorplan || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory handoff VARIANT=base || failed=$$((failed + 1)); \
+	HANDOFF_LEF=$(abspath build/handoff/base/damson_eq.lef) $(MAKE) --no-print-directory check_floorplan || failed=$$((failed + 1)); \
 	scripts/log_gate $(FLOW)/place.log || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 6 failed"; \
+	echo "signoff: $$failed of 7 failed"; \
 	test $$failed -eq 0

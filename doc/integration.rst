@@ -467,9 +467,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the base revision to
-``build/handoff/base/``, and ``make handoff VARIANT=eco`` writes those of the
-ECO revision to ``build/handoff/eco/`` (planned). Both folders use the same
-file names.
+``build/handoff/base/``. ``make handoff VARIANT=eco`` and ``VARIANT=eco2``
+write those of the ECO revisions to ``build/handoff/eco/`` and
+``build/handoff/eco2/`` from the final layouts that the ECO stages leave in
+``build/eco/`` and ``build/eco2/``, under the flow's file names. Only the base
+revision's layout is built by ``make handoff``, and ``FINAL`` names another
+folder of final outputs. Every folder uses the same file names.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +486,9 @@ file names.
      - the routed layout with fill
    * - LEF
      - ``damson_eq.lef``
-     - outline, pins, obstructions on Metal1 to Metal5 and TopMetal1
+     - outline, pins (signals on Metal2 to Metal5, ``VDD`` and ``VSS`` on
+       TopMetal1), obstructions on Metal1 to Metal5 and TopMetal1 outside the
+       PLL keep-out, none on TopMetal2
    * - Liberty
      - ``damson_eq_slow_1p08V_125C.lib``, ``damson_eq_typ_1p20V_25C.lib``,
        ``damson_eq_fast_1p32V_m40C.lib``
@@ -494,11 +499,29 @@ file names.
    * - SPEF
      - ``damson_eq_slow_1p08V_125C.spef``, ``damson_eq_typ_1p20V_25C.spef``,
        ``damson_eq_fast_1p32V_m40C.spef``
-     - extracted parasitics, one file per corner
+     - the final extraction with the wire capacitance of each corner (1.12,
+       1.0 and 0.88 times the extracted value), as sign-off reads it
    * - SDC
      - ``func.sdc``, ``shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode, standing alone
 
 Each Liberty view is written in a timing session of its own with only its
-corner loaded, because a session that holds several corners gives the fast
-view the slow delays.
+corner loaded and its own SPEF read, because a session that holds several
+corners gives the fast view the slow delays. The views are timed on the
+hand-off ``func.sdc`` without its ``set_driving_cell``, which would otherwise
+add the driver's delay to every arc of the clock ports, and with ``scan_en``
+left free, so that the scan ports keep their arcs.
+
+The constraints refer every port budget to the mean register clock arrival.
+In the hand-off SDC this reference is written out as the clock pin of the
+register nearest the mean at all three corners (``-reference_pin``), chosen
+on the final layout, and every object list is written as its query. The
+files source no script and name no file. Their comments give the reason of
+each exception as in the block's own constraints.
+
+The abstract is written with every used layer blocked over the outline, and
+its obstructions are then cut back to the outline less the 300 x 300 um
+keep-out. The cut is made only when the layout holds no cell, pin or wire in
+the keep-out, and ``make handoff`` checks the written abstract: no pin or
+obstruction in the keep-out, obstructions over the rest of the outline on
+Metal1 to Metal5 and TopMetal1, and none on TopMetal2.
