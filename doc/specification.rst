@@ -56,7 +56,9 @@ arrivals.
 
 The other pins of a tree are the buffer, inverter and clock-gate pins and the
 memory clock pins, each held to its Liberty ``max_transition`` at that corner
-(476 ps at a memory clock pin at the typical corner). A port register is one
+(476 ps at a memory clock pin at the typical corner). A clock-path
+``set_max_transition`` in the constraints of a mode, where one is set, binds
+every pin of the trees in that mode as well. A port register is one
 that captures from a data input or launches to an output, and its clock
 arrival must lie within 0.5 ns of the insertion delay of its clock. The
 insertion delay and the spread of all register arrivals are reported but have
@@ -66,15 +68,15 @@ and the Liberty views carry the insertion delay to the chip.
 The 150 ps bound at the typical corner is the sign-off limit, and the
 slow-corner target is derived from it. For the tree's buffers
 (``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``) the Liberty rising
-output transition at the slow corner is 1.53 to 1.54 times the typical one at
+output transition at the slow corner is 1.53 to 1.55 times the typical one at
 every load that gives 100 to 450 ps at typical, for input slews up to 174 ps.
 Falling transitions grow by 1.6 but stay about 23% shorter than rising ones
 at the same load, so the rising edge binds. A tree that meets 150 ps at
 typical therefore reaches 150 x 1.54 = 231 ps at the slow corner, and the
 target is 230 ps. It leaves out the 12% more wire capacitance of the slow
 extraction, so it is slightly tighter than the typical bound. Fast-corner
-transitions are 0.65 times the typical ones, and the typical bound is kept
-there.
+transitions are 0.65 to 0.75 times the typical ones, and the typical bound is
+kept there.
 
 Number formats
 --------------

@@ -146,6 +146,21 @@ if {[info commands read_db] ne ""} {
   exit 0
 }
 
+# clock-path limit of an SDC, or "" where it sets none
+proc sdc_clock_limit {path} {
+  set limit ""
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*set_max_transition\s} $line]} continue
+    if {![regexp {^\s*set_max_transition\s+([0-9.]+)\s+.*-clock_path} $line -> value]} {
+      fail "unparsed line in $path: $line"
+    }
+    if {$limit eq "" || $value < $limit} { set limit $value }
+  }
+  close $handle
+  return $limit
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -186,6 +201,7 @@ set start [clock seconds]
 
 # one session a mode and corner: several corners in one session mix their latencies
 foreach mode $mode_list {
+  set sdc_limit($mode) [sdc_clock_limit $root/constraints/$mode.sdc]
   foreach corner $corner_list {
     set ::env(CLOCK_SCENE) $mode:$corner
     set ::env(CLOCK_DB) $database
@@ -229,6 +245,7 @@ foreach mode $mode_list {
         if {![string is double -strict $value]} { fail "no slew or arrival at $pin in $mode at the $corner corner" }
       }
       set limit $liberty
+      if {$sdc_limit($mode) ne ""} { set limit [expr {min($limit, $sdc_limit($mode))}] }
       if {$kind eq "register"} { set limit [expr {min($limit, $bound)}] }
       dict lappend table $clock [list $kind $pin $slew $limit [expr {($early + $late) / 2}] $at_port]
       if {$slew > $limit} {
@@ -304,7 +321,10 @@ foreach item [lrange $others 0 9] { puts "clock reaches a pin that is no registe
 puts "insert: mean register clock latency, midway between early and late arrival; min, max and skew over every register"
 puts "port: registers on port paths, their largest distance from the mean, limit $port_skew_limit ns"
 puts "mem lead: mean register latency less the memory clock latency"
-puts "limits: Liberty's max_transition at every pin, and at register clock pins the bound of the corner"
+foreach mode $mode_list {
+  puts "$mode.sdc clock-path max_transition: [expr {$sdc_limit($mode) eq "" ? "none" : "$sdc_limit($mode) ns"}]"
+}
+puts "limits: Liberty's max_transition and the SDC's clock-path limit at every pin, and at register clock pins the bound of the corner"
 puts "parasitics: ${prefix}_{[join $corner_list ,]}.spef; run time [expr {[clock seconds] - $start}] s"
 if {$failures} { fail "$failures clock rows miss a slew or skew limit or have no register" }
 puts "PASS clock_report"
