@@ -118,7 +118,7 @@ HANDOFF := build/handoff/$(VARIANT)
 HANDOFF_WORK := build/handoff/$(VARIANT)_work
 HANDOFF_RUN = FLOW_OUT=$(abspath $(FINAL)) HANDOFF_OUT=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) FLOW_THREADS=2
 FINAL_FILES := final.odb final.gds final.v final_slow.spef final_typ.spef final_fast.spef
-# only the flow's own folder is built here; an ECO's comes from its stage
+# the flow builds its own folder first, and an ECO stage leaves its own
 HANDOFF_BUILD := $(if $(filter $(FLOW),$(FINAL)),finish)
 
 .PHONY: handoff handoff-inputs handoff-sdc handoff-lef handoff-slow handoff-typ handoff-fast
