@@ -517,7 +517,10 @@ In the hand-off SDC this reference is written out as the clock pin of the
 register nearest the mean at all three corners (``-reference_pin``), chosen
 on the final layout, and every object list is written as its query. The
 files source no script and name no file. Their comments give the reason of
-each exception as in the block's own constraints.
+each exception as in the block's own constraints. On the r08 layout at the
+slow corner, each hand-off SDC gave the same worst setup and hold slack and
+the same total negative slack (-51.80 ns in ``func``, none in ``shift``) as
+the block's own constraints, with no warning.
 
 The abstract is written with every used layer blocked over the outline, and
 its obstructions are then cut back to the outline less the 300 x 300 um
