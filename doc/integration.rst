@@ -263,7 +263,8 @@ PLL keep-out
 
 A 300 x 300 um region at the block's south-west corner is kept free for the
 chip's sampling PLL. It holds no cell and no wiring of the block on any layer,
-the power grid included. The LEF view shows no obstruction there (planned).
+the power grid included. The abstract (LEF) has no pin and no obstruction
+there on any layer.
 
 Pins
 ~~~~
@@ -316,12 +317,63 @@ Power grid
      - not used by the block, left to the chip
 
 Signals route on Metal2 to Metal5, so the chip may cross the block on
-TopMetal2 only. The static drop is held within 3% of the supply on ``VDD`` and
-on ``VSS``, at the power of the workload run, with the sources placed where
-the chip's TopMetal2 grid would cross the TopMetal1 pins. The measured drop is
-not yet available. Drops of the block and of the chip's grid add, so the
-chip's own budget from its pads to these pins must leave the block its 3%. A
-chip grid whose straps cross the pins elsewhere needs the drop recomputed.
+TopMetal2 only.
+
+The supply pins are 25 ``VDD`` and 25 ``VSS`` straps on TopMetal1, each
+4 um wide, with their centres at the x positions below (block coordinates)
+and running from the south core edge to the north one. The seven straps west
+of x = 300 um start at y = 301.64 um, above the PLL keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - pin
+     - strap centres
+     - extent in y
+   * - ``VDD``
+     - x = 87.6 + 75.6 k um, k = 0 to 24
+     - 11.12 to 2,502.58 um (301.64 um upward for k = 0 to 2)
+   * - ``VSS``
+     - x = 49.8 + 75.6 k um, k = 0 to 24
+     - 10.71 to 2,502.58 um (301.64 um upward for k = 0 to 3)
+
+The block's drop is analysed with the chip's grid taken as horizontal
+TopMetal2 straps over the block, a ``VDD`` strap at y = 100 + 200 k um and a
+``VSS`` strap at y = 200 + 200 k um (k = 0 to 11), so each rail has a strap
+every 200 um. Every crossing of a strap with a pin of its rail is one feed
+point on the pin, at the strap's centre line: 294 on ``VDD`` and 296 on
+``VSS``, listed in the sign-off configuration under ``[power] sources``. A chip
+grid whose straps cross the pins elsewhere, or at a wider pitch, needs the
+drop recomputed.
+
+The static drop is held within 3% of the supply on each rail, at the power of
+the workload run (160.5 mW at the typical corner, run r08). Drops of the block
+and of the chip's grid add, so the chip's own budget from its pads to these
+pins must leave the block its share.
+
+.. list-table:: Static drop, r08 layout, ``signoff run --only ir``
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - rail
+     - drop
+     - share of 3%
+     - worst point
+     - feed points
+   * - ``VDD``
+     - 1.47 mV (0.122%)
+     - 4.1%
+     - ``input18352`` (13.9, 664.8 um)
+     - 294
+   * - ``VSS``
+     - 1.33 mV (0.111%)
+     - 3.7%
+     - a lane 3 memory (1365.1, 1916.3 um)
+     - 296
+
+Fed at every point of every TopMetal1 pin, the same layout dropped 1.42 mV
+(0.118%) on its worse rail, so the 200 um strap pitch adds little.
 
 Clock tree
 ----------
@@ -358,11 +410,16 @@ channel and the north end of the spine, and use the plain tree.
      - in the RTL through ``eq_clock_gate``
    * - insertion delay and skew by clock
      - registers at ports within 0.5 ns of their mean arrival
-     - see runs/ and signoff/pending
+     - 0.343 ns at most (clock report, run r08)
    * - clock slew at every tree pin
-     - within Liberty's limits at every corner, 150 ps at the register
-       clock pins at the typical corner
-     - see runs/ and signoff/pending
+     - within Liberty's limits at every corner, and at the register clock
+       pins 230, 150 and 150 ps at the slow, typical and fast corners
+     - 4 register clock pins of ``clk_fe`` over, 344.7 ps at slow and
+       256.8 ps at typical (clock report, run r08)
+
+The targets are derived in the Damson-EQ specification, section Clock tree
+targets. ``make check-clocks`` measures them on the extracted layout, one
+timing session a mode and corner, and fails where one is missed.
 
 The memories' clock-to-output time is 5.3 ns of the 7.142 ns period at the
 slow corner (5.6 ns with the 5% derate), and their inputs need up to 1.03 ns
@@ -410,9 +467,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the base revision to
-``build/handoff/base/``, and ``make handoff VARIANT=eco`` writes those of the
-ECO revision to ``build/handoff/eco/`` (planned). Both folders use the same
-file names.
+``build/handoff/base/``. ``make handoff VARIANT=eco`` and ``VARIANT=eco2``
+write those of the ECO revisions to ``build/handoff/eco/`` and
+``build/handoff/eco2/`` from the final layouts that the ECO stages leave in
+``build/eco/`` and ``build/eco2/``, under the flow's file names. Only the base
+revision's layout is built by ``make handoff``, and ``FINAL`` names another
+folder of final outputs. Every folder uses the same file names.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +486,9 @@ file names.
      - the routed layout with fill
    * - LEF
      - ``damson_eq.lef``
-     - outline, pins, obstructions on Metal1 to Metal5 and TopMetal1
+     - outline, pins (signals on Metal2 to Metal5, ``VDD`` and ``VSS`` on
+       TopMetal1), obstructions on Metal1 to Metal5 and TopMetal1 outside the
+       PLL keep-out, none on TopMetal2
    * - Liberty
      - ``damson_eq_slow_1p08V_125C.lib``, ``damson_eq_typ_1p20V_25C.lib``,
        ``damson_eq_fast_1p32V_m40C.lib``
@@ -437,11 +499,32 @@ file names.
    * - SPEF
      - ``damson_eq_slow_1p08V_125C.spef``, ``damson_eq_typ_1p20V_25C.spef``,
        ``damson_eq_fast_1p32V_m40C.spef``
-     - extracted parasitics, one file per corner
+     - the final extraction with the wire capacitance of each corner (1.12,
+       1.0 and 0.88 times the extracted value), as sign-off reads it
    * - SDC
      - ``func.sdc``, ``shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode, standing alone
 
 Each Liberty view is written in a timing session of its own with only its
-corner loaded, because a session that holds several corners gives the fast
-view the slow delays.
+corner loaded and its own SPEF read, because a session that holds several
+corners gives the fast view the slow delays. The views are timed on the
+hand-off ``func.sdc`` without its ``set_driving_cell``, which would otherwise
+add the driver's delay to every arc of the clock ports, and with ``scan_en``
+left free, so that the scan ports keep their arcs.
+
+The constraints refer every port budget to the mean register clock arrival.
+In the hand-off SDC this reference is written out as the clock pin of the
+register nearest the mean at all three corners (``-reference_pin``), chosen
+on the final layout, and every object list is written as its query. The
+files source no script and name no file. Their comments give the reason of
+each exception as in the block's own constraints. On the r08 layout at the
+slow corner, each hand-off SDC gave the same worst setup and hold slack and
+the same total negative slack (-51.80 ns in ``func``, none in ``shift``) as
+the block's own constraints, with no warning.
+
+The abstract is written with every used layer blocked over the outline, and
+its obstructions are then cut back to the outline less the 300 x 300 um
+keep-out. The cut is made only when the layout holds no cell, pin or wire in
+the keep-out, and ``make handoff`` checks the written abstract: no pin or
+obstruction in the keep-out, obstructions over the rest of the outline on
+Metal1 to Metal5 and TopMetal1, and none on TopMetal2.
