@@ -316,7 +316,7 @@ module eq_sequencer #(
     end
   end
 
-  // sample pair of the pass, arriving in cycles 2 and 3
+  // sample pair of the pass, arriving in cycles 1 and 2
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_pending <= '0;
