@@ -27,7 +27,7 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { set before([$net getName]) [signature $net] }
 }
 
-foreach {layer adjustment} {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15} {
+foreach {layer adjustment} {Metal2 0.45 Metal3 0.2 Metal4 0.15 Metal5 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
@@ -93,12 +93,17 @@ puts "nets routed again $cleared"
 global_route -end_incremental -congestion_report_file $out/repair_congestion.rpt
 
 # detailed route, then antennas
+# antennas: each diode round reroutes its nets, and in r08 the one round left two Metal3 wires
+# over the ratio (297 and 285 against 200), so rounds repeat until none is left, four at most
 detailed_route -output_drc $out/repair_drc.rpt -verbose 1
-if {[check_antennas -report_file $out/repair_antennas.txt]} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+set rounds 0
+while {[check_antennas -report_file $out/repair_antennas.txt] && $rounds < 4} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_route -output_drc $out/repair_drc.rpt -verbose 1
-  check_antennas -report_file $out/repair_antennas.txt
+  incr rounds
 }
+puts "antenna rounds $rounds"
+check_antennas -report_file $out/repair_antennas.txt
 write_db $out/repaired.odb
 
 # figures on extracted wires

@@ -9,7 +9,10 @@ set block [ord::get_db_block]
 # Metal2 takes the cells' pin access and the short vertical hops in every channel, and its guides reached
 # 100 to 150% of what 0.45 leaves; at 0.65 it overflowed all over the channels. Metal4 is busy only in the
 # spine and Metal5 only along the B channels, so they keep the usual small reduction
-set adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# With the lane anchors (runs/r11) the B channel's spine mouth overflowed by up to two tracks on Metal3 and
+# Metal5 (126 in all, 76 of them on Metal5, which carries the crossings over the strips), so those two keep
+# more of their tracks
+set adjustments {Metal2 0.45 Metal3 0.2 Metal4 0.15 Metal5 0.05}
 dict for {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -13,8 +13,13 @@ Runs
    r06  3afa217  global route          -2.553    -640.6    -1.103   594 or 0   n/a    n/a
    r07  73acc4c  routed, sign-off      -1.702    -215      -1.537   0          0      1.030 mm2
    r08  90ec04e  repaired, sign-off    -1.161    -51.8     +0.001   0          0      1.064 mm2
+   r09  a74001e  r08 layout, flow STA  -1.161    -51.8     +0.001   n/a        n/a    n/a
+   r10  de8e977  clock tree (trial c)  -0.054    -0.17     +0.060   n/a        n/a    n/a
    ==== ======== ===================== ========= ========= ======== ========== ====== ============
 
 WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no
 failing endpoint in these runs. Hold is the worst of the fast and slow corners, judged from the clock tree on.
-From r07 on the figures are sign-off's, on extracted parasitics.
+From r07 on the figures are sign-off's, on extracted parasitics, but for r09
+(the flow's own timing of the r08 layout on its scaled extraction, for the
+correlation table) and r10 (placement trials, flow estimates; trial c was
+adopted).
