@@ -83,7 +83,8 @@ each reset.
        as phase 0
    * - ``rst_apb_n``
      - APB slave, register file, both ends of every APB handshake and the
-       core's configuration copy
+       core's configuration copy, and in the ECO revision the sticky
+       subtraction bits
      - 80 ns
      - the core runs with the reset configuration, both channels disabled,
        until CTRL is written

@@ -71,7 +71,10 @@ Registers
    0x00C   DETECT         RW     APB      0x0000_1820  [7:0] ON_GAIN, [15:8] OFF_GAIN (u4.4)
    0x010   READY          RO     APB      0            [0] core ready, synchronized into clk_apb
    0x014   STATUS         RO     core     0            [1:0] detect flag per channel,
-                                                       [3:2] reserved, read as 0
+                                                       [3:2] sticky subtraction bit per
+                                                       channel, write 1 to clear (ECO
+                                                       revision), reserved and read as 0
+                                                       (base revision)
    0x018   SYMBOLS        RO     core     0            [15:0] next index of channel 0,
                                                        [31:16] of channel 1
    0x020   OVERFLOW       RW1C   FE       0            [1:0] sticky overflow per channel
@@ -99,6 +102,17 @@ front end sends to the APB domain continuously (a new snapshot every few
 ``clk_apb`` cycles). Writing 1 to an OVERFLOW bit clears that channel's flag
 and its drop count, through a handshake into the front-end domain.
 
+STATUS differs between the revisions. In the base revision it is read-only
+and a write ends with ``apb_pslverr``. In the ECO revision bit 2 + c holds the
+sticky subtraction bit of channel c (see the Damson-EQ specification, section
+ECO revisions), and a write to STATUS is a core-domain access like a read. A 1
+in bit 2 + c clears the bit of channel c, and every other bit of the write is
+ignored. The write waits for the core's acknowledge, so the clear has taken
+effect when ``apb_pready`` rises and a read that follows returns the state
+after it. While the core is not ready the write ends with ``apb_pslverr`` and
+clears nothing. On such a write ``apb_prdata`` carries the STATUS value from
+before the clear, which APB3 leaves undefined for a write.
+
 Where requests meet
 -------------------
 
@@ -119,6 +133,11 @@ Where requests meet
    position
    core reset during an APB access to a core   the access completes with ``apb_pslverr`` = 1
    register
+   STATUS clear while the channel's detect     the bit stays 1, because a set and a clear at the
+   flag is 1 (ECO revision)                    same ``clk_core`` edge leave it set
+   STATUS clear and the detect flag rising     order is free; a flag that is 1 at or after the
+   (ECO revision)                              edge at which the clear reaches the core sets the
+                                               bit again
    =========================================== ==================================================
 
 First accepted transfer after each reset
@@ -142,3 +161,7 @@ First accepted transfer after each reset
      - A transfer that starts at the third ``clk_apb`` edge after the release
        is accepted. Samples are unaffected. The core runs with the reset
        configuration (both channels disabled) until it is written again.
+       READY passes its own two-stage synchronizer after the slave leaves
+       reset, so a core-domain register access that starts at the third edge
+       ends with ``apb_pslverr``, and one that starts at the fourth edge is
+       served.

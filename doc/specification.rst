@@ -352,7 +352,8 @@ own, so that a foreign reset asserts at once and releases synchronously.
    * - ``rst_apb_n``
      - APB slave and register file, both ends of every APB handshake and the
        core configuration copy, which returns to reset values. The core does
-       not sweep again.
+       not sweep again. In the ECO revision it also clears the sticky
+       subtraction bits.
      - 80 ns
 
 Each minimum length is four cycles of ``clk_apb``, the slowest clock that any
@@ -414,3 +415,72 @@ Floorplan and clocking
 
 The memory strips, the power grid and the clock tree plan are given in the
 Damson-EQ integration notes, sections Floorplan, Power grid and Clock tree.
+
+ECO revisions
+-------------
+
+The ECO revision is the base revision's routed database changed by script,
+and its RTL is the base RTL with the patches in ``eco/`` applied. It keeps the
+outline, pins, memory placement, power grid and clock tree of the base
+revision. The base revision carries none of the functions below.
+
+Sticky subtraction bits (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision keeps a sticky bit for each channel that records whether the
+channel's subtraction has been on since the bit was last cleared. The
+subtraction of channel c is on while its detect flag is 1, because the
+combiner then forms z from y - p for every symbol of that channel (section
+Sums). The bit of channel c is STATUS bit 2 + c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - behaviour
+   * - set
+     - at every ``clk_core`` edge at which the channel's detect flag is 1
+   * - clear
+     - a STATUS write with bit 2 + c at 1, at the ``clk_core`` edge at which
+       the write's request reaches the core; a 0 in that bit leaves it
+   * - read
+     - STATUS bit 2 + c returns the bit OR the detect flag, both taken at the
+       ``clk_core`` edge at which the read's request reaches the core
+   * - set and clear at the same edge
+     - the set wins and the bit stays 1
+   * - clear while the subtraction is on
+     - no effect, since the flag sets the bit again at the same edge; the bit
+       reads 1 until it is cleared after the flag has fallen
+   * - reset value
+     - 0
+   * - resets
+     - ``rst_core_n`` and ``rst_apb_n`` clear the bit asynchronously, and
+       ``rst_fe_n`` leaves it. A core reset also clears the flag. After an
+       APB reset the bit is set again at the first ``clk_core`` edge after the
+       reset's release in the core domain if the flag is still 1.
+   * - shortest on-time caught
+     - one ``clk_core`` cycle
+
+The detect flag changes only at the end of a pass of its own channel, and two
+passes of one channel are at least 20 cycles apart. A flag that is on for a
+single symbol is therefore on for at least 20 ``clk_core`` cycles (143 ns),
+and every on-time is caught.
+
+The bit is a ``clk_core`` register beside the flag, so an on-time cannot fall
+between the edges of the slower ``clk_apb``, which is the hazard of a level
+synchronizer for a short pulse (Damson-EQ design review, finding R2-4). The
+bit reaches ``clk_apb`` only as read data of the core register access, whose
+response is held in the core domain and captured by the APB slave after the
+acknowledge toggle has passed its two-stage synchronizer. A STATUS write
+carries its bits 3:2 the other way on the same handshake. The APB end holds
+them beside the access kind until the core acknowledges, and the core applies
+them in the cycle in which the request toggle arrives through its
+synchronizer. The write completes only after the acknowledge, so a read that
+starts after it returns the state after the clear. No synchronizer is added.
+
+The bits are reset with the core ends of the APB handshakes, so the minimum
+reset lengths in section Resets cover them. The ECO adds four flip-flops: the
+two bits on the ungated ``clk_core``, and the two held clear bits on the
+ungated ``clk_apb``, reset with the APB slave. The ID register reads the same
+in both revisions.
