@@ -145,6 +145,64 @@ interface.
      - Ports
      - every decision equals the model of the revision under test
 
+ECO revision
+------------
+
+The ECO revision's testbench is the base testbench with the patches in
+``eco/`` applied. The sign-off command takes at most twelve runs, so the
+checks of the sticky subtraction bits (ECO 2) extend existing runs rather
+than add new ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - run
+     - what it adds for ECO 2
+     - limit or bound
+   * - regs
+     - STATUS reads 0 after reset, a write before the core is ready ends with
+       ``apb_pslverr``, and a write of all ones completes and changes nothing
+       with both flags clear
+     - STATUS is no longer among the read-only registers
+   * - cw
+     - STATUS is read every 40 ``clk_apb`` cycles while the flag of channel 0
+       sets. After the stream, with the flag still on, channel 0 and then
+       both channels are cleared.
+     - the bit of channel 0 is 0 in every read that ends before the decision
+       ahead of the first flagged symbol and 1 in every read that starts after
+       the first flagged decision, it is 1 whenever the flag reads 1, channel
+       1's bit and bits 31:4 stay 0, and STATUS reads 0x5 after each clear
+   * - idle
+     - The stream stops where the flag is off after earlier flagged symbols,
+       the bit is cleared, and the next two pairs arrive back to back, so the
+       flag is on for exactly one symbol (symbol 13 of the case)
+     - the bit reads 1 before the clear and 0 after it, the two passes are one
+       symbol (20 core cycles) apart, the bit reads 1 after the one-symbol
+       on-time and 0 after the next clear
+   * - reset_core, reset_fe, reset_apb
+     - After the run, a core reset gives the taps their swept values, and with
+       adaptation off the flags follow DETECT (gains 0 set them, gains 255
+       clear them) while noise streams on both channels. With both bits set
+       and both flags clear, the run's own reset is held for 80 ns in
+       mid-traffic, with a STATUS access in the first cycle after it.
+     - core reset: the write ends with ``apb_pslverr`` and STATUS reads 0 once
+       ready; front-end reset: the read returns 0xC and clears then act per
+       channel; APB reset: a read that starts at the third ``clk_apb`` edge
+       ends with ``apb_pslverr`` and the next returns 0, and with both flags
+       on and the streams stopped, a read that starts at the fourth edge
+       returns 0xF
+   * - reset_all
+     - All three resets are applied at each of 20 core-cycle offsets of a
+       STATUS clear, from flags and bits in a random state.
+     - the configuration returns to reset values and STATUS reads 0 after the
+       core is ready
+
+Two properties are not reached from the ports. A set and a clear at the same
+core edge cannot be told from a set one edge later while the flag stays on,
+and no read is aimed at the first core cycle after the flag rises, where only
+the OR with the flag makes the bit read 1.
+
 Own checks
 ----------
 

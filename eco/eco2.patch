@@ -1,0 +1,464 @@
+diff --git a/rtl/eq_apb_regs.sv b/rtl/eq_apb_regs.sv
+index 5d67a9a..ef2f0e6 100644
+--- a/rtl/eq_apb_regs.sv
++++ b/rtl/eq_apb_regs.sv
+@@ -87,6 +87,7 @@ module eq_apb_regs #(
+   logic [31:0] local_rdata;
+   logic        core_hit;
+   logic [1:0]  core_kind;
++  logic [1:0]  core_clear;
+   logic        win_reg_hit;
+   logic        stall;
+   logic        send_access;
+@@ -104,6 +105,7 @@ module eq_apb_regs #(
+   logic [31:0] win_rdata_q_reg;
+   logic        waiting;
+   logic [1:0]  access_kind;
++  logic [1:0]  access_clear;
+ 
+   logic        core_ready_apb;
+   logic        access_req;
+@@ -113,6 +115,8 @@ module eq_apb_regs #(
+   logic        access_ack;
+   logic [31:0] response_i;
+   logic [31:0] response_q;
++  logic [1:0]  subtract_clear;
++  logic [1:0]  subtract_seen;
+ 
+   logic        config_dirty;
+   logic        config_req;
+@@ -172,6 +176,7 @@ module eq_apb_regs #(
+     local_rdata = '0;
+     core_hit    = 1'b0;
+     core_kind   = KIND_STATUS;
++    core_clear  = 2'b00;
+     win_reg_hit = 1'b0;
+     case (word_addr)
+       ADDR_ID: begin
+@@ -192,10 +197,10 @@ module eq_apb_regs #(
+         local_error = apb_pwrite;
+       end
+       ADDR_STATUS: begin
+-        local_hit   = apb_pwrite;
+-        local_error = apb_pwrite;
+-        core_hit    = ~apb_pwrite;
++        local_hit   = 1'b0;
++        core_hit    = 1'b1;
+         core_kind   = KIND_STATUS;
++        core_clear  = apb_pwrite ? apb_pwdata[3:2] : 2'b00;
+       end
+       ADDR_SYMBOLS: begin
+         local_hit   = apb_pwrite;
+@@ -257,6 +262,7 @@ module eq_apb_regs #(
+       apb_prdata      <= '0;
+       waiting         <= 1'b0;
+       access_kind     <= KIND_STATUS;
++      access_clear    <= 2'b00;
+     end else begin
+       if (apb_pready) begin
+         apb_pready  <= 1'b0;
+@@ -271,8 +277,9 @@ module eq_apb_regs #(
+           apb_pslverr <= 1'b1;
+           apb_prdata  <= '0;
+         end else if (core_hit) begin
+-          waiting     <= 1'b1;
+-          access_kind <= core_kind;
++          waiting      <= 1'b1;
++          access_kind  <= core_kind;
++          access_clear <= core_clear;
+         end else begin
+           apb_pready  <= 1'b1;
+           apb_pslverr <= 1'b0;
+@@ -470,11 +477,23 @@ module eq_apb_regs #(
+       response_i <= {symbols1, symbols0};
+       response_q <= '0;
+     end else begin
+-      response_i <= {30'd0, detect};
++      response_i <= {28'd0, subtract_seen | detect, detect};
+       response_q <= '0;
+     end
+   end
+ 
++  // subtraction seen since the last clear, per channel
++  // a set wins over a clear in the same cycle, so a clear while the subtraction is on leaves the bit set
++  assign subtract_clear = request_load ? access_clear : 2'b00;
++
++  always_ff @(posedge clk_core or negedge core_hs_rst_n) begin
++    if (!core_hs_rst_n) begin
++      subtract_seen <= 2'b00;
++    end else begin
++      subtract_seen <= detect | (subtract_seen & ~subtract_clear);
++    end
++  end
++
+   // configuration copy, apb end
+   assign config_busy = config_req ^ config_ack_apb;
+ 
+diff --git a/tb/damson_eq_tb.sv b/tb/damson_eq_tb.sv
+index 2ec6a3e..15fadf9 100644
+--- a/tb/damson_eq_tb.sv
++++ b/tb/damson_eq_tb.sv
+@@ -887,6 +887,19 @@ module damson_eq_tb;
+     apb_poll(ADDR_READY, 32'h1, 32'h1, limit_us, "core ready");
+   endtask
+ 
++  // STATUS: detect flags in bits 1:0, sticky subtraction bits in bits 3:2
++  task automatic status_expect(input logic [3:0] expected, input string what);
++    apb_expect(ADDR_STATUS, {28'h0, expected}, 32'hFFFF_FFFF, what);
++  endtask
++
++  // the other bits of the write are random, since STATUS ignores them
++  task automatic status_clear(input logic [1:0] channels);
++    logic [31:0] value;
++    value = random_next();
++    value[3:2] = channels;
++    apb_write(ADDR_STATUS, value);
++  endtask
++
+   // tap window
+ 
+   task automatic window_read(input logic [11:0] window_address, output logic [31:0] word_i,
+@@ -1180,6 +1193,9 @@ module damson_eq_tb;
+     bit needed [2];
+     logic [31:0] status;
+     real power;
++    int first_on;
++    int decisions_before;
++    bit seen_sticky;
+     found_bound = 1'b0;
+     found_window = 1'b0;
+     handle = $fopen("tests/cases/cw/case.txt", "r");
+@@ -1218,19 +1234,46 @@ module damson_eq_tb;
+     end
+     if (!needed[0])
+       fail("cw case: channel 0 never holds the detect flag for 50 symbols in ch0_detect.hex");
++    first_on = -1;
++    for (int k = expect_count[0] - 1; k >= 0; k--)
++      if (detect_word(0, k) == 2'b01)
++        first_on = k;
++    seen_sticky = 1'b0;
++
++    // the flag is off until the pass of decision first_on - 1 ends, and on from then
+     while (expect_position[0] < expect_count[0]) begin
++      decisions_before = expect_position[0];
+       apb_read(ADDR_STATUS, status);
+-      if (status[3:2] != 2'b00)
+-        fail($sformatf("STATUS reserved bits read %b", status[3:2]));
++      if (status[31:4] != 28'h0 || status[3])
++        fail($sformatf("STATUS reads %08h: unused bits or the sticky bit of channel 1 set", status));
++      if (status[0] && !status[2])
++        fail($sformatf("STATUS reads %08h: the flag of channel 0 is set and its sticky bit is not", status));
++      if (status[2] && expect_position[0] < first_on)
++        fail($sformatf("sticky bit of channel 0 set before decision %0d, the first under the flag, had left",
++                       first_on - 1));
++      if (!status[2] && decisions_before > first_on)
++        fail($sformatf("sticky bit of channel 0 clear in a read after decision %0d, which was under the flag",
++                       first_on));
+       seen[0] |= status[0];
+       seen[1] |= status[1];
++      seen_sticky |= status[2];
+       repeat (40) @(posedge clk_apb);
+     end
+     finish_stream_case(500.0);
+     if (!seen[0])
+       fail("channel 0 detect flag never seen set in STATUS");
++    if (!seen_sticky)
++      fail("channel 0 sticky bit never seen set in STATUS");
+     if (seen[1])
+       fail("channel 1 detect flag set without samples");
++
++    // the flag stays on after the last symbol, so every clear meets a set in the same cycle
++    status_expect(4'h5, "cw: flag and sticky bit of channel 0 after the stream");
++    status_clear(2'b01);
++    status_expect(4'h5, "cw: clear of channel 0 while its subtraction is on");
++    status_clear(2'b11);
++    status_expect(4'h5, "cw: clear of both channels while channel 0 subtracts");
++    note($sformatf("cw: sticky bit set from decision %0d, clears while the flag is on left it set", first_on));
+     if (window > expect_count[0] || window <= 0)
+       fail($sformatf("error power window %0d does not fit %0d symbols", window, expect_count[0]));
+     power = 0.0;
+@@ -1256,15 +1299,55 @@ module damson_eq_tb;
+ 
+   task automatic run_idle();
+     int position;
++    int single;
++    bit earlier;
++    realtime spacing;
+     load_case("idle", 1'b0);
+     if (!have_channel[0] || have_channel[1])
+       fail("idle case needs samples on channel 0 only");
++
++    // first symbol s under the flag alone, with the flag on somewhere before s - 1
++    single = -1;
++    earlier = 1'b0;
++    for (int k = 2; k + 1 < expect_count[0] && single < 0; k++) begin
++      earlier |= detect_word(0, k - 2) == 2'b01;
++      if (earlier && detect_word(0, k - 1) == 2'b00 && detect_word(0, k) == 2'b01 && detect_word(0, k + 1) == 2'b00)
++        single = k;
++    end
++    if (single < 0)
++      fail("idle case: no symbol alone under the detect flag in ch0_detect.hex");
++
+     power_up();
+     write_config(case_ctrl, case_step, case_detect);
+     #1000.0;
+     monitor_model(0, 0, expect_count[0]);
+     monitor_mode[1] = MONITOR_FORBID;
+-    position = 0;
++
++    // up to decision s - 2 the flag ends off, after earlier symbols under it
++    push_samples(0, 0, 2 * (single - 1));
++    rate[0] = rate_for(1.3);
++    wait_decisions(0, single - 1, 100.0);
++    repeat (4 * PASS_CYCLES) @(posedge clk_core);
++    status_expect(4'h4, "idle: flag off after earlier symbols under it");
++    status_clear(2'b01);
++    status_expect(4'h0, "idle: clear while the subtraction is off");
++
++    // pairs s - 1 and s back to back: the flag is on from the end of pass s - 1 to the end of pass s
++    rate[0] = 0;
++    push_samples(0, 2 * (single - 1), 4);
++    burst[0] = 4;
++    wait_decisions(0, single + 1, 100.0);
++    repeat (4 * PASS_CYCLES) @(posedge clk_core);
++    spacing = decision_time0[single] - decision_time0[single - 1];
++    if (spacing > (2.0 * PASS_CYCLES + 0.5) * core_period)
++      fail($sformatf("idle: decisions %0d and %0d are %0.1f ns apart, more than one symbol at the scheduled rate",
++                     single - 1, single, spacing));
++    status_expect(4'h4, "idle: sticky bit after one symbol under the flag");
++    status_clear(2'b01);
++    status_expect(4'h0, "idle: clear after the one-symbol on-time");
++    note($sformatf("idle: flag on for symbol %0d alone, %0.1f ns between passes, caught by the sticky bit", single,
++                   spacing));
++    position = single + 1;
+     while (position < expect_count[0]) begin
+       int chunk;
+       chunk = random_range(10, 60);
+@@ -1362,6 +1445,120 @@ module damson_eq_tb;
+     apb_expect(ADDR_OVERFLOW, 32'h0, 32'h3, "no overflow after core reset");
+   endtask
+ 
++  // random samples at a fraction of the line rate, with their decisions unchecked
++  task automatic stream_noise(input int channel, input int count, input real factor);
++    for (int k = 0; k < count; k++) begin
++      if (channel == 0)
++        queue0.push_back(24'(random_next()));
++      else
++        queue1.push_back(24'(random_next()));
++    end
++    rate[channel] = rate_for(factor);
++  endtask
++
++  // a core reset and its sweep clear the taps, and with adaptation off the predictor stays at zero,
++  // so Sr equals Sp and DETECT alone sets both flags (gains 0) or clears them (gains 255)
++  task automatic flags_from_detect(input string what);
++    monitor_mode[0] = MONITOR_OFF;
++    monitor_mode[1] = MONITOR_OFF;
++    clear_source(0);
++    clear_source(1);
++    rst_core_n = 1'b0;
++    monitor_core_reset();
++    #100.0;
++    rst_core_n = 1'b1;
++    wait_ready(30.0);
++    write_config(32'h0005_0003, RESET_STEP, 32'h0000_0000);
++    stream_noise(0, 4000, 0.9);
++    stream_noise(1, 4000, 0.9);
++    apb_poll(ADDR_STATUS, 32'hF, 32'hF, 20.0, {what, ": both flags set with gains 0"});
++    apb_write(ADDR_DETECT, 32'h0000_FFFF);
++    apb_poll(ADDR_STATUS, 32'hC, 32'hF, 20.0, {what, ": flags clear with gains 255, sticky bits kept"});
++  endtask
++
++  // sticky bits across one reset alone in mid-traffic, with an access in the first cycle after it
++  task automatic sticky_reset_check(input string which);
++    logic [31:0] data;
++    bit error;
++    int waits;
++    flags_from_detect({which, " reset"});
++    #(real'(random_range(0, 1000)));
++    if (which == "core") begin
++      rst_core_n = 1'b0;
++      monitor_core_reset();
++      #80.0;
++      fork
++        apb_access(1'b1, ADDR_STATUS, 32'hC, 1'b1, data, error, waits);
++        begin
++          @(posedge clk_apb);
++          #0.2;
++          rst_core_n = 1'b1;
++        end
++      join
++      if (!error)
++        fail("core reset: STATUS write in the first clk_apb cycle after it ended without apb_pslverr");
++      wait_ready(30.0);
++      status_expect(4'h0, "sticky bits after a core reset");
++      apb_write(ADDR_DETECT, 32'h0000_0000);
++      apb_poll(ADDR_STATUS, 32'hF, 32'hF, 20.0, "flags and sticky bits set again after the core reset");
++    end else if (which == "front-end") begin
++      rst_fe_n = 1'b0;
++      #80.0;
++      fork
++        apb_access(1'b0, ADDR_STATUS, 32'h0, 1'b1, data, error, waits);
++        begin
++          @(posedge clk_apb);
++          #0.2;
++          rst_fe_n = 1'b1;
++        end
++      join
++      if (error || data !== 32'hC)
++        fail($sformatf("front-end reset: STATUS read in the first clk_apb cycle after it gave %08h, apb_pslverr %0d",
++                       data, error));
++      status_clear(2'b10);
++      status_expect(4'h4, "clear of channel 1 after a front-end reset");
++      status_clear(2'b01);
++      status_expect(4'h0, "clear of channel 0 after a front-end reset");
++    end else begin
++      rst_apb_n = 1'b0;
++      #80.0;
++      @(posedge clk_apb);
++      #0.2;
++      rst_apb_n = 1'b1;
++      @(posedge clk_apb);
++      @(posedge clk_apb);
++      apb_access(1'b0, ADDR_STATUS, 32'h0, 1'b0, data, error, waits);
++      if (!error || data !== 32'h0)
++        fail($sformatf("APB reset: STATUS read starting at the third clk_apb edge after it gave %08h, apb_pslverr %0d, while READY is still 0",
++                       data, error));
++      apb_access(1'b0, ADDR_STATUS, 32'h0, 1'b0, data, error, waits);
++      if (error || data !== 32'h0)
++        fail($sformatf("APB reset: STATUS read after READY rose gave %08h, apb_pslverr %0d", data, error));
++
++      // with the flags on and no pass left to clear them under the reset gains, an APB reset clears
++      // the bits and the flags set them again at once
++      write_config(32'h0005_0003, RESET_STEP, 32'h0000_0000);
++      apb_poll(ADDR_STATUS, 32'hF, 32'hF, 20.0, "flags set again after the APB reset");
++      clear_source(0);
++      clear_source(1);
++      #2000.0;
++      status_expect(4'hF, "flags and sticky bits with the streams stopped");
++      rst_apb_n = 1'b0;
++      #80.0;
++      @(posedge clk_apb);
++      #0.2;
++      rst_apb_n = 1'b1;
++      repeat (3) @(posedge clk_apb);
++      apb_access(1'b0, ADDR_STATUS, 32'h0, 1'b0, data, error, waits);
++      if (error || data !== 32'hF)
++        fail($sformatf("APB reset with both flags on: STATUS read starting at the fourth clk_apb edge gave %08h, apb_pslverr %0d",
++                       data, error));
++    end
++    note($sformatf("%s reset: sticky bits behave as specified", which));
++    clear_source(0);
++    clear_source(1);
++  endtask
++
+   task automatic run_reset_core();
+     int pairs [3];
+     int firsts [3];
+@@ -1404,6 +1601,7 @@ module damson_eq_tb;
+     wait_decisions(1, expect_count[1], 200.0);
+     repeat (40 * PASS_CYCLES) @(posedge clk_core);
+     apb_expect(ADDR_DROPS, 32'h0004_0004, 32'hFFFF_FFFF, "drops after both core resets");
++    sticky_reset_check("core");
+   endtask
+ 
+   // channel 1 streams the identity pattern with adaptation off
+@@ -1524,6 +1722,7 @@ module damson_eq_tb;
+     identity_tail(1, 100.0);
+     note($sformatf("reset_fe: channel 1 lost %0d pairs to the two flushes", identity_missing[1]));
+     apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "no drops after the front-end resets");
++    sticky_reset_check("front-end");
+   endtask
+ 
+   task automatic apb_reset_cycle(input int reset_number, input logic [31:0] ctrl, input int writes);
+@@ -1616,6 +1815,7 @@ module damson_eq_tb;
+     identity_tail(1, 100.0);
+     note($sformatf("reset_apb: channel 1 discarded %0d pairs while disabled", identity_missing[1]));
+     apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "no drops after the APB resets");
++    sticky_reset_check("APB");
+   endtask
+ 
+   // all resets together at their minimum length, at each core-cycle offset of a configuration transfer
+@@ -1691,6 +1891,46 @@ module damson_eq_tb;
+       apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "DROPS after the stream");
+     end
+     note("reset_all: 24 core-cycle offsets passed");
++
++    // all resets during a STATUS clear, at each core-cycle offset of its handshake, from flags and
++    // sticky bits in a random state
++    monitor_mode[0] = MONITOR_OFF;
++    monitor_mode[1] = MONITOR_OFF;
++    for (int offset = 0; offset < 20; offset++) begin
++      write_config(32'h0005_0003, RESET_STEP, random_range(0, 1) == 0 ? 32'h0000_0000 : 32'h0000_FFFF);
++      stream_noise(0, 200, 0.5 + 0.1 * random_range(0, 8));
++      stream_noise(1, 200, 0.5 + 0.1 * random_range(0, 8));
++      #(real'(random_range(0, 3000)));
++      if (random_range(0, 1) == 0)
++        apb_write(ADDR_DETECT, random_range(0, 1) == 0 ? 32'h0000_0000 : 32'h0000_FFFF);
++      fork
++        apb_access(1'b1, ADDR_STATUS, 32'hC, 1'b1, data, error, waits);
++        begin
++          wait_access_phase();
++          repeat (offset) @(posedge clk_core);
++          #(0.3 + 0.1 * real'(random_range(0, 30)));
++          rst_core_n = 1'b0;
++          rst_fe_n = 1'b0;
++          rst_apb_n = 1'b0;
++          apb_abort = 1'b1;
++          clear_source(0);
++          clear_source(1);
++          monitor_core_reset();
++        end
++      join
++      #80.0;
++      rst_core_n = 1'b1;
++      #(real'(random_range(0, 40)));
++      rst_fe_n = 1'b1;
++      rst_apb_n = 1'b1;
++      apb_abort = 1'b0;
++      repeat (3) @(posedge clk_apb);
++      expect_config(RESET_CTRL, RESET_STEP, RESET_DETECT, $sformatf("configuration after all resets in a STATUS clear, offset %0d",
++                                                                  offset));
++      wait_ready(30.0);
++      status_expect(4'h0, $sformatf("STATUS after all resets in a STATUS clear, offset %0d", offset));
++    end
++    note("reset_all: 20 core-cycle offsets of a STATUS clear passed");
+   endtask
+ 
+   // the full buffer drains before channel 0 resumes, so no pair after the burst can be dropped
+@@ -1907,12 +2147,12 @@ module damson_eq_tb;
+     int waits;
+     logic [11:0] unmapped [12];
+     logic [11:0] apb_registers [10];
+-    logic [11:0] read_only [7];
++    logic [11:0] read_only [6];
+     unmapped = '{12'h01C, 12'h028, 12'h02C, 12'h030, 12'h03C, 12'h058, 12'h05C, 12'h080, 12'h100, 12'h400,
+                  12'h800, 12'hFFC};
+     apb_registers = '{ADDR_ID, ADDR_CTRL, ADDR_STEP, ADDR_DETECT, ADDR_READY, ADDR_WIN_ADDR, ADDR_WIN_WDATA_I,
+                       ADDR_WIN_WDATA_Q, ADDR_WIN_RDATA_I, ADDR_WIN_RDATA_Q};
+-    read_only = '{ADDR_ID, ADDR_READY, ADDR_STATUS, ADDR_SYMBOLS, ADDR_DROPS, ADDR_WIN_RDATA_I, ADDR_WIN_RDATA_Q};
++    read_only = '{ADDR_ID, ADDR_READY, ADDR_SYMBOLS, ADDR_DROPS, ADDR_WIN_RDATA_I, ADDR_WIN_RDATA_Q};
+ 
+     rst_core_n = 1'b0;
+     rst_fe_n = 1'b0;
+@@ -1927,6 +2167,7 @@ module damson_eq_tb;
+     if (error || data !== 32'h0)
+       fail($sformatf("READY at the first access after reset reads %08h, apb_pslverr %0d", data, error));
+     apb_expect_error(1'b0, ADDR_STATUS, 32'h0, "STATUS previous the core is ready");
++    apb_expect_error(1'b1, ADDR_STATUS, 32'hF, "STATUS write previous the core is ready");
+     apb_expect_error(1'b0, ADDR_SYMBOLS, 32'h0, "SYMBOLS previous the core is ready");
+     apb_expect_error(1'b1, ADDR_WIN_CMD, 32'h1, "WIN_CMD previous the core is ready");
+     apb_expect(ADDR_ID, RESET_ID, 32'hFFFF_FFFF, "ID reset value");
+@@ -1977,6 +2218,12 @@ module damson_eq_tb;
+       apb_expect(read_only[k], previous, 32'hFFFF_FFFF, "read-only register after a write");
+     end
+ 
++    // STATUS takes writes, and ones in the flag and unused bits change nothing
++    apb_access(1'b1, ADDR_STATUS, 32'hFFFF_FFFF, 1'b1, data, error, waits);
++    if (error || waits < 1)
++      fail($sformatf("STATUS write: apb_pslverr %0d after %0d waits", error, waits));
++    status_expect(4'h0, "STATUS after writing ones with no subtraction");
++
+     write_config(RESET_CTRL | 32'h3, RESET_STEP, RESET_DETECT);
+     foreach (unmapped[k]) begin
+       apb_expect_error(1'b0, unmapped[k], 32'h0, "unmapped read");
