@@ -176,10 +176,12 @@ than add new ones.
    * - idle
      - The stream stops where the flag is off after earlier flagged symbols,
        the bit is cleared, and the next two pairs arrive back to back, so the
-       flag is on for exactly one symbol (symbol 13 of the case)
-     - the bit reads 1 before the clear and 0 after it, the two passes are one
-       symbol (20 core cycles) apart, the bit reads 1 after the one-symbol
-       on-time and 0 after the next clear
+       flag is on for exactly one symbol (symbol 13 of the case). The bit is
+       cleared again and, with no access in between, the next two pairs give
+       a second one-symbol on-time (symbol 15).
+     - the bit reads 1 before the first clear and 0 after it, the two passes
+       are one symbol (20 core cycles) apart, the bit reads 1 after each
+       one-symbol on-time and 0 after the last clear
    * - reset_core, reset_fe, reset_apb
      - After the run, a core reset gives the taps their swept values, and with
        adaptation off the flags follow DETECT (gains 0 set them, gains 255

@@ -95,7 +95,7 @@ index 5d67a9a..ef2f0e6 100644
    assign config_busy = config_req ^ config_ack_apb;
  
 diff --git a/tb/damson_eq_tb.sv b/tb/damson_eq_tb.sv
-index 2ec6a3e..15fadf9 100644
+index 2ec6a3e..164ac17 100644
 --- a/tb/damson_eq_tb.sv
 +++ b/tb/damson_eq_tb.sv
 @@ -887,6 +887,19 @@ module damson_eq_tb;
@@ -177,7 +177,7 @@ index 2ec6a3e..15fadf9 100644
      if (window > expect_count[0] || window <= 0)
        fail($sformatf("error power window %0d does not fit %0d symbols", window, expect_count[0]));
      power = 0.0;
-@@ -1256,15 +1299,55 @@ module damson_eq_tb;
+@@ -1256,15 +1299,65 @@ module damson_eq_tb;
  
    task automatic run_idle();
      int position;
@@ -188,16 +188,17 @@ index 2ec6a3e..15fadf9 100644
      if (!have_channel[0] || have_channel[1])
        fail("idle case needs samples on channel 0 only");
 +
-+    // first symbol s under the flag alone, with the flag on somewhere before s - 1
++    // symbols s and s + 2 under the flag alone, with the flag on somewhere before s - 1
 +    single = -1;
 +    earlier = 1'b0;
-+    for (int k = 2; k + 1 < expect_count[0] && single < 0; k++) begin
++    for (int k = 2; k + 3 < expect_count[0] && single < 0; k++) begin
 +      earlier |= detect_word(0, k - 2) == 2'b01;
-+      if (earlier && detect_word(0, k - 1) == 2'b00 && detect_word(0, k) == 2'b01 && detect_word(0, k + 1) == 2'b00)
++      if (earlier && detect_word(0, k - 1) == 2'b00 && detect_word(0, k) == 2'b01 && detect_word(0, k + 1) == 2'b00
++          && detect_word(0, k + 2) == 2'b01 && detect_word(0, k + 3) == 2'b00)
 +        single = k;
 +    end
 +    if (single < 0)
-+      fail("idle case: no symbol alone under the detect flag in ch0_detect.hex");
++      fail("idle case: no two symbols alone under the detect flag, one symbol apart, in ch0_detect.hex");
 +
      power_up();
      write_config(case_ctrl, case_step, case_detect);
@@ -226,15 +227,24 @@ index 2ec6a3e..15fadf9 100644
 +      fail($sformatf("idle: decisions %0d and %0d are %0.1f ns apart, more than one symbol at the scheduled rate",
 +                     single - 1, single, spacing));
 +    status_expect(4'h4, "idle: sticky bit after one symbol under the flag");
++
++    // the same for symbol s + 2, with no access between the clear and the on-time, so a clear that
++    // lasted beyond its own request would show
++    status_clear(2'b01);
++    push_samples(0, 2 * (single + 1), 4);
++    burst[0] = 4;
++    wait_decisions(0, single + 3, 100.0);
++    repeat (4 * PASS_CYCLES) @(posedge clk_core);
++    status_expect(4'h4, "idle: sticky bit after a clear and a second one-symbol on-time");
 +    status_clear(2'b01);
 +    status_expect(4'h0, "idle: clear after the one-symbol on-time");
-+    note($sformatf("idle: flag on for symbol %0d alone, %0.1f ns between passes, caught by the sticky bit", single,
-+                   spacing));
-+    position = single + 1;
++    note($sformatf("idle: flag on for symbols %0d and %0d alone, %0.1f ns between passes, caught by the sticky bit",
++                   single, single + 2, spacing));
++    position = single + 3;
      while (position < expect_count[0]) begin
        int chunk;
        chunk = random_range(10, 60);
-@@ -1362,6 +1445,120 @@ module damson_eq_tb;
+@@ -1362,6 +1455,120 @@ module damson_eq_tb;
      apb_expect(ADDR_OVERFLOW, 32'h0, 32'h3, "no overflow after core reset");
    endtask
  
@@ -355,7 +365,7 @@ index 2ec6a3e..15fadf9 100644
    task automatic run_reset_core();
      int pairs [3];
      int firsts [3];
-@@ -1404,6 +1601,7 @@ module damson_eq_tb;
+@@ -1404,6 +1611,7 @@ module damson_eq_tb;
      wait_decisions(1, expect_count[1], 200.0);
      repeat (40 * PASS_CYCLES) @(posedge clk_core);
      apb_expect(ADDR_DROPS, 32'h0004_0004, 32'hFFFF_FFFF, "drops after both core resets");
@@ -363,7 +373,7 @@ index 2ec6a3e..15fadf9 100644
    endtask
  
    // channel 1 streams the identity pattern with adaptation off
-@@ -1524,6 +1722,7 @@ module damson_eq_tb;
+@@ -1524,6 +1732,7 @@ module damson_eq_tb;
      identity_tail(1, 100.0);
      note($sformatf("reset_fe: channel 1 lost %0d pairs to the two flushes", identity_missing[1]));
      apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "no drops after the front-end resets");
@@ -371,7 +381,7 @@ index 2ec6a3e..15fadf9 100644
    endtask
  
    task automatic apb_reset_cycle(input int reset_number, input logic [31:0] ctrl, input int writes);
-@@ -1616,6 +1815,7 @@ module damson_eq_tb;
+@@ -1616,6 +1825,7 @@ module damson_eq_tb;
      identity_tail(1, 100.0);
      note($sformatf("reset_apb: channel 1 discarded %0d pairs while disabled", identity_missing[1]));
      apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "no drops after the APB resets");
@@ -379,7 +389,7 @@ index 2ec6a3e..15fadf9 100644
    endtask
  
    // all resets together at their minimum length, at each core-cycle offset of a configuration transfer
-@@ -1691,6 +1891,46 @@ module damson_eq_tb;
+@@ -1691,6 +1901,46 @@ module damson_eq_tb;
        apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "DROPS after the stream");
      end
      note("reset_all: 24 core-cycle offsets passed");
@@ -426,7 +436,7 @@ index 2ec6a3e..15fadf9 100644
    endtask
  
    // the full buffer drains before channel 0 resumes, so no pair after the burst can be dropped
-@@ -1907,12 +2147,12 @@ module damson_eq_tb;
+@@ -1907,12 +2157,12 @@ module damson_eq_tb;
      int waits;
      logic [11:0] unmapped [12];
      logic [11:0] apb_registers [10];
@@ -441,7 +451,7 @@ index 2ec6a3e..15fadf9 100644
  
      rst_core_n = 1'b0;
      rst_fe_n = 1'b0;
-@@ -1927,6 +2167,7 @@ module damson_eq_tb;
+@@ -1927,6 +2177,7 @@ module damson_eq_tb;
      if (error || data !== 32'h0)
        fail($sformatf("READY at the first access after reset reads %08h, apb_pslverr %0d", data, error));
      apb_expect_error(1'b0, ADDR_STATUS, 32'h0, "STATUS previous the core is ready");
@@ -449,7 +459,7 @@ index 2ec6a3e..15fadf9 100644
      apb_expect_error(1'b0, ADDR_SYMBOLS, 32'h0, "SYMBOLS previous the core is ready");
      apb_expect_error(1'b1, ADDR_WIN_CMD, 32'h1, "WIN_CMD previous the core is ready");
      apb_expect(ADDR_ID, RESET_ID, 32'hFFFF_FFFF, "ID reset value");
-@@ -1977,6 +2218,12 @@ module damson_eq_tb;
+@@ -1977,6 +2228,12 @@ module damson_eq_tb;
        apb_expect(read_only[k], previous, 32'hFFFF_FFFF, "read-only register after a write");
      end
  
