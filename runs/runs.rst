@@ -15,6 +15,7 @@ Runs
    r08  90ec04e  repaired, sign-off    -1.161    -51.8     +0.001   0          0      1.064 mm2
    r09  a74001e  r08 layout, flow STA  -1.161    -51.8     +0.001   n/a        n/a    n/a
    r10  de8e977  clock tree (trial c)  -0.054    -0.17     +0.060   n/a        n/a    n/a
+   e2-1 dde1df9  ECO 2 synthesis       n/a       n/a       n/a      n/a        n/a    n/a
    ==== ======== ===================== ========= ========= ======== ========== ====== ============
 
 WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no
