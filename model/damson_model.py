@@ -10,6 +10,10 @@ PRED_TAPS = 8
 COMBINER = 7
 MAIN_TAP_WORD = 0x4000_0000
 
+# impulse freeze of the ECO revision: three decision distances of 2048 in units of z
+FREEZE_THRESHOLD = 3 * 2048
+FREEZE_SYMBOLS = 8
+
 
 def round_shift(value, shift):
     return (value + (1 << (shift - 1))) >> shift
@@ -138,6 +142,7 @@ class Decision:
     prediction_error: tuple
     y: tuple
     p: tuple
+    frozen: bool = False
 
 
 @dataclass
@@ -157,16 +162,25 @@ class ChannelState:
     residual_power: int = 0
     error_power: int = 0
     detect: int = 0
+    freeze_count: int = 0
+    last_frozen: bool = False
+
+
+def beyond_threshold(error):
+    return any(value >= FREEZE_THRESHOLD or value < -FREEZE_THRESHOLD for value in error)
 
 
 class DamsonModel:
     """Both channels of one block. Calls between passes stand for the
-    moments between passes at which the APB window or a reset acts."""
+    moments between passes at which the APB window or a reset acts.
+    impulse_freeze selects the ECO revision's freeze of adaptation after a
+    slicer error beyond three decision distances."""
 
-    def __init__(self, config=None, lanes=4):
+    def __init__(self, config=None, lanes=4, impulse_freeze=False):
         if lanes not in (3, 4, 5):
             raise ValueError("LANES must be 3, 4 or 5")
         self.lanes = lanes
+        self.impulse_freeze = impulse_freeze
         self.slots = slot_map(lanes)
         self.slot_count = len(self.slots[0])
         self.place = {}
@@ -269,7 +283,7 @@ class DamsonModel:
             lane_p.append(tuple(saturate(round_shift(v, 10), 20) for v in acc_p))
 
         # delayed update of the lane taps with the error of symbol n-1
-        if state.index > 0:
+        if state.index > 0 and not state.last_frozen:
             for lane, walk in enumerate(self.slots):
                 for slot, tap in enumerate(walk):
                     if tap is None:
@@ -311,8 +325,15 @@ class DamsonModel:
         prediction_error_stored = tuple(saturate(round_shift(v, 4), 11) for v in prediction_error)
         soft = tuple(saturate(round_shift(v, 5), 10) for v in z)
 
+        # impulse freeze: this symbol's error and the next seven update nothing
+        if self.impulse_freeze and beyond_threshold(error):
+            state.freeze_count = FREEZE_SYMBOLS
+        elif state.freeze_count > 0:
+            state.freeze_count -= 1
+        frozen = state.freeze_count > 0
+
         result = Decision(channel, state.index & 0xFFFF, state.detect, soft, z, decision, error,
-                          residual, prediction_error, y, p)
+                          residual, prediction_error, y, p, frozen)
 
         # first-tap products for symbol n+1 use b0 and w0 before this symbol's update
         dfe_operand = (decision[0] << 6, decision[1] << 6)
@@ -322,12 +343,12 @@ class DamsonModel:
         next_predictor_product = tuple(round_shift(v, 10) for v in complex_product(w0, residual))
 
         # first taps take the error of symbol n with their operand of symbol n
-        if adapt:
+        if adapt and not frozen:
             previous_decision = state.decisions[0]
             delta = update_term(error, (previous_decision[0] << 6, previous_decision[1] << 6))
             for axis in (0, 1):
                 state.first_dfe[axis] = saturate(state.first_dfe[axis] - (delta[axis] << config.dfe_step), 32)
-        if predictor_adapt:
+        if predictor_adapt and not frozen:
             delta = update_term(prediction_error, state.residuals[0])
             for axis in (0, 1):
                 state.first_predictor[axis] = saturate(
@@ -341,6 +362,7 @@ class DamsonModel:
         state.residuals = [residual] + state.residuals[:PRED_TAPS - 1]
         state.last_error = error
         state.last_prediction_error = prediction_error
+        state.last_frozen = frozen
 
         # detect flag, in force from the next symbol
         alpha = config.alpha
@@ -419,13 +441,14 @@ def main():
     parser.add_argument("--splice", default="",
                         help="segments as R:first_sample:pairs or K:first_sample:pairs, comma separated"
                              " (R resets the core first, K keeps the state)")
+    parser.add_argument("--impulse-freeze", action="store_true", help="the ECO revision's impulse freeze")
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
 
     config = Config()
     if arguments.config:
         config = Config(*read_hex(arguments.config)[:3])
-    model = DamsonModel(config, arguments.lanes)
+    model = DamsonModel(config, arguments.lanes, arguments.impulse_freeze)
     samples = [unpack_sample(word) for word in read_hex(arguments.samples)]
     segments = None
     if arguments.splice:
@@ -436,7 +459,7 @@ def main():
     for decision in run_stream(model, arguments.channel, samples, segments):
         if arguments.verbose:
             print(f"{decision.index:5d} {decision.detect} z={decision.z} d={decision.decision} "
-                  f"e={decision.error} p={decision.p}")
+                  f"e={decision.error} p={decision.p}{' frozen' if decision.frozen else ''}")
         else:
             print(f"{pack_soft(decision.soft):05x}")
     return 0

@@ -217,6 +217,48 @@ def test_window_timing():
     assert first[200].z == base[200].z and first[201].z != base[201].z
 
 
+def test_impulse_freeze():
+    """checks: the freeze threshold lies at three decision distances either side
+    (6143 and -6144 pass, 6144 and -6145 freeze); on the impulse source a
+    symbol is frozen exactly when one of its last eight errors, its own
+    included, was beyond the threshold; no tap word changes over a frozen
+    stretch; and the option off gives the base revision's results"""
+    assert not model.beyond_threshold((6143, 0)) and model.beyond_threshold((6144, 0))
+    assert not model.beyond_threshold((0, -6144)) and model.beyond_threshold((0, -6145))
+
+    _, samples = gen_cases.make_stream(gen_cases.SOURCES["impulse0"])
+    config = model.Config(*gen_cases.CASE_CONFIG["impulse"])
+    symbols = 600
+    base = model.run_stream(model.DamsonModel(config), 0, samples[:2 * symbols])
+    off = model.run_stream(model.DamsonModel(config, impulse_freeze=False), 0, samples[:2 * symbols])
+    assert [item.soft for item in off] == [item.soft for item in base]
+    assert not any(item.frozen for item in off)
+
+    block = model.DamsonModel(config, impulse_freeze=True)
+    images = []
+
+    def record(done):
+        return lambda model_block, channel: images.append((done, model_block.window_image(channel)))
+
+    events = {done: record(done) for done in range(1, symbols)}
+    frozen = model.run_stream(block, 0, samples[:2 * symbols], events=events)
+    images = dict(images)
+    beyond = [model.beyond_threshold(item.error) for item in frozen]
+    assert sum(beyond) > 2, "the impulse source gives too few impulses"
+    for n, item in enumerate(frozen):
+        assert item.frozen == any(beyond[max(0, n - 7):n + 1]), f"symbol {n}"
+
+    # images[k] is taken after k symbols: first taps hold over passes n to n + 7, lane taps over n + 1 to n + 8
+    stretches = 0
+    for n in range(1, symbols - 10):
+        if all(item.frozen for item in frozen[n:n + 8]) and n + 9 in images:
+            assert images[n][-2:] == images[n + 8][-2:], f"first taps moved in the freeze from symbol {n}"
+            assert images[n + 1][:-2] == images[n + 9][:-2], f"lane taps moved in the freeze from symbol {n}"
+            stretches += 1
+    assert stretches > 0, "no frozen stretch of eight symbols"
+    assert [item.soft for item in frozen] != [item.soft for item in base]
+
+
 def test_generated_cases_current():
     """checks: tests/cases equals a fresh run of model/gen_cases.py"""
     result = subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), "--check"],
