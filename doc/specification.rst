@@ -409,6 +409,80 @@ them, so later runs and both ECO revisions keep the same outline.
    * - die
      - 1,939.20 x 2,513.70 um (4.875 mm²)
 
+ECO revisions
+-------------
+
+The base revision is the design described above. The ECO revision adds two
+functional changes, each kept as a patch of the base RTL and testbench
+(``eco/``) that the build applies to a copy: the subtraction status bit
+first and the impulse freeze on top of it. Ports and the register map are the
+same in both revisions.
+
+Impulse freeze
+~~~~~~~~~~~~~~
+
+An impulse is a symbol whose slicer error lies beyond three decision
+distances on either axis. The decision distance is the spacing of the
+decision levels, 2.0 or 2048 units of z, and the test keeps the half-open
+convention of the decision regions:
+
+* impulse when ``eI >= 6144``, ``eI < -6144``, ``eQ >= 6144`` or
+  ``eQ < -6144`` (e as defined under Sums, in units of 2^-10)
+
+Only the outer decision levels (d = 15 or -15) can give such an error, so the
+test is equal to ``z >>> 10 >= 21`` or ``z >>> 10 < -21`` on either axis,
+which the slicer takes from the bits that it already receives.
+
+An impulse in symbol n of a channel freezes that channel's adaptation for
+eight of its symbols. The updates with the errors of symbols n to n+7 are
+skipped, in every lane tap (FFE, DFE and predictor) and in both first taps
+in the combiner. The impulse's own error therefore changes no tap. The first
+taps skip the updates of passes n to n+7, the lane taps those of passes n+1
+to n+8, and the update with the error of symbol n+8 is made as usual. A
+skipped update leaves the word unchanged, as under Adaptation.
+
+.. list-table:: Impulse freeze rules
+   :header-rows: 1
+   :widths: 35 65
+
+   * - event
+     - outcome
+   * - impulse in symbol n
+     - the errors of symbols n to n+7 update nothing
+   * - further impulse in symbol m during a freeze
+     - the count restarts, and the errors up to symbol m+7 update nothing
+   * - symbols of the other channel
+     - neither counted nor frozen
+   * - no pass (channel idle or disabled)
+     - the freeze waits, since it counts the channel's own symbols
+   * - adaptation enable 0 at the impulse or during the freeze
+     - impulses are detected and counted all the same, and an update needs
+       both the enable and no freeze
+   * - window read or write during a freeze
+     - served as at any other time. A written word stays as written until
+       the freeze ends, and no access starts, ends or extends a freeze.
+   * - ``rst_core_n``
+     - ends the freeze of both channels
+   * - ``rst_fe_n``, ``rst_apb_n``
+     - leave the freeze and its count as they are
+
+Decisions, soft values, residuals, the detect flag and its smoothed powers are
+computed as in the base revision. Only the tap updates differ.
+
+Each channel has a four-bit count in the slicer. At edge 19 of the channel's
+pass it loads 8 on an impulse and otherwise counts down to zero, and the
+channel is frozen while the count is not zero. The sequencer clears the
+channel's registered adaptation enable while the channel is frozen, from
+cycle 20 of the impulse's pass. The first-tap updates read that enable at
+cycle 20 and the lane updates during the next pass, so the freeze reaches
+them through their existing enables and clock gates, one register ahead of
+the update paths. With the APB domain in reset the configuration copy returns
+to its reset values, which disable both channels, so the count stands still
+until the channels are enabled again.
+
+The reference model holds the rule as its ``impulse_freeze`` option, which is
+off for the base revision.
+
 Floorplan and clocking
 ----------------------
 

@@ -138,12 +138,20 @@ interface.
        holds the same whole number of updates, since the enables change only
        at grid positions
    * - impulse
-     - Bursts of impulse noise hit channel 0. In the ECO revision the same run
-       checks the eight-symbol freeze of both adaptation loops. The case has
-       the step shifts and ALPHA of the idle case, with other gains.
-     - Adaptation
-     - Ports
-     - every decision equals the model of the revision under test
+     - Base revision: bursts of impulse noise hit channel 0. The case has the
+       step shifts and ALPHA of the idle case, with other gains. ECO
+       revision: channel 1 takes the same bursts at a fifth of the rate,
+       while channel 0 carries crafted errors of 6143 and 6144 in I and Q and
+       of -6144 and -6145 in both, a noise burst, back-to-back impulses, one
+       impulse with its adaptation enable off, and one before front-end, APB
+       and core resets. Channel 0 stops at set decisions, and the bench reads
+       every tap through the window, writes two predictor words inside a
+       freeze and checks that the base revision would have moved the
+       predictor words that the freeze holds.
+     - Adaptation, Impulse freeze
+     - Ports, Registers
+     - every decision and every tap read equals the model of the revision
+       under test
 
 Own checks
 ----------
