@@ -13,6 +13,7 @@ Runs
    r06  3afa217  global route          -2.553    -640.6    -1.103   594 or 0   n/a    n/a
    r07  73acc4c  routed, sign-off      -1.702    -215      -1.537   0          0      1.030 mm2
    r08  90ec04e  repaired, sign-off    -1.161    -51.8     +0.001   0          0      1.064 mm2
+   r09  e6d3cd7  ECO 1 synthesis       n/a       n/a       n/a      n/a        n/a    1.206 mm2
    ==== ======== ===================== ========= ========= ======== ========== ====== ============
 
 WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no
