@@ -5,6 +5,9 @@ The impulse freeze was checked on a copy of the base checkout (rtl, tb,
 model, tests, design.json, signoff, constraints, Makefile, doc, flow) with
 ``eco/eco1.patch`` applied by ``patch -p1``, at commit e6d3cd7. The patch for
 the subtraction status bit did not exist yet, so it was not applied first.
+Once it did, the ECO 1 patch was taken again on a copy with ``eco2.patch``
+applied (commit 6f7473a), and on that copy ``--only design,bench`` passed
+(12 runs, 65 s). Coverage, mutants and synthesis were not repeated there.
 
 .. code-block:: text
 
