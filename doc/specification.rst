@@ -473,12 +473,77 @@ ECO revisions
 
 The base revision is the design described above. The ECO revision adds two
 functional changes, each kept as a patch of the base RTL and testbench
-(``eco/``) that the build applies to a copy: the subtraction status bit
-first and the impulse freeze on top of it. Ports and the register map are the
-same in both revisions.
+(``eco/``) that the build applies to a copy: the sticky subtraction bits
+(ECO 2) first and the impulse freeze (ECO 1) on top of them. The ECO
+revision's layout is the base revision's routed database changed by
+script: it keeps the outline, pins, memory placement, power grid and clock
+tree of the base revision. Ports are the same in both revisions; ECO 2 takes
+the two STATUS bits that the base register map reserves. The base revision
+carries neither function.
 
-Impulse freeze
-~~~~~~~~~~~~~~
+Sticky subtraction bits (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision keeps a sticky bit for each channel that records whether the
+channel's subtraction has been on since the bit was last cleared. The
+subtraction of channel c is on while its detect flag is 1, because the
+combiner then forms z from y - p for every symbol of that channel (section
+Sums). The bit of channel c is STATUS bit 2 + c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - behaviour
+   * - set
+     - at every ``clk_core`` edge at which the channel's detect flag is 1
+   * - clear
+     - a STATUS write with bit 2 + c at 1, at the ``clk_core`` edge at which
+       the write's request reaches the core; a 0 in that bit leaves it
+   * - read
+     - STATUS bit 2 + c returns the bit OR the detect flag, both taken at the
+       ``clk_core`` edge at which the read's request reaches the core
+   * - set and clear at the same edge
+     - the set wins and the bit stays 1
+   * - clear while the subtraction is on
+     - no effect, since the flag sets the bit again at the same edge; the bit
+       reads 1 until it is cleared after the flag has fallen
+   * - reset value
+     - 0
+   * - resets
+     - ``rst_core_n`` and ``rst_apb_n`` clear the bit asynchronously, and
+       ``rst_fe_n`` leaves it. A core reset also clears the flag. After an
+       APB reset the bit is set again at the first ``clk_core`` edge after the
+       reset's release in the core domain if the flag is still 1.
+   * - shortest on-time caught
+     - one ``clk_core`` cycle
+
+The detect flag changes only at the end of a pass of its own channel, and two
+passes of one channel are at least 20 cycles apart. A flag that is on for a
+single symbol is therefore on for at least 20 ``clk_core`` cycles (143 ns),
+and every on-time is caught.
+
+The bit is a ``clk_core`` register beside the flag, so an on-time cannot fall
+between the edges of the slower ``clk_apb``, which is the hazard of a level
+synchronizer for a short pulse (Damson-EQ design review, finding R2-4). The
+bit reaches ``clk_apb`` only as read data of the core register access, whose
+response is held in the core domain and captured by the APB slave after the
+acknowledge toggle has passed its two-stage synchronizer. A STATUS write
+carries its bits 3:2 the other way on the same handshake. The APB end holds
+them beside the access kind until the core acknowledges, and the core applies
+them in the cycle in which the request toggle arrives through its
+synchronizer. The write completes only after the acknowledge, so a read that
+starts after it returns the state after the clear. No synchronizer is added.
+
+The bits are reset with the core ends of the APB handshakes, so the minimum
+reset lengths in section Resets cover them. The ECO adds four flip-flops: the
+two bits on the ungated ``clk_core``, and the two held clear bits on the
+ungated ``clk_apb``, reset with the APB slave. The ID register reads the same
+in both revisions.
+
+Impulse freeze (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~
 
 An impulse is a symbol whose slicer error lies beyond three decision
 distances on either axis. The decision distance is the spacing of the
@@ -548,71 +613,3 @@ Floorplan and clocking
 The memory strips, the power grid and the clock tree plan are given in the
 Damson-EQ integration notes, sections Floorplan, Power grid and Clock tree.
 
-ECO revisions
--------------
-
-The ECO revision is the base revision's routed database changed by script,
-and its RTL is the base RTL with the patches in ``eco/`` applied. It keeps the
-outline, pins, memory placement, power grid and clock tree of the base
-revision. The base revision carries none of the functions below.
-
-Sticky subtraction bits (ECO 2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ECO revision keeps a sticky bit for each channel that records whether the
-channel's subtraction has been on since the bit was last cleared. The
-subtraction of channel c is on while its detect flag is 1, because the
-combiner then forms z from y - p for every symbol of that channel (section
-Sums). The bit of channel c is STATUS bit 2 + c.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - case
-     - behaviour
-   * - set
-     - at every ``clk_core`` edge at which the channel's detect flag is 1
-   * - clear
-     - a STATUS write with bit 2 + c at 1, at the ``clk_core`` edge at which
-       the write's request reaches the core; a 0 in that bit leaves it
-   * - read
-     - STATUS bit 2 + c returns the bit OR the detect flag, both taken at the
-       ``clk_core`` edge at which the read's request reaches the core
-   * - set and clear at the same edge
-     - the set wins and the bit stays 1
-   * - clear while the subtraction is on
-     - no effect, since the flag sets the bit again at the same edge; the bit
-       reads 1 until it is cleared after the flag has fallen
-   * - reset value
-     - 0
-   * - resets
-     - ``rst_core_n`` and ``rst_apb_n`` clear the bit asynchronously, and
-       ``rst_fe_n`` leaves it. A core reset also clears the flag. After an
-       APB reset the bit is set again at the first ``clk_core`` edge after the
-       reset's release in the core domain if the flag is still 1.
-   * - shortest on-time caught
-     - one ``clk_core`` cycle
-
-The detect flag changes only at the end of a pass of its own channel, and two
-passes of one channel are at least 20 cycles apart. A flag that is on for a
-single symbol is therefore on for at least 20 ``clk_core`` cycles (143 ns),
-and every on-time is caught.
-
-The bit is a ``clk_core`` register beside the flag, so an on-time cannot fall
-between the edges of the slower ``clk_apb``, which is the hazard of a level
-synchronizer for a short pulse (Damson-EQ design review, finding R2-4). The
-bit reaches ``clk_apb`` only as read data of the core register access, whose
-response is held in the core domain and captured by the APB slave after the
-acknowledge toggle has passed its two-stage synchronizer. A STATUS write
-carries its bits 3:2 the other way on the same handshake. The APB end holds
-them beside the access kind until the core acknowledges, and the core applies
-them in the cycle in which the request toggle arrives through its
-synchronizer. The write completes only after the acknowledge, so a read that
-starts after it returns the state after the clear. No synchronizer is added.
-
-The bits are reset with the core ends of the APB handshakes, so the minimum
-reset lengths in section Resets cover them. The ECO adds four flip-flops: the
-two bits on the ungated ``clk_core``, and the two held clear bits on the
-ungated ``clk_apb``, reset with the APB slave. The ID register reads the same
-in both revisions.
