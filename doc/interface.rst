@@ -67,7 +67,7 @@ Registers
    0x004   CTRL           RW     APB      0x0005_0000  [1:0] ENABLE, [5:4] ADAPT, [9:8] PRED_ADAPT,
                                                        [19:16] MAIN_TAP
    0x008   STEP           RW     APB      0x0005_0F88  [3:0] FFE, [7:4] DFE, [11:8] PRED,
-                                                       [19:16] ALPHA (smoothing shift, 1 to 15)
+                                                       [19:16] ALPHA (smoothing shift, 0 to 15)
    0x00C   DETECT         RW     APB      0x0000_1820  [7:0] ON_GAIN, [15:8] OFF_GAIN (u4.4)
    0x010   READY          RO     APB      0            [0] core ready, synchronized into clk_apb
    0x014   STATUS         RO     core     0            [1:0] detect flag per channel,

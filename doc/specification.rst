@@ -42,8 +42,8 @@ Number formats
 All values are two's complement unless noted. ``sA.F`` is a signed value with
 A integer bits and F fractional bits after the sign. Rounding is always to
 nearest with ties toward plus infinity: ``round(v, s) = (v + 2^(s-1)) >>> s``
-for a right shift by s. Saturation ``sat(v, w)`` clamps to the range of a
-w-bit signed value.
+for a right shift by s, and ``round(v, 0) = v``. Saturation ``sat(v, w)``
+clamps to the range of a w-bit signed value.
 
 .. table::
 
@@ -188,8 +188,8 @@ Per channel and symbol, with the 11-bit stored values:
 
 * ``mr = |rI| + |rQ|`` and ``mp = |pe_qI| + |pe_qQ|``
 * ``Sr <- Sr + round((mr << 8) - Sr, a)``, ``Sp`` likewise from mp, where a
-  is the smoothing shift (1 to 15) and Sr, Sp are unsigned 22-bit values
-  (8 fractional bits) reset to 0
+  is the smoothing shift (ALPHA, 0 to 15) and Sr, Sp are unsigned 22-bit
+  values (8 fractional bits) reset to 0
 * the flag sets when ``16 Sr > on_gain * Sp`` and clears when
   ``16 Sr < off_gain * Sp`` (gains are u4.4)
 
@@ -322,8 +322,8 @@ the number of symbols that the channel has run. Lane words that no tap uses
 slots 2 to 15 read as 0 and ignore writes. MAIN_TAP is taken from the
 configuration copy that arrives before the sweep, so a later change takes
 effect at the next core reset. MAIN_TAP values above 11 select no tap (every
-FFE word starts at 0), and ALPHA = 0 applies the formula with a = 0, so Sr
-and Sp follow the latest magnitude.
+FFE word starts at 0). ALPHA = 0 applies the formula with a = 0, so Sr and Sp
+follow the latest magnitude.
 
 Resets
 ------

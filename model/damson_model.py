@@ -12,6 +12,9 @@ MAIN_TAP_WORD = 0x4000_0000
 
 
 def round_shift(value, shift):
+    # round(v, 0) = v, because half a unit never carries into an integer
+    if shift == 0:
+        return value
     return (value + (1 << (shift - 1))) >> shift
 
 
@@ -95,10 +98,9 @@ class Config:
         return (self.detect >> 8) & 0xFF
 
     def check(self):
-        if not 1 <= self.alpha <= 15:
-            raise ValueError("ALPHA must be 1 to 15")
-        if self.main_tap >= FFE_TAPS:
-            raise ValueError("MAIN_TAP must be 0 to 11")
+        for name, value, width in (("CTRL", self.ctrl, 32), ("STEP", self.step, 32), ("DETECT", self.detect, 32)):
+            if not 0 <= value < (1 << width):
+                raise ValueError(f"{name} must be a 32-bit register value")
 
 
 def lane_ranges(lanes):
@@ -190,8 +192,10 @@ class DamsonModel:
         for lane in range(self.lanes):
             for slot in range(16):
                 state.coefficients[(lane, slot)] = [0, 0]
-        main = self.place[("ffe", self.config.main_tap)]
-        state.coefficients[main][0] = MAIN_TAP_WORD
+        # MAIN_TAP above 11 selects no tap
+        if self.config.main_tap < FFE_TAPS:
+            main = self.place[("ffe", self.config.main_tap)]
+            state.coefficients[main][0] = MAIN_TAP_WORD
         return state
 
     # apb tap window, between passes of the channel

@@ -26,7 +26,7 @@ def straight_transcription(samples, config, lanes, symbols):
     (soft, decision, detect in force)."""
 
     def rnd(v, s):
-        return (v + (1 << (s - 1))) >> s
+        return v if s == 0 else (v + (1 << (s - 1))) >> s
 
     def sat(v, w):
         return max(-(1 << (w - 1)), min((1 << (w - 1)) - 1, v))
@@ -62,7 +62,8 @@ def straight_transcription(samples, config, lanes, symbols):
     c = [[0, 0] for _ in range(12)]
     b = [[0, 0] for _ in range(16)]
     w = [[0, 0] for _ in range(8)]
-    c[main_tap][0] = 1 << 30
+    if main_tap < 12:
+        c[main_tap][0] = 1 << 30
     x = {}
     d = {}
     r = {}
@@ -159,6 +160,50 @@ def test_transcription_matches_model():
         assert any(item[2] for item in reference), "detect flag never set in the compared symbols"
         for n, (item, expected) in enumerate(zip(decisions, reference)):
             assert (item.soft, item.decision, item.detect) == expected, f"LANES {lanes}, symbol {n}"
+
+
+def test_alpha_zero():
+    """checks: ALPHA = 0 is accepted, Sr and Sp then equal the latest
+    magnitudes (shifted by 8) after every symbol, the flag follows its set and
+    clear tests on them, and the model equals the straight transcription with
+    a = 0 over 420 symbols of the CW source, in which the flag changes"""
+    _, samples = gen_cases.make_stream(gen_cases.SOURCES["cw0"])
+    step = (gen_cases.STEP & ~0x000F_0000) | (0 << 16)
+    config = model.Config(gen_cases.CTRL, step, gen_cases.DETECT)
+    assert config.alpha == 0
+    block = model.DamsonModel(config)
+    symbols = 420
+    changes = 0
+    for n in range(symbols):
+        before = block.channels[0].detect
+        item = block.run_symbol(0, samples[2 * n], samples[2 * n + 1])
+        state = block.channels[0]
+        stored_error = tuple(model.saturate(model.round_shift(v, 4), 11) for v in item.prediction_error)
+        assert state.residual_power == (abs(item.residual[0]) + abs(item.residual[1])) << 8, f"Sr at symbol {n}"
+        assert state.error_power == (abs(stored_error[0]) + abs(stored_error[1])) << 8, f"Sp at symbol {n}"
+        if before:
+            expected = 0 if 16 * state.residual_power < config.off_gain * state.error_power else 1
+        else:
+            expected = 1 if 16 * state.residual_power > config.on_gain * state.error_power else 0
+        assert state.detect == expected, f"flag after symbol {n}"
+        changes += state.detect != before
+    assert changes >= 2, f"the flag changed {changes} times, so the clear test was not reached"
+
+    block = model.DamsonModel(config)
+    decisions = model.run_stream(block, 0, samples[:2 * symbols])
+    reference = straight_transcription(samples, config, 4, symbols)
+    for n, (item, expected) in enumerate(zip(decisions, reference)):
+        assert (item.soft, item.decision, item.detect) == expected, f"ALPHA 0, symbol {n}"
+
+
+def test_main_tap_outside_filter():
+    """checks: MAIN_TAP 12 to 15 is accepted and leaves every FFE word at 0"""
+    for main_tap in (12, 15):
+        config = model.Config((gen_cases.CTRL & ~0x000F_0000) | (main_tap << 16), gen_cases.STEP, gen_cases.DETECT)
+        block = model.DamsonModel(config)
+        for channel in (0, 1):
+            assert all(word_i == 0 and word_q == 0 for _, _, word_i, word_q in block.window_image(channel)), \
+                f"MAIN_TAP {main_tap}, channel {channel}"
 
 
 def test_workload_converges():
