@@ -81,7 +81,7 @@ Registers
                                                        the combiner), [8] CHANNEL
    0x044   WIN_WDATA_I    RW     APB      0            I word to write
    0x048   WIN_WDATA_Q    RW     APB      0            Q word to write
-   0x04C   WIN_CMD        WO     core     none         [0] READ, [1] WRITE (one of them)
+   0x04C   WIN_CMD        WO     core     none         [0] READ, [1] WRITE (one of them), reads 0
    0x050   WIN_RDATA_I    RO     APB      0            I word of the last window read
    0x054   WIN_RDATA_Q    RO     APB      0            Q word of the last window read
    ======= ============== ====== ======== ============ ===============================================
@@ -90,14 +90,58 @@ For the combiner (TARGET 7), SLOT 0 is the first DFE tap and SLOT 1 the first
 predictor tap. A lane's SLOT is the slot of the pass in which the lane handles
 the tap (see the tap-to-lane map in the specification).
 
+A write of WIN_CMD with exactly one of READ and WRITE set starts that window
+access and completes when the access is done. A write with both bits or
+neither set starts nothing. A read of WIN_CMD starts nothing and returns 0.
+Both complete like an APB-domain register (one wait state, ``apb_pslverr`` =
+0) while the core is ready, and with ``apb_pslverr`` = 1 while it is not.
+
 The configuration (CTRL, STEP, DETECT) is held in the APB domain and copied
 to the core by a toggle handshake after every write to one of them and after
-every reset of either domain. The core uses the copy from the next grid
-position after it arrives. A write that lands while a copy is in flight is sent
-after it. OVERFLOW and DROPS are snapshots of the front-end domain that the
-front end sends to the APB domain continuously (a new snapshot every few
-``clk_apb`` cycles). Writing 1 to an OVERFLOW bit clears that channel's flag
-and its drop count, through a handshake into the front-end domain.
+every reset of either domain. A write that lands while a copy is in flight is
+sent after it.
+
+Timing below counts the edges of a clock after the ``clk_apb`` edge at which
+the write completes (``apb_psel``, ``apb_penable`` and ``apb_pready`` all 1),
+called E. Where a count passes through a synchronizer, the event can come one
+edge later than stated. With no copy in flight, a configuration write is in
+force as follows:
+
+.. table::
+
+   ======================== ==================================================
+   field                    in force
+   ======================== ==================================================
+   ENABLE                   for every pass decided at the 13th ``clk_core``
+                            edge after E or later (the edge at which its
+                            cycle -1 begins); passes decided at the 12th edge
+                            or earlier use the previous value
+   ADAPT, PRED_ADAPT, steps from the first grid interval that begins at the
+                            4th ``clk_core`` edge after E or later, for the
+                            pass that starts there and every later one
+   ALPHA, gains             for every detect update from the 4th ``clk_core``
+                            edge after E
+   MAIN_TAP                 at the sweep after the next core reset
+   ======================== ==================================================
+
+OVERFLOW and DROPS are snapshots of the front-end domain that the front end
+sends to the APB domain continuously (a new snapshot every few ``clk_apb``
+cycles). Writing 1 to an OVERFLOW bit clears that channel's flag and its drop
+count, through a handshake into the front-end domain. The bit and the count
+read 0 from the end of the write until a snapshot taken after the clear
+arrives. With no clear in flight, the front end takes the clear at the fourth
+``clk_fe`` edge after the edge at which ``apb_pready`` of the write rises (one
+edge before E). A pair whose first sample is taken at the third such edge or
+later is counted and can set the flag again, and the pairs before it are
+cleared. A clear written while another is in flight is sent when that one has
+been taken and a snapshot that shows it has arrived.
+
+``clk_apb`` may be stopped low between transfers. The other domains keep
+running, handshakes wait, and the APB side continues when the clock returns. A
+reset asserted while ``clk_apb`` is stopped acts at once, and the APB domain
+leaves it at the second ``clk_apb`` edge after the clock returns. The core
+waits for its configuration copy after a core reset, so it does not become
+ready while ``clk_apb`` is stopped.
 
 Where requests meet
 -------------------
@@ -115,6 +159,9 @@ Where requests meet
    configuration write during a copy           the copy in flight completes, then the newest
                                                values are sent
    OVERFLOW clear and a new overflow           order is free; the flag can be set again at once
+   ``rst_apb_n`` or ``rst_fe_n`` while an      the clear is cancelled unless the front end has
+   OVERFLOW clear waits or is in flight        taken it; OVERFLOW and DROPS then show the front
+                                               end's flags and counts again
    both channels with a pair at one grid       the channel that did not run last goes first
    position
    core reset during an APB access to a core   the access completes with ``apb_pslverr`` = 1
