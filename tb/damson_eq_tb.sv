@@ -3,6 +3,8 @@ module damson_eq_tb;
   timeprecision 1ps;
 
   localparam int PASS_CYCLES = 10;
+  // from the edge that begins a pass's cycle -1 to the monitor's edge that sees its dec_valid
+  localparam int DECISION_EDGES = 22;
   localparam int MAX_SAMPLES = 8192;
   localparam int MAX_SYMBOLS = 4096;
   localparam int MAX_WORDS = 64;
@@ -137,9 +139,23 @@ module damson_eq_tb;
     forever #5.0 clk_fe = ~clk_fe;
   end
 
+  // clk_apb stops low while apb_clock_run is 0
+  bit apb_clock_run = 1'b1;
+
   initial begin
     #(3.3 + 1.13 * (seed % 11));
-    forever #10.0 clk_apb = ~clk_apb;
+    forever #10.0 clk_apb = apb_clock_run ? ~clk_apb : 1'b0;
+  end
+
+  // edge counts, for timing against the pass grid and the synchronizers
+  longint core_edges = 0;
+  longint fe_edges = 0;
+  longint decision_edge [2];
+
+  always @(posedge clk_core) begin
+    core_edges++;
+    if (dec_valid === 1'b1)
+      decision_edge[int'(dec_channel)] = core_edges;
   end
 
   // end of a run
@@ -165,6 +181,8 @@ module damson_eq_tb;
       watchdog_us = 300.0;
     else if (test_name == "workload" || test_name == "cw" || test_name == "impulse" || test_name == "idle")
       watchdog_us = 900.0;
+    else if (test_name == "overflow")
+      watchdog_us = 3000.0;
     else
       watchdog_us = 1500.0;
     #(watchdog_us * 1000.0);
@@ -464,9 +482,15 @@ module damson_eq_tb;
     junk_pending[channel] = 0;
   endtask
 
+  longint taken_edge [2];
+
+  realtime last_fe_time;
+
   always @(posedge clk_fe) begin
     logic [1:0] valid;
     logic [23:0] value [2];
+    fe_edges++;
+    last_fe_time = $realtime;
     for (int channel = 0; channel < 2; channel++) begin
       bit send;
       bit available;
@@ -500,8 +524,10 @@ module damson_eq_tb;
         end
       end
       valid[channel] = send;
-      if (send)
+      if (send) begin
         presented[channel]++;
+        taken_edge[channel] = fe_edges + 1;
+      end
     end
     fe_valid <= valid;
     fe_i0 <= value[0][23:12];
@@ -778,6 +804,13 @@ module damson_eq_tb;
 
   bit apb_abort = 1'b0;
 
+  // core and front-end edge counts at the clk_apb edge at which apb_pready rose (W) and at the
+  // edge that completed the transfer (E)
+  longint apb_rise_core_edge;
+  longint apb_rise_fe_edge;
+  longint apb_end_core_edge;
+  longint apb_end_fe_edge;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             input bit wait_edge, output logic [31:0] read_data, output bit error,
                             output int waits);
@@ -794,7 +827,11 @@ module damson_eq_tb;
     read_data = '0;
     error = 1'b0;
     forever begin
+      apb_rise_core_edge = core_edges;
+      apb_rise_fe_edge = fe_edges;
       @(posedge clk_apb);
+      apb_end_core_edge = core_edges;
+      apb_end_fe_edge = fe_edges;
       if (apb_abort) begin
         apb_psel <= 1'b0;
         apb_penable <= 1'b0;
@@ -1524,6 +1561,133 @@ module damson_eq_tb;
     identity_tail(1, 100.0);
     note($sformatf("reset_fe: channel 1 lost %0d pairs to the two flushes", identity_missing[1]));
     apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "no drops after the front-end resets");
+    race_sweeps();
+  endtask
+
+  // One burst of eight identity pairs on channel 1, whose passes are then decided every 20
+  // core edges. A flush (rst_fe_n), and with_core a core reset, is asserted a set number of core
+  // edges after the pass two passes on, plus a delay within the cycle. Passes decided before
+  // the flush give their own pairs, none is decided after it, and a core reset also ends the
+  // passes whose decision has not left.
+  // returns 1 ps after the clk_core edge with that count, once the count has moved
+  task automatic wait_core_edge(input longint edge_index);
+    while (core_edges < edge_index) begin
+      @(posedge clk_core);
+      #0.001;
+    end
+  endtask
+
+  // clk_fe phase of each flush, in 1 ns bins, so the sweep can show that it met every phase
+  bit flush_phase_seen [10];
+
+  task automatic race_trial(input int fe_offset, input real fe_delay, input bit with_core, input int core_offset,
+                            input real core_delay);
+    longint first_decided;
+    longint fe_edge;
+    longint core_edge;
+    int seen;
+    int expected;
+    int decided;
+    realtime start;
+    rate[1] = 0;
+    #1000.0;
+    start = $realtime;
+    identity_align(1);
+    seen = decisions_seen[1];
+    burst[1] = 16;
+    while (decisions_seen[1] == seen) begin
+      @(posedge clk_core);
+      if ($realtime - start > 2000.0)
+        fail("race trial: no decision within 2 us of the burst");
+    end
+    first_decided = decision_edge[1] - DECISION_EDGES;
+    fe_edge = first_decided + 40 + fe_offset;
+    core_edge = first_decided + 40 + core_offset;
+    if (!with_core)
+      core_edge = 1 << 40;
+    expected = 0;
+    for (int k = 0; k < 8; k++) begin
+      longint pass_edge;
+      pass_edge = first_decided + 20 * k;
+      if (pass_edge <= fe_edge && pass_edge + DECISION_EDGES <= core_edge)
+        expected++;
+    end
+    fork
+      begin
+        wait_core_edge(fe_edge);
+        #(fe_delay);
+        rst_fe_n = 1'b0;
+        flush_phase_seen[int'($floor($realtime - last_fe_time)) % 10] = 1'b1;
+      end
+      begin
+        if (with_core) begin
+          wait_core_edge(core_edge);
+          #(core_delay);
+          rst_core_n = 1'b0;
+          monitor_core_reset();
+        end
+      end
+    join
+    #(80.0 + 0.01 * real'(random_range(0, 3000)));
+    rst_fe_n = 1'b1;
+    if (with_core) begin
+      #(0.01 * real'(random_range(0, 3000)));
+      rst_core_n = 1'b1;
+    end
+    repeat (4) @(posedge clk_fe);
+    identity_align(1);
+    #1000.0;
+    decided = decisions_seen[1] - seen;
+    if (decided != expected)
+      fail($sformatf("race trial (flush at edge %0d + %0.2f ns, core reset %s at edge %0d + %0.2f ns after a decision): %0d decisions, expected %0d",
+                     fe_offset + 40, fe_delay, with_core ? "on" : "off", core_offset + 40, core_delay, decided,
+                     expected));
+    if (with_core)
+      wait_ready(30.0);
+  endtask
+
+  task automatic race_sweeps();
+    int trials;
+    monitor_mode[0] = MONITOR_FORBID;
+    clear_source(1);
+    identity_source[1] = 1'b0;
+    #1000.0;
+    rst_fe_n = 1'b0;
+    #100.0;
+    rst_fe_n = 1'b1;
+    #1000.0;
+    identity_align(1);
+    identity_source[1] = 1'b1;
+    identity_gaps[1] = 1'b1;
+    identity_gap_low[1] = 0;
+    identity_gap_high[1] = 1 << 30;
+
+    // flush alone, around a pass and around the grid position between passes
+    trials = 0;
+    for (int k = 0; k < 10; k++)
+      flush_phase_seen[k] = 1'b0;
+    for (int offset = -3; offset < 17; offset++) begin
+      for (int step = 0; step < 3; step++) begin
+        race_trial(offset, 0.2 + 0.67 * real'((3 * step + 7 * (offset + 3)) % 10), 1'b0, 0, 0.0);
+        trials++;
+      end
+    end
+    for (int k = 0; k < 10; k++)
+      if (!flush_phase_seen[k])
+        fail($sformatf("race sweep: no flush asserted %0d to %0d ns after a clk_fe edge", k, k + 1));
+
+    // core reset and flush in either order around a pass decision and its read
+    for (int core_offset = -2; core_offset < 4; core_offset++) begin
+      for (int fe_offset = -2; fe_offset < 4; fe_offset++) begin
+        race_trial(fe_offset, 0.3 + 0.61 * real'(random_range(0, 10)), 1'b1, core_offset,
+                   0.3 + 0.61 * real'(random_range(0, 10)));
+        trials++;
+      end
+    end
+    rate[1] = 0;
+    #1000.0;
+    identity_source[1] = 1'b0;
+    note($sformatf("race sweeps: %0d trials, channel 1 at pair %0d", trials, identity_next_pair[1]));
   endtask
 
   task automatic apb_reset_cycle(input int reset_number, input logic [31:0] ctrl, input int writes);
@@ -1796,8 +1960,93 @@ module damson_eq_tb;
              "40 pairs from the third clk_fe edge after a front-end reset, dropped while the core is in reset");
     #1000.0;
     apb_expect(ADDR_DROPS, 32'h0028_0028, 32'hFFFF_FFFF, "drop count stays after the dropped pairs");
+
+    for (int trial = 0; trial < 6; trial++)
+      clear_timing_trial(trial);
+    check_drops_saturate();
+    check_clear_cancelled();
     rst_core_n = 1'b1;
     wait_ready(30.0);
+  endtask
+
+  // Pairs are dropped on channel 0 at the full rate while the core is in reset. The clear of
+  // its count is taken at the fourth clk_fe edge after the clk_apb edge at which apb_pready
+  // rises (the fifth where the synchronizer is late), so every pair whose first sample is
+  // taken at the third edge or later counts.
+  task automatic clear_timing_trial(input int trial);
+    longint rise;
+    longint last;
+    longint edges_from_third;
+    longint edges_from_fourth;
+    int low;
+    int high;
+    logic [31:0] data;
+    junk_pending[0] = 1 << 30;
+    #(1000.0 + 0.01 * real'(random_range(0, 2000)));
+    apb_write(ADDR_OVERFLOW, 32'h1);
+    rise = apb_rise_fe_edge;
+    while (fe_edges < rise + 20 + trial) begin
+      @(posedge clk_fe);
+      #0.5;
+    end
+    junk_pending[0] = 0;
+    repeat (2) @(posedge clk_fe);
+    last = taken_edge[0];
+    edges_from_third = last - (rise + 3) + 1;
+    edges_from_fourth = last - (rise + 4) + 1;
+    low = int'(edges_from_fourth / 2);
+    high = int'((edges_from_third + 1) / 2);
+    #1500.0;
+    apb_read(ADDR_DROPS, data);
+    if (int'(data[15:0]) < low || int'(data[15:0]) > high)
+      fail($sformatf("OVERFLOW clear trial %0d: DROPS counts %0d pairs after the clear, expected %0d to %0d",
+                     trial, data[15:0], low, high));
+  endtask
+
+  // both counts stop at 0xFFFF
+  task automatic check_drops_saturate();
+    logic [31:0] data;
+    junk_pending[0] = 2 * 65536 + 20;
+    junk_pending[1] = 2 * 65536 + 20;
+    while (junk_pending[0] > 0 || junk_pending[1] > 0)
+      @(posedge clk_fe);
+    apb_poll(ADDR_DROPS, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 3.0, "DROPS after 65,546 dropped pairs on each channel");
+    junk_pending[0] = 20;
+    while (junk_pending[0] > 0)
+      @(posedge clk_fe);
+    #1000.0;
+    apb_expect(ADDR_DROPS, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "DROPS stays saturated");
+  endtask
+
+  // An APB reset while clk_apb is stopped cancels a clear that waits behind another, so
+  // channel 0 keeps its count.
+  task automatic check_clear_cancelled();
+    logic [31:0] data;
+    realtime start;
+    apb_write(ADDR_OVERFLOW, 32'h2);
+    apb_write(ADDR_OVERFLOW, 32'h1);
+    apb_clock_run = 1'b0;
+    #1.0;
+    rst_apb_n = 1'b0;
+    #200.0;
+    rst_apb_n = 1'b1;
+    #100.0;
+    apb_clock_run = 1'b1;
+    repeat (3) @(posedge clk_apb);
+    start = $realtime;
+    forever begin
+      apb_read(ADDR_DROPS, data);
+      if (data[15:0] != 16'h0)
+        break;
+      if ($realtime - start > 3000.0)
+        fail("DROPS of channel 0 reads 0 after an APB reset with stopped clk_apb cancelled its clear");
+    end
+    #1000.0;
+    apb_read(ADDR_DROPS, data);
+    if (data[15:0] != 16'hFFFF)
+      fail($sformatf("DROPS reads %08h after an APB reset with stopped clk_apb cancelled the clear of channel 0",
+                     data));
+    note($sformatf("clear cancelled by an APB reset: DROPS reads %08h", data));
   endtask
 
   task automatic run_window();
@@ -1929,6 +2178,7 @@ module damson_eq_tb;
     apb_expect_error(1'b0, ADDR_STATUS, 32'h0, "STATUS previous the core is ready");
     apb_expect_error(1'b0, ADDR_SYMBOLS, 32'h0, "SYMBOLS previous the core is ready");
     apb_expect_error(1'b1, ADDR_WIN_CMD, 32'h1, "WIN_CMD previous the core is ready");
+    apb_expect_error(1'b0, ADDR_WIN_CMD, 32'h0, "WIN_CMD read before the core is ready");
     apb_expect(ADDR_ID, RESET_ID, 32'hFFFF_FFFF, "ID reset value");
     apb_expect(ADDR_CTRL, RESET_CTRL, 32'hFFFF_FFFF, "CTRL reset value");
     apb_expect(ADDR_STEP, RESET_STEP, 32'hFFFF_FFFF, "STEP reset value");
@@ -1953,6 +2203,12 @@ module damson_eq_tb;
     apb_access(1'b0, ADDR_STATUS, 32'h0, 1'b1, data, error, waits);
     if (error || waits < 1)
       fail($sformatf("STATUS read: apb_pslverr %0d after %0d waits", error, waits));
+
+    // a WIN_CMD read returns 0 whatever the bus carried before
+    apb_expect(ADDR_ID, RESET_ID, 32'hFFFF_FFFF, "ID before a WIN_CMD read");
+    apb_access(1'b0, ADDR_WIN_CMD, 32'h0, 1'b1, data, error, waits);
+    if (error || data !== 32'h0 || waits != 1)
+      fail($sformatf("WIN_CMD read after an ID read: %08h, apb_pslverr %0d, %0d waits", data, error, waits));
 
     apb_write(ADDR_CTRL, 32'h000A_0312);
     apb_expect(ADDR_CTRL, 32'h000A_0312, 32'hFFFF_FFFF, "CTRL write and read");
@@ -1997,6 +2253,16 @@ module damson_eq_tb;
     window_read(12'h171, data, data);
     apb_expect(ADDR_WIN_RDATA_I, 32'h0123_4567, 32'hFFFF_FFFF, "combiner tap written through the window");
     apb_expect(ADDR_WIN_RDATA_Q, 32'h89AB_CDEF, 32'hFFFF_FFFF, "combiner tap written through the window");
+    // commands that are not exactly READ or WRITE do nothing
+    apb_write(ADDR_WIN_WDATA_I, 32'h7777_0000);
+    apb_write(ADDR_WIN_WDATA_Q, 32'h0000_7777);
+    apb_write(ADDR_WIN_CMD, 32'h3);
+    apb_write(ADDR_WIN_CMD, 32'h0);
+    apb_write(ADDR_WIN_CMD, 32'hFFFF_FFF0);
+    apb_expect(ADDR_WIN_RDATA_I, 32'h0123_4567, 32'hFFFF_FFFF, "WIN_RDATA_I after commands 3 and 0");
+    window_read(12'h171, data, data);
+    apb_expect(ADDR_WIN_RDATA_I, 32'h0123_4567, 32'hFFFF_FFFF, "combiner tap after commands 3 and 0");
+    apb_expect(ADDR_WIN_RDATA_Q, 32'h89AB_CDEF, 32'hFFFF_FFFF, "combiner tap after commands 3 and 0");
     window_write(12'h172, 32'h0F0F_0F0F, 32'hF0F0_F0F0);
     window_read(12'h172, data, data);
     apb_expect(ADDR_WIN_RDATA_I, 32'h0, 32'hFFFF_FFFF, "unused combiner slot 2 after a write");
@@ -2019,6 +2285,63 @@ module damson_eq_tb;
       apb_expect(ADDR_WIN_RDATA_I, 32'h0, 32'hFFFF_FFFF,
                  $sformatf("FFE tap 5 of channel %0d after a core reset with MAIN_TAP 7", channel));
     end
+
+    check_enable_timing();
+  endtask
+
+  // the first grid position (edge that begins cycle -1) at or after an edge, given one decision
+  function automatic longint grid_at_or_after(longint edge_index, longint reference);
+    longint offset;
+    offset = (edge_index - reference) % PASS_CYCLES;
+    if (offset < 0)
+      offset += PASS_CYCLES;
+    return (offset == 0) ? edge_index : edge_index + PASS_CYCLES - offset;
+  endfunction
+
+  // ENABLE written while the channel has pairs waiting: the first pass is decided at the first
+  // grid position 13 core edges after the write completes, or 14 where the synchronizer is late
+  task automatic check_enable_timing();
+    longint reference;
+    longint decided;
+    longint earliest;
+    longint latest;
+    int seen;
+    int later;
+    monitor_mode[0] = MONITOR_OFF;
+    monitor_mode[1] = MONITOR_OFF;
+    junk_pending[0] = 1 << 30;
+    apb_write(ADDR_CTRL, 32'h0005_0001);
+    seen = decisions_seen[0];
+    while (decisions_seen[0] < seen + 2)
+      @(posedge clk_core);
+    reference = decision_edge[0] - DECISION_EDGES;
+    later = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      apb_write(ADDR_CTRL, 32'h0005_0000);
+      #(real'(random_range(400, 700)));
+      seen = decisions_seen[0];
+      #(0.01 * real'(random_range(0, 2000)));
+      if (decisions_seen[0] != seen)
+        fail("channel 0 gave a decision while disabled");
+      apb_write(ADDR_CTRL, 32'h0005_0001);
+      earliest = grid_at_or_after(apb_end_core_edge + 13, reference);
+      latest = grid_at_or_after(apb_end_core_edge + 14, reference);
+      while (decisions_seen[0] == seen) begin
+        @(posedge clk_core);
+        if (core_edges > latest + 40)
+          fail($sformatf("enable timing trial %0d: no decision %0d core edges after the write", trial,
+                         core_edges - apb_end_core_edge));
+      end
+      decided = decision_edge[0] - DECISION_EDGES;
+      if (decided != earliest && decided != latest)
+        fail($sformatf("enable timing trial %0d: first pass decided %0d core edges after the write, expected %0d or %0d",
+                       trial, decided - apb_end_core_edge, earliest - apb_end_core_edge,
+                       latest - apb_end_core_edge));
+      if (decided != earliest)
+        later++;
+    end
+    junk_pending[0] = 0;
+    note($sformatf("enable timing: 8 trials on the grid, %0d at the later position", later));
   endtask
 
   initial begin
