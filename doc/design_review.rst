@@ -7,7 +7,8 @@ finding gives the case that failed, its severity, the change made to the plan
 and the bench run or layout run that covers it. Bench runs are named as in the
 Damson-EQ test plan, and layout runs by their records. Findings R2-1 to R2-4
 come from a second reading of the plan, after the schedule, the resets and the
-crossings had been written into the specification.
+crossings had been written into the specification. Finding R3-1 comes from an
+analysis of the flush and reset races at the pass decision in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +182,22 @@ crossings had been written into the specification.
        ``rst_fe_n``. A toggle handshake carries snapshots to ``clk_apb``, and a
        second handshake carries the clear back.
      - overflow, reset_fe
+   * - R3-1
+     - A flush asserts in the core domain asynchronously and clears the
+       elastic buffer's read pointer and pair-ready flag. The sequencer's
+       decision registers (pass valid, pop, symbol count) and the buffer's
+       pair address sample that flag and pointer and are not cleared by the
+       flush. A flush that asserts within the setup and hold window of a
+       decision edge can start a pass without its pop, or with a pair address
+       that mixes old and cleared bits, so a decision uses stale samples, and
+       the symbol count can be left wrong until the next core reset.
+       Zero-delay simulation orders the reset and the edge, so it shows only
+       the two clean outcomes.
+     - medium
+     - Open. The decision logic needs the flush through a synchronizer of
+       its own while the pointers keep the asynchronous clear of R2-3. That
+       changes the crossing structure and needs its own review.
+     - reset_fe (clean outcomes only)
 
 Bench runs cannot observe the loop latency of DR-2 or the race of R2-3
 directly. DR-2 shows in the decisions, which change when a first-tap product
