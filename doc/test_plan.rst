@@ -63,12 +63,20 @@ interface.
        model with ``dec_index`` from 0
    * - reset_fe
      - ``rst_fe_n`` is held for its minimum length in mid-traffic, with
-       samples offered from the first ``clk_fe`` edge after release.
+       samples offered from the first ``clk_fe`` edge after release. Then a
+       burst of eight pairs is decided every 20 core cycles, and a flush is
+       asserted at each of 20 core-cycle offsets around a pass decision and
+       the grid position after it, three times each at other points within
+       the cycle (60 trials, which must meet every 1 ns of the ``clk_fe``
+       period). A core reset and a flush follow together at 36 pairs of
+       offsets, in either order.
      - Resets
      - Registers, First accepted transfer after each reset
      - no decision comes from words stored before the reset, the sample at
        the third ``clk_fe`` edge is phase 0, OVERFLOW and DROPS read 0, and
-       the APB side is unaffected
+       the APB side is unaffected. In the trials exactly the passes decided
+       before the flush, whose decisions left before any core reset, give
+       decisions, each pair in order and in its phase.
    * - reset_apb
      - ``rst_apb_n`` is held for its minimum length in mid-traffic, after odd
        and even numbers of configuration writes, with a transfer started at
@@ -93,13 +101,19 @@ interface.
        reads back from the decisions with adaptation off. Two OVERFLOW
        clears are written back to back. A front-end reset then follows while
        the core is in reset, and pairs arrive from the third ``clk_fe`` edge
-       after it.
+       after it. With the core held in reset, six clears are written while
+       pairs are dropped at the full rate, then 65,546 pairs are dropped on
+       each channel. A clear of channel 0 then waits behind one of channel 1
+       while ``clk_apb`` is stopped and ``rst_apb_n`` is applied.
      - Resets
      - Registers, Where requests meet
      - the flag is set by the overrun, DROPS equals the pairs lost, channel 0
        keeps its pair order and pairing, channel 1 equals the model, both
        clears take effect, and DROPS counts every pair after the front-end
-       reset. DROPS saturation is not tested.
+       reset. After each timed clear DROPS holds the pairs whose first sample
+       was taken from the third ``clk_fe`` edge after ``apb_pready`` rose
+       (fourth where the synchronizer is late), both counts stop at 0xFFFF,
+       and the cancelled clear leaves channel 0 at 0xFFFF
    * - window
      - Lane taps and the combiner's first taps are read and written through
        the tap window while both channels stream, then with one channel idle
@@ -117,14 +131,19 @@ interface.
        reserved STATUS bits and a configuration write while a copy is in
        flight. Both channels then get a pair at one grid position after one
        of them ran alone, in four rounds. A core reset alone follows a write
-       of MAIN_TAP 7.
+       of MAIN_TAP 7. WIN_CMD is read after a read of ID and written with
+       neither and both command bits. ENABLE of channel 0 is then written in
+       eight trials while its buffer is full.
      - Schedule, Initialization sweep
      - APB transfers, Registers, Where requests meet
      - ``apb_pready`` rises in the cycle after the access phase for APB-domain
        registers, an erroring access sets ``apb_pslverr``, changes nothing and
        reads 0, the newest configuration is in force after the copy, the
        channel that did not run last goes first, and the sweep after the core
-       reset puts 1.0 on FFE tap 7 and 0 on tap 5
+       reset puts 1.0 on FFE tap 7 and 0 on tap 5. A WIN_CMD read returns 0
+       after one wait state, commands 0 and 3 change nothing, and the first
+       pass after ENABLE is decided at the first grid position from the 13th
+       ``clk_core`` edge after the write completes (14th where late).
    * - window_live
      - Channel 0 streams a pattern with adaptation off while its lane taps,
        first taps and main tap are read and written through the window, and
@@ -144,6 +163,50 @@ interface.
      - Adaptation
      - Ports
      - every decision equals the model of the revision under test
+
+Mutants
+-------
+
+The sign-off run draws mutants from the RTL as Yosys reads it. Each survivor
+gets a better test where the documents define what it changes at the ports.
+These survive because no port shows their change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - mutant
+     - change and why no port shows it
+     - proof
+   * - 8
+     - The reset bypass in the ``clk_fe`` copy of the core reset releases
+       the write side two ``clk_fe`` edges early. The core is then still in
+       reset or sweeping, so the write side accepts nothing either way.
+     - undecided (the prover gave no result)
+   * - 25
+     - The waiting OVERFLOW clear of the APB end is not reset. Every reset
+       of that end lasts at least the two ``clk_apb`` edges of its
+       synchronizer's release, even with ``clk_apb`` stopped during the
+       reset, and on those edges the waiting clear is sent into a handshake
+       that is itself held in reset, so it is lost as the interface states.
+     - undecided (bounded check, no failure in 5 frames)
+   * - 93
+     - The stall term is inverted. It acts only when a core access is still
+       in flight as a new one starts, which the slave never allows, because
+       a core access completes only on its acknowledge or on a core reset,
+       and a core reset clears both ends.
+     - undecided (the prover gave no result)
+   * - 108
+     - The relay register of a lane's error signs is not reset. The relayed
+       and the stored signs are both 0 after a reset, so the spurious relay
+       writes 0 over 0.
+     - undecided (bounded check, no failure in 7 frames)
+
+Mutants 100, 109 and 110 are caught by the regs and overflow runs since the
+interface states what a WIN_CMD read returns and when a configuration copy and
+an OVERFLOW clear take effect. Before the sign-off run, each of them, a
+waiting clear held through a reset, and a read side cleared by the flush were
+planted by hand in a copy of the RTL, and each failed its run.
 
 Own checks
 ----------
