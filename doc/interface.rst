@@ -93,8 +93,9 @@ the tap (see the tap-to-lane map in the specification).
 A write of WIN_CMD with exactly one of READ and WRITE set starts that window
 access and completes when the access is done. A write with both bits or
 neither set starts nothing. A read of WIN_CMD starts nothing and returns 0.
-Both complete like an APB-domain register (one wait state, ``apb_pslverr`` =
-0) while the core is ready, and with ``apb_pslverr`` = 1 while it is not.
+Such a read or write completes like an APB-domain register (one wait state,
+``apb_pslverr`` = 0) while the core is ready, and with ``apb_pslverr`` = 1
+while it is not.
 
 The configuration (CTRL, STEP, DETECT) is held in the APB domain and copied
 to the core by a toggle handshake after every write to one of them and after
@@ -114,8 +115,8 @@ force as follows:
    ======================== ==================================================
    ENABLE                   for every pass decided at the 13th ``clk_core``
                             edge after E or later (the edge at which its
-                            cycle -1 begins); passes decided at the 12th edge
-                            or earlier use the previous value
+                            cycle -1 begins). Passes decided at the 12th edge
+                            or earlier use the previous value.
    ADAPT, PRED_ADAPT, steps from the first grid interval that begins at the
                             4th ``clk_core`` edge after E or later, for the
                             pass that starts there and every later one
@@ -160,8 +161,8 @@ Where requests meet
                                                values are sent
    OVERFLOW clear and a new overflow           order is free; the flag can be set again at once
    ``rst_apb_n`` or ``rst_fe_n`` while an      the clear is cancelled unless the front end has
-   OVERFLOW clear waits or is in flight        taken it; OVERFLOW and DROPS then show the front
-                                               end's flags and counts again
+   OVERFLOW clear waits or is in flight        taken it, and OVERFLOW and DROPS then show the
+                                               front end's flags and counts again
    both channels with a pair at one grid       the channel that did not run last goes first
    position
    core reset during an APB access to a core   the access completes with ``apb_pslverr`` = 1

@@ -371,9 +371,8 @@ partner was written. The buffer therefore holds whole pairs only.
 The sequencer pops a pair on the same edge as it decides the pass (the edge
 that begins cycle -1), and the buffer then reads that pair at edges 1 and 2
 from an address that it holds from the decision on, whatever happens to its
-pointers. A flush (a front-end reset, or the front-end side of a core reset)
-asserts in the core domain at once and clears the read pointer and the
-pair-ready flag:
+pointers. A flush (a front-end or a core reset) asserts in the core domain at
+once and clears the read pointer and the pair-ready flag:
 
 .. table::
 
@@ -382,8 +381,8 @@ pair-ready flag:
    ================================== ===========================================
    before the edge that begins cycle  no pass is decided there, and no pair of a
    -1 of a grid position              disabled channel is discarded
-   after that edge (cycle -1 to the   the pass goes on and reads its own pair; the
-   end of the read)                   cleared pointer does not move on the pop
+   after that edge (cycle -1 to the   the pass goes on and reads its own pair, and
+   end of the read)                   the cleared pointer does not move on the pop
    in the cycles between passes       no pass is decided until a pair written
                                       after the flush is stored
    ================================== ===========================================
@@ -396,6 +395,9 @@ again from 0. A core reset ends every pass in flight. A decision leaves only
 if its pass was decided before any flush and its ``dec_valid`` was sampled
 before the core reset asserted. The pairs that were stored or in flight are
 lost in whole pairs, and the pair phase is kept unless ``rst_fe_n`` asserted.
+A flush that meets the decision edge within the setup and hold window of the
+decision registers is not settled yet (Damson-EQ design review, finding
+R3-1).
 
 A cleared pointer never crosses ahead of the reset that cleared it: the
 foreign reset asserts the read side's reset at once (asynchronously), so a
