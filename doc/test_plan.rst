@@ -205,8 +205,11 @@ These survive because no port shows their change:
 Mutants 100, 109 and 110 are caught by the regs and overflow runs since the
 interface states what a WIN_CMD read returns and when a configuration copy and
 an OVERFLOW clear take effect. Before the sign-off run, each of them, a
-waiting clear held through a reset, and a read side cleared by the flush were
-planted by hand in a copy of the RTL, and each failed its run.
+waiting clear held through a reset, a read side cleared by the flush, a
+pair-ready flag held through the flush and a decision that still sees a pair
+for one cycle after a flush were planted by hand in a copy of the RTL, and
+each failed its run. The last one passed the rest of reset_fe and failed only
+the race trials, at a flush one cycle before the decision edge.
 
 Own checks
 ----------

@@ -16,7 +16,9 @@ The sweep first failed on its own timing: the bench read its edge counter in
 the same time step as the counter's update and asserted the flush one edge
 late, so a pass decided before the flush was counted as decided after it. The
 bench now waits 1 ps after the edge. The RTL gave the stated outcome in every
-trial. Reading the RTL for the same races found a hazard that zero-delay
+trial. A copy of the RTL whose decision still sees a pair for one cycle after a
+flush failed the trial with the flush one cycle before the decision edge
+(3 decisions, 2 expected), and passed the rest of the run. Reading the RTL for the same races found a hazard that zero-delay
 simulation cannot show, listed as finding R3-1 in the design review.
 
 The same command at commit a3f5508 (bench changes and documents, before this
