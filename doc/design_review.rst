@@ -7,7 +7,9 @@ finding gives the case that failed, its severity, the change made to the plan
 and the bench run or layout run that covers it. Bench runs are named as in the
 Damson-EQ test plan, and layout runs by their records. Findings R2-1 to R2-4
 come from a second reading of the plan, after the schedule, the resets and the
-crossings had been written into the specification.
+crossings had been written into the specification. Finding R3-1 comes from
+sign-off run r08 on the routed layout, and R3-2 from an analysis of the flush
+and reset races at the pass decision in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +203,22 @@ crossings had been written into the specification.
        fall at edges 0 to 8 against port-B writes at edges 2, 4 and 5 of
        other words, so no read meets a write of its word.
      - workload, cw, idle, window_live; sign-off on the next layout
+   * - R3-2
+     - A flush asserts in the core domain asynchronously and clears the
+       elastic buffer's read pointer and pair-ready flag. The sequencer's
+       decision registers (pass valid, pop, symbol count) and the buffer's
+       pair address sample that flag and pointer and are not cleared by the
+       flush. A flush that asserts within the setup and hold window of a
+       decision edge can start a pass without its pop, or with a pair address
+       that mixes old and cleared bits, so a decision uses stale samples, and
+       the symbol count can be left wrong until the next core reset.
+       Zero-delay simulation orders the reset and the edge, so it shows only
+       the two clean outcomes.
+     - medium
+     - Open. The decision logic needs the flush through a synchronizer of
+       its own while the pointers keep the asynchronous clear of R2-3. That
+       changes the crossing structure and needs its own review.
+     - reset_fe (clean outcomes only)
 
 Bench runs cannot observe the loop latency of DR-2 or the race of R2-3
 directly. DR-2 shows in the decisions, which change when a first-tap product

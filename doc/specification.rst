@@ -84,8 +84,8 @@ Number formats
 All values are two's complement unless noted. ``sA.F`` is a signed value with
 A integer bits and F fractional bits after the sign. Rounding is always to
 nearest with ties toward plus infinity: ``round(v, s) = (v + 2^(s-1)) >>> s``
-for a right shift by s. Saturation ``sat(v, w)`` clamps to the range of a
-w-bit signed value.
+for a right shift by s, and ``round(v, 0) = v``. Saturation ``sat(v, w)``
+clamps to the range of a w-bit signed value.
 
 .. table::
 
@@ -230,8 +230,8 @@ Per channel and symbol, with the 11-bit stored values:
 
 * ``mr = |rI| + |rQ|`` and ``mp = |pe_qI| + |pe_qQ|``
 * ``Sr <- Sr + round((mr << 8) - Sr, a)``, ``Sp`` likewise from mp, where a
-  is the smoothing shift (1 to 15) and Sr, Sp are unsigned 22-bit values
-  (8 fractional bits) reset to 0
+  is the smoothing shift (ALPHA, 0 to 15) and Sr, Sp are unsigned 22-bit
+  values (8 fractional bits) reset to 0
 * the flag sets when ``16 Sr > on_gain * Sp`` and clears when
   ``16 Sr < off_gain * Sp`` (gains are u4.4)
 
@@ -380,8 +380,8 @@ the number of symbols that the channel has run. Lane words that no tap uses
 slots 2 to 15 read as 0 and ignore writes. MAIN_TAP is taken from the
 configuration copy that arrives before the sweep, so a later change takes
 effect at the next core reset. MAIN_TAP values above 11 select no tap (every
-FFE word starts at 0), and ALPHA = 0 applies the formula with a = 0, so Sr
-and Sp follow the latest magnitude.
+FFE word starts at 0). ALPHA = 0 applies the formula with a = 0, so Sr and Sp
+follow the latest magnitude.
 
 Resets
 ------
@@ -427,10 +427,36 @@ sample of a pair (phase 0) is written only if the buffer has room for two
 words and the core is ready. The second (phase 1) is written only if its
 partner was written. The buffer therefore holds whole pairs only.
 
-The sequencer pops a pair on the same edge as it decides the pass, and the
-buffer then reads that pair whatever happens to its pointers. A pass decided
-before a flush therefore reads its own pair, and the pairs after it are
-flushed.
+The sequencer pops a pair on the same edge as it decides the pass (the edge
+that begins cycle -1), and the buffer then reads that pair at edges 1 and 2
+from an address that it holds from the decision on, whatever happens to its
+pointers. A flush (a front-end or a core reset) asserts in the core domain at
+once and clears the read pointer and the pair-ready flag:
+
+.. table::
+
+   ================================== ===========================================
+   flush asserts                      outcome
+   ================================== ===========================================
+   before the edge that begins cycle  no pass is decided there, and no pair of a
+   -1 of a grid position              disabled channel is discarded
+   after that edge (cycle -1 to the   the pass goes on and reads its own pair, and
+   end of the read)                   the cleared pointer does not move on the pop
+   in the cycles between passes       no pass is decided until a pair written
+                                      after the flush is stored
+   ================================== ===========================================
+
+The words of a popped pair outlive its read, because the write side stays in
+reset for at least the minimum length, far longer than the three cycles of
+the read. A flush cannot end on the edge of a pop, since no pair is ready from
+its assertion until a pair written after it arrives, and both pointers start
+again from 0. A core reset ends every pass in flight. A decision leaves only
+if its pass was decided before any flush and its ``dec_valid`` was sampled
+before the core reset asserted. The pairs that were stored or in flight are
+lost in whole pairs, and the pair phase is kept unless ``rst_fe_n`` asserted.
+A flush that meets the decision edge within the setup and hold window of the
+decision registers is not settled yet (Damson-EQ design review, finding
+R3-2).
 
 A cleared pointer never crosses ahead of the reset that cleared it: the
 foreign reset asserts the read side's reset at once (asynchronously), so a
