@@ -26,16 +26,16 @@ define stage
 endef
 
 synth:
-	$(call stage,synth,$(SYNTH_INPUTS),$(FLOW)/synth.v,yosys -q -l $(FLOW)/synth.log -c flow/synth.tcl)
+	$(call stage,synth,$(SYNTH_INPUTS),$(FLOW)/synth.v,FLOW_OUT=$(abspath $(FLOW)) yosys -q -l $(FLOW)/synth.log -c flow/synth.tcl)
 
 floorplan: synth
-	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW)/floorplan.odb,$(OPENROAD) -log $(FLOW)/floorplan.log flow/floorplan.tcl)
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW)/floorplan.odb,FLOW_OUT=$(abspath $(FLOW)) $(OPENROAD) -log $(FLOW)/floorplan.log flow/floorplan.tcl)
 
 pdn: floorplan
-	$(call stage,pdn,$(PDN_INPUTS),$(FLOW)/pdn.odb,$(OPENROAD) -log $(FLOW)/pdn.log flow/pdn.tcl)
+	$(call stage,pdn,$(PDN_INPUTS),$(FLOW)/pdn.odb,FLOW_OUT=$(abspath $(FLOW)) $(OPENROAD) -log $(FLOW)/pdn.log flow/pdn.tcl)
 
 place: pdn
-	$(call stage,place,$(PLACE_INPUTS),$(FLOW)/place.odb,$(OPENROAD) -log $(FLOW)/place.log flow/place.tcl)
+	$(call stage,place,$(PLACE_INPUTS),$(FLOW)/place.odb,FLOW_OUT=$(abspath $(FLOW)) $(OPENROAD) -log $(FLOW)/place.log flow/place.tcl)
 
 check_floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl

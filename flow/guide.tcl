@@ -195,8 +195,11 @@ proc place_port_registers {pattern depth} {
   set moved 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || ![string match $pattern [$bterm getName]]} continue
-    set driver [[$bterm getNet] getFirstOutput]
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_register [$driver getInst]]} continue
+    # a register with loads inside the block stays where placement put it (dec_valid, r11)
+    if {[llength [$net getITerms]] > 1} continue
     set box [$bterm getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[$box xMin] >= [$core xMax]} {
@@ -207,72 +210,122 @@ proc place_port_registers {pattern depth} {
     [$driver getInst] setLocation $x $y
     incr moved
   }
-  if {$moved == 0} { error "guide: no register drives a port $pattern" }
+  if {$moved == 0} { error "guide: no register drives a port $pattern alone" }
   return "port registers $pattern moved beside their pins: $moved"
 }
 
-# anchors: each lane's product registers and accumulators stand fixed in a block in the lane's own
-# A channel during global placement, so that the multipliers' final adders and the accumulate
-# stay there; without them both went to the B channel beside the lane sums (runs/r09, lane 3)
+# anchors: registers held fixed in blocks during global placement, so that their cones follow them.
+# Product registers and accumulators stand in the lane's own A channel, where without them they went
+# to the B channel beside the lane sums (runs/r10, lane 3); the lane sums stand at the A channel's
+# spine mouth, halfway to the combiner, and the data-bank relay at the spine edge beside the strips
+# between the data bank and the A channel, so that each of their wires has a cycle of its own (r11)
 set ::guide_anchor {\.(u_mul_[iq][iq]\.product|acc_[yp]_[iq])\[}
 set ::guide_anchor_inset 250.0
 set ::guide_anchor_width 160.0
+set ::guide_sum {\.sum_[yp]_[iq]\[}
+set ::guide_sum_width 100.0
+set ::guide_relay_anchor {\.relay_data\[}
+set ::guide_relay_width 40.0
+
+# fixed blocks of registers from x0 (dbu, left edge) and a centre height, every other row
+proc anchor_block {registers x0 width centre} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row yMax] - [$row yMin]}]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set area 0
+  foreach inst $registers {
+    incr area [expr {([[$inst getMaster] getWidth] + 2 * $site) * $row_height * 2}]
+  }
+  set height [expr {$area / $width + 2 * $row_height}]
+  set y0 [expr {$centre - $height / 2}]
+  set y0 [expr {[$core yMin] + (($y0 - [$core yMin]) / $row_height) * $row_height}]
+  set x0 [expr {($x0 / $site) * $site}]
+  set x $x0
+  set y $y0
+  foreach inst $registers {
+    set master [$inst getMaster]
+    if {$x + [$master getWidth] > $x0 + $width} {
+      set x $x0
+      set y [expr {$y + 2 * $row_height}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend ::guide_anchored $inst
+    set x [expr {$x + [$master getWidth] + 2 * $site}]
+  }
+  return [list $x0 $y0 [expr {$x0 + $width}] [expr {$y + 2 * $row_height}]]
+}
+
+proc lane_registers {lane pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [plain_name $inst]
+    if {[string match "u_lane\\\[$lane\\\].*" $name] && [is_register $inst] && [regexp $pattern $name]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
 
 proc anchor_lanes {lanes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set spine_middle [expr {([$core xMin] + [$core xMax]) / 2}]
-  set row_height [[lindex [$block getRows] 0] getBBox]
-  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-  set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth]}]
-  set row_origin [$core yMin]
-  set anchored {}
+  set ::guide_anchored {}
   set report {}
+  set um [expr {double($dbu)}]
   foreach lane $lanes {
-    set registers {}
-    foreach inst [$block getInsts] {
-      set name [plain_name $inst]
-      if {[string match "u_lane\\\[$lane\\\].*" $name] && [is_register $inst] && [regexp $::guide_anchor $name]} {
-        lappend registers $inst
-      }
-    }
     set low [[lane_strip $lane u_coef_i] getBBox]
     set high [[lane_strip $lane u_coef_q] getBBox]
     if {[$low yMin] > [$high yMin]} { lassign [list $high $low] low high }
+    set bank [[lane_strip $lane u_data] getBBox]
+    set west [expr {[$low xMin] < $spine_middle}]
+    set centre [expr {([$low yMax] + [$high yMin]) / 2}]
+
+    set registers [lane_registers $lane $::guide_anchor]
     set width [expr {round($::guide_anchor_width * $dbu)}]
-    if {[$low xMin] < $spine_middle} {
+    if {$west} {
       set x0 [expr {[$low xMax] - round($::guide_anchor_inset * $dbu) - $width / 2}]
     } else {
       set x0 [expr {[$low xMin] + round($::guide_anchor_inset * $dbu) - $width / 2}]
     }
-    set area 0
-    foreach inst $registers {
-      set master [$inst getMaster]
-      incr area [expr {([$master getWidth] + 2 * $site) * $row_height * 2}]
+    set box [anchor_block $registers $x0 $width $centre]
+    lappend report [format "lane %d products and accumulators %d at %.1f %.1f to %.1f %.1f" $lane [llength $registers] \
+      {*}[lmap value $box {expr {$value / $um}}]]
+
+    set registers [lane_registers $lane $::guide_sum]
+    set width [expr {round($::guide_sum_width * $dbu)}]
+    if {$west} {
+      set x0 [expr {[$low xMax] + round(20 * $dbu)}]
+    } else {
+      set x0 [expr {[$low xMin] - round(20 * $dbu) - $width}]
     }
-    set height [expr {$area / $width}]
-    set y0 [expr {([$low yMax] + [$high yMin] - $height) / 2}]
-    set y0 [expr {$row_origin + (($y0 - $row_origin) / $row_height) * $row_height}]
-    set x0 [expr {($x0 / $site) * $site}]
-    set x $x0
-    set y $y0
-    foreach inst $registers {
-      set master [$inst getMaster]
-      if {$x + [$master getWidth] > $x0 + $width} {
-        set x $x0
-        set y [expr {$y + 2 * $row_height}]
+    set box [anchor_block $registers $x0 $width $centre]
+    lappend report [format "lane %d sums %d at %.1f %.1f to %.1f %.1f" $lane [llength $registers] \
+      {*}[lmap value $box {expr {$value / $um}}]]
+
+    set registers [lane_registers $lane $::guide_relay_anchor]
+    if {[llength $registers]} {
+      set width [expr {round($::guide_relay_width * $dbu)}]
+      if {$west} {
+        set x0 [expr {[$bank xMax] + round(20 * $dbu)}]
+      } else {
+        set x0 [expr {[$bank xMin] - round(20 * $dbu) - $width}]
       }
-      $inst setOrient [expr {(($y - $row_origin) / $row_height) % 2 ? "MX" : "R0"}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      lappend anchored $inst
-      set x [expr {$x + [$master getWidth] + 2 * $site}]
+      # beside the strips between the data bank and the lane's A channel
+      if {[$bank yMin] > [$high yMin]} {
+        set middle [expr {([$high yMin] + [$bank yMax]) / 2}]
+      } else {
+        set middle [expr {([$bank yMin] + [$low yMax]) / 2}]
+      }
+      set box [anchor_block $registers $x0 $width $middle]
+      lappend report [format "lane %d relay %d at %.1f %.1f to %.1f %.1f" $lane [llength $registers] \
+        {*}[lmap value $box {expr {$value / $um}}]]
     }
-    lappend report [format "lane %d anchors %d at %.1f %.1f to %.1f %.1f" $lane [llength $registers] \
-      [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {($x0 + $width) / double($dbu)}] [expr {($y + 2 * $row_height) / double($dbu)}]]
   }
-  set ::guide_anchored $anchored
   return $report
 }
 
