@@ -87,12 +87,13 @@ LATE = FLOW_OUT=$(abspath $(FLOW)) FLOW_SDC=$(abspath $(SDC))
 CTS_INPUTS = $(FLOW)/place.odb $(SDC) flow/corners.tcl flow/cts.tcl
 ROUTE_INPUTS = $(FLOW)/cts.odb $(SDC) flow/corners.tcl flow/route.tcl
 REPAIR_INPUTS = $(FLOW)/routed.odb $(FLOW)/routed.spef $(SDC) flow/corners.tcl flow/repair.tcl
-FINISH_INPUTS = $(FLOW)/repaired.odb $(SDC) flow/corners.tcl flow/finish.tcl flow/stream.py flow/picture.py
+REPAIR2_INPUTS = $(FLOW)/repaired.odb $(FLOW)/repaired.spef $(SDC) flow/corners.tcl flow/repair.tcl
+FINISH_INPUTS = $(FLOW)/repaired2.odb $(SDC) flow/corners.tcl flow/finish.tcl flow/stream.py flow/picture.py
 corner_slow := slow_1p08V_125C
 corner_typ := typ_1p20V_25C
 corner_fast := fast_1p32V_m40C
 
-.PHONY: cts route repair finish
+.PHONY: cts route repair repair2 finish
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(FLOW)/cts.odb,$(LATE) FLOW_THREADS=4 $(OPENROAD) -log $(FLOW)/cts.log flow/cts.tcl)
@@ -104,7 +105,11 @@ route: cts
 repair: route
 	$(call stage,repair,$(REPAIR_INPUTS),$(FLOW)/repaired.odb,$(LATE) FLOW_THREADS=8 $(OPENROAD) -log $(FLOW)/repair.log flow/repair.tcl)
 
-finish: repair
+# a second round on the first round's extraction
+repair2: repair
+	$(call stage,repair2,$(REPAIR2_INPUTS),$(FLOW)/repaired2.odb,$(LATE) REPAIR_FROM=repaired REPAIR_TO=repaired2 FLOW_THREADS=8 $(OPENROAD) -log $(FLOW)/repair2.log flow/repair.tcl)
+
+finish: repair2
 	$(call stage,finish,$(FINISH_INPUTS),$(FLOW)/final.gds,$(LATE) FLOW_THREADS=4 $(OPENROAD) -log $(FLOW)/finish.log flow/finish.tcl)
 
 # hand-off views of a revision, taken from the folder of its final layout: the

@@ -1,5 +1,10 @@
 source [file dirname [info script]]/corners.tcl
-read_db $out/routed.odb
+# a round reads one database and its extraction and writes the next: the repair on the routed
+# database, then a second round on the first round's extraction, since the first round's new
+# buffers and rerouted nets are judged on estimates (r11: a buffer placed for 0.1 pF drove 410 fF)
+set from [expr {[info exists ::env(REPAIR_FROM)] ? $::env(REPAIR_FROM) : "routed"}]
+set to [expr {[info exists ::env(REPAIR_TO)] ? $::env(REPAIR_TO) : "repaired"}]
+read_db $out/$from.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -10,8 +15,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # the routing stage's extraction; extracting here would drop the router's patches and leave
 # wires that the router cannot read again (DRT-1010, non-orthogonal wire)
-read_extracted $out/routed.spef
-write_timing_figures $out/repair_before_timing.txt
+read_extracted $out/$from.spef
+write_timing_figures $out/${to}_before_timing.txt
 
 # each net's pins, their places and cells, so that only changed nets lose their wires
 proc signature {net} {
@@ -73,7 +78,7 @@ puts "clock nets split $split"
 # margins over sign-off's limits and slack: r08 left +0.001 ns of hold at a flow margin of 0.03
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.08 -max_passes 10 -max_utilization 70
-repair_timing -hold -hold_margin 0.06 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
 repair_timing -setup -setup_margin 0.04 -max_passes 3 -max_utilization 70
 detailed_placement
 check_placement -verbose
@@ -90,25 +95,25 @@ foreach net [$block getNets] {
   incr cleared
 }
 puts "nets routed again $cleared"
-global_route -end_incremental -congestion_report_file $out/repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/${to}_congestion.rpt
 
 # detailed route, then antennas
 # antennas: each diode round reroutes its nets, and in r08 the one round left two Metal3 wires
 # over the ratio (297 and 285 against 200), so rounds repeat until none is left, four at most
-detailed_route -output_drc $out/repair_drc.rpt -verbose 1
+detailed_route -output_drc $out/${to}_drc.rpt -verbose 1
 set rounds 0
-while {[check_antennas -report_file $out/repair_antennas.txt] && $rounds < 4} {
+while {[check_antennas -report_file $out/${to}_antennas.txt] && $rounds < 4} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-  detailed_route -output_drc $out/repair_drc.rpt -verbose 1
+  detailed_route -output_drc $out/${to}_drc.rpt -verbose 1
   incr rounds
 }
 puts "antenna rounds $rounds"
-check_antennas -report_file $out/repair_antennas.txt
-write_db $out/repaired.odb
+check_antennas -report_file $out/${to}_antennas.txt
+write_db $out/$to.odb
 
 # figures on extracted wires
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/repaired.spef
-read_extracted $out/repaired.spef
-write_timing_figures $out/repair_timing.txt
+write_spef $out/$to.spef
+read_extracted $out/$to.spef
+write_timing_figures $out/${to}_timing.txt
 report_design_area
