@@ -15,6 +15,7 @@ Runs
    r08  90ec04e  repaired, sign-off    -1.161    -51.8     +0.001   0          0      1.064 mm2
    r09  a74001e  r08 layout, flow STA  -1.161    -51.8     +0.001   n/a        n/a    n/a
    r10  de8e977  clock tree (trial c)  -0.054    -0.17     +0.060   n/a        n/a    n/a
+   r11  2f1a43e  repaired, flow STA    -2.281    -124.8    +0.028   0          n/a    n/a
    e2-1 dde1df9  ECO 2 synthesis       n/a       n/a       n/a      n/a        n/a    n/a
    e1-1 f51d4d0  ECO 1 synthesis       n/a       n/a       n/a      n/a        n/a    1.206 mm2
    ==== ======== ===================== ========= ========= ======== ========== ====== ============
@@ -23,5 +24,5 @@ WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no
 failing endpoint in these runs. Hold is the worst of the fast and slow corners, judged from the clock tree on.
 From r07 on the figures are sign-off's, on extracted parasitics, but for r09
 (the flow's own timing of the r08 layout on its scaled extraction, for the
-correlation table) and r10 (placement trials, flow estimates; trial c was
-adopted).
+correlation table), r10 (placement trials, flow estimates; trial c was
+adopted) and r11 (the flow's figures on its own extraction, not signed off).
