@@ -75,11 +75,12 @@ foreach net [$block getNets] {
 puts "clock nets split $split"
 
 # slew, load and timing on extracted wires
-# margins over sign-off's limits and slack: r08 left +0.001 ns of hold at a flow margin of 0.03
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.08 -max_passes 10 -max_utilization 70
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
-repair_timing -setup -setup_margin 0.04 -max_passes 3 -max_utilization 70
+# small margins over sign-off's limits and slack, which the flow's scaled extraction reads to a
+# picosecond (r09): each change reroutes its nets round the others, and the wider margins of r11
+# (0.08 ns setup, 0.05 ns hold, 15% slew and load) changed 1,761 nets and lost 0.65 ns once extracted
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -max_passes 10 -max_utilization 70
+repair_timing -hold -hold_margin 0.02 -max_utilization 70
 detailed_placement
 check_placement -verbose
 
