@@ -131,3 +131,58 @@ signoff: finish
 	scripts/log_gate $(FLOW)/place.log || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 6 failed"; \
 	test $$failed -eq 0
+
+.PHONY: eco2 eco signoff-eco2 signoff-eco
+
+# functional ECOs as scripts on the closed database: eco2 on the base, eco on eco2's result.
+# Each stage patches a copy of the sources, synthesizes it with flow/synth.tcl and carries the
+# difference into the start database. ECO_BASE names the stage that builds the start, and may
+# be left empty where the start database is given (FLOW pointing at a copy)
+ECO2_PATCH ?= eco/eco2.patch
+ECO1_PATCH ?= eco/eco1.patch
+ECO_BASE ?= finish
+ECO_THREADS ?= 2
+ECO_PATCHES_eco2 = $(ECO2_PATCH)
+ECO_PATCHES_eco = $(ECO2_PATCH) $(ECO1_PATCH)
+ECO_START_eco2 = $(FLOW)/final.odb
+ECO_START_eco = build/eco2/final.odb
+ECO_SCRIPTS = flow/synth.tcl flow/corners.tcl flow/eco_setup.tcl flow/eco.tcl flow/eco_finish.tcl \
+  flow/eco_diff.py flow/eco_design.py flow/stream.py flow/picture.py
+ECO_INPUTS = design.json $(RTL) $(SDC) $(ECO_SCRIPTS) $(ECO_START_$(1)) $(ECO_START_$(1):.odb=.spef) \
+  $(ECO_PATCHES_$(1))
+
+define eco_stage
+	@mkdir -p build/$(1)
+	@hash=$$(sha256sum $(call ECO_INPUTS,$(1)) | sha256sum | cut -c1-64); \
+	if [ -f build/$(1)/final.gds ] && [ "$$hash" = "$$(cat build/$(1)/$(1).hash 2>/dev/null)" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f build/$(1)/$(1).hash build/$(1)/final.gds; \
+	  start=$$(date +%s); \
+	  ( rm -rf build/$(1)/src && mkdir -p build/$(1)/src \
+	    && git ls-files -z | xargs -0 cp --parents -t build/$(1)/src \
+	    && for patch in $(ECO_PATCHES_$(1)); do patch -p1 -s -d build/$(1)/src < $$patch || exit 1; done \
+	    && python3 flow/eco_design.py build/$(1)/src build/$(1)/design.json \
+	    && FLOW_OUT=$(abspath build/$(1)) yosys -q -l build/$(1)/synth.log -c build/$(1)/src/flow/synth.tcl \
+	    && FLOW_SDC=$(abspath build/$(1)/src/$(SDC)) FLOW_OUT=$(abspath build/$(1)) FLOW_THREADS=$(ECO_THREADS) ECO_NAME=$(1) \
+	      ECO_START=$(abspath $(ECO_START_$(1))) ECO_SYNTH=$(abspath build/$(1)/synth.v) \
+	      $(OPENROAD) -log build/$(1)/eco.log flow/eco.tcl \
+	    && FLOW_SDC=$(abspath build/$(1)/src/$(SDC)) FLOW_OUT=$(abspath build/$(1)) FLOW_THREADS=$(ECO_THREADS) \
+	      $(OPENROAD) -log build/$(1)/eco_finish.log flow/eco_finish.tcl \
+	  ) > build/$(1)/$(1).out 2>&1 || { tail -20 build/$(1)/$(1).out; echo "$(1): failed, see build/$(1)/$(1).out"; exit 1; }; \
+	  echo "$(1): $$(( $$(date +%s) - $$start )) s"; \
+	  echo $$hash > build/$(1)/$(1).hash; \
+	fi
+endef
+
+eco2: $(ECO_BASE)
+	$(call eco_stage,eco2)
+
+eco: eco2
+	$(call eco_stage,eco)
+
+# sign-off of an ECO revision: variant selects signoff/damson_eq.VARIANT.toml, and design the
+# description of the patched sources
+signoff-eco2 signoff-eco: signoff-%: %
+	signoff run signoff/damson_eq.toml -D variant=$* -D design=build/$*/design.json -j $(SIGNOFF_CORES) \
+	  --out build/signoff/$*
