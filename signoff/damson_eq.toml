@@ -1,10 +1,11 @@
 include = ["signoff/damson_eq.limits.toml", "signoff/damson_eq.$variant.toml"]
 name = "damson_eq-$variant"
-design = "design.json"
+design = "$design"
 patience = 4
 
 [vars]
 variant = "base"
+design = "design.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
