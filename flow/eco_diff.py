@@ -1,8 +1,11 @@
 import argparse
 import fnmatch
 import hashlib
+import itertools
+import os
 import random
 import re
+import subprocess
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--start", required=True, help="netlist of the start database")
@@ -248,10 +251,12 @@ def liberty_functions(path):
         end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
         body = text[match.end():end]
         for pin, function in re.findall(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(?:(?!pin\s*\().)*?function\s*:\s*\"([^\"]*)\"", body, re.S):
+            variables = sorted(set(re.findall(r"\b[A-Za-z_]\w*\b", function)))
             expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
             expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"value['\1']", expression)
             expression = re.sub(r"^\s*1\s*$", "MASK", expression)
-            functions.setdefault(match.group(1), {})[pin] = eval(f"lambda value: ({expression}) & MASK")
+            evaluate = eval(f"lambda value: ({expression}) & MASK")
+            functions.setdefault(match.group(1), {})[pin] = (evaluate, variables)
     return functions
 
 
@@ -312,7 +317,7 @@ def analyse(netlist, net):
             for p, n in inputs:
                 groups.setdefault(symmetric_key(master, p), []).append(values[n][1])
             key = (base_master(master), pin, tuple(sorted((g, tuple(sorted(v))) for g, v in groups.items())))
-            word = functions[master][pin]({p: values[n][0] for p, n in inputs})
+            word = functions[master][pin][0]({p: values[n][0] for p, n in inputs})
             values[current] = (word, node(key), fresh)
         stack.pop()
     return values[netlist.find(net)]
@@ -376,10 +381,6 @@ for net in sorted(start.input_bits):
     by_id.setdefault(identity, ["port", net])
     by_word.setdefault(digest(word), ["port", net])
 
-lines = []
-count = {"cells": 0, "nets": 0, "structure": 0, "function": 0}
-references = {}
-new_registers = {}
 
 
 def tcl(item):
@@ -390,101 +391,237 @@ def tcl_list(items):
     return " ".join(tcl(item) for item in items)
 
 
-# a net of the patched netlist, as an existing net of equal structure or function, or as copied gates.
-# A net that reads a new register never matches by function, since it may differ from an old one
-# only where the new register is set
-def reference(net):
-    word, identity, fresh = analyse(patched, net)
-    if identity in references:
+# the changes, given the register inputs and the function matches that a proof has refuted
+def patch(refuted_inputs, refuted_matches):
+    lines = []
+    summary = []
+    claims = []
+    count = {"cells": 0, "structure": 0, "function": 0}
+    references = {}
+    new_registers = {}
+
+    # a net of the patched netlist, as an existing net of equal structure or function, or as copied
+    # gates. A net that reads a new register never matches by function, since it may differ from an
+    # old one only where the new register is set
+    def reference(net):
+        word, identity, fresh = analyse(patched, net)
+        if identity in references:
+            return references[identity]
+        key = keys[identity]
+        if identity in by_id:
+            count["structure"] += 1
+            references[identity] = by_id[identity]
+            return references[identity]
+        if key[0] == "const":
+            return ["const", key[1]]
+        if key[0] == "leaf":
+            if key[1] in new_registers:
+                return ["new", new_registers[key[1]]]
+            raise SystemExit(f"register {key[1]} is in neither netlist")
+        if key[0] in ("port", "undriven"):
+            raise SystemExit(f"{key[0]} {key[1]} of the patched netlist is missing in the start database")
+        if not fresh and balanced(word) and digest(word) in by_word and identity not in refuted_matches:
+            count["function"] += 1
+            references[identity] = by_word[digest(word)]
+            claims.append(("match", identity, net, start_net(by_word[digest(word)])))
+            return references[identity]
+        root = patched.find(net)
+        name, pin = patched.driver[root]
+        master, connections = patched.insts[name]
+        if patched.kind(master) == "buffer":
+            result = reference(connections["A"])
+            references[identity] = result
+            return result
+        count["cells"] += 1
+        cell = f"{options.prefix}_cell_{count['cells']}"
+        output = f"{options.prefix}_net_{count['cells']}"
+        references[identity] = ["new", output]
+        lines.append(f"eco_cell {tcl(cell)} {master}")
+        lines.append(f"eco_net {tcl(output)}")
+        lines.append(f"eco_connect {tcl(cell)} {pin} [list new {tcl(output)}]")
+        for input_pin, input_net in connections.items():
+            if is_output(input_pin):
+                continue
+            lines.append(f"eco_connect {tcl(cell)} {input_pin} [list {tcl_list(reference(input_net))}]")
         return references[identity]
-    key = keys[identity]
-    if identity in by_id:
-        count["structure"] += 1
-        references[identity] = by_id[identity]
-        return references[identity]
-    if key[0] == "const":
-        return ["const", key[1]]
-    if key[0] == "leaf":
-        if key[1] in new_registers:
-            return ["new", new_registers[key[1]]]
-        raise SystemExit(f"register {key[1]} is in neither netlist")
-    if key[0] in ("port", "undriven"):
-        raise SystemExit(f"{key[0]} {key[1]} of the patched netlist is missing in the start database")
-    if not fresh and balanced(word) and digest(word) in by_word:
-        count["function"] += 1
-        references[identity] = by_word[digest(word)]
-        return references[identity]
-    root = patched.find(net)
-    name, pin = patched.driver[root]
-    master, connections = patched.insts[name]
-    if patched.kind(master) == "buffer":
-        result = reference(connections["A"])
-        references[identity] = result
-        return result
-    count["cells"] += 1
-    count["nets"] += 1
-    cell = f"{options.prefix}_cell_{count['cells']}"
-    output = f"{options.prefix}_net_{count['nets']}"
-    references[identity] = ["new", output]
-    lines.append(f"eco_cell {tcl(cell)} {master}")
-    lines.append(f"eco_net {tcl(output)}")
-    lines.append(f"eco_connect {tcl(cell)} {pin} [list new {tcl(output)}]")
-    for input_pin, input_net in connections.items():
-        if is_output(input_pin):
+
+    # an input changes where it reads a new register, where its function differs on the random words,
+    # or where a proof refuted that it is unchanged; inputs of equal function but other structure are
+    # claims for the proof
+    def changed(point, start_net, patched_net):
+        word, identity, fresh = analyse(patched, patched_net)
+        if start_net is None or fresh or point in refuted_inputs:
+            return True
+        start_word, start_identity, _ = analyse(start, start_net)
+        if identity == start_identity:
+            return False
+        if word != start_word:
+            return True
+        claims.append(("input", point, patched_net, start_net))
+        return False
+
+    start_nets = set(start.driver) | start.input_bits
+    for key, (name, master, pins) in sorted(patched_ends.items()):
+        if key not in patched.fresh:
             continue
-        lines.append(f"eco_connect {tcl(cell)} {input_pin} [list {tcl_list(reference(input_net))}]")
-    return references[identity]
-
-
-# an input changes where it reads a new register or where its function differs on the random words
-def changed(start_net, patched_net):
-    word, identity, fresh = analyse(patched, patched_net)
-    if start_net is None:
-        return True
-    start_word, start_identity, _ = analyse(start, start_net)
-    return fresh or (identity != start_identity and word != start_word)
-
-
-summary = []
-start_nets = set(start.driver) | start.input_bits
-for key, (name, master, pins) in sorted(patched_ends.items()):
-    if key not in patched.fresh:
-        continue
-    output = patched.find(patched.insts[name][1]["Q"])
-    net = output if output not in start_nets else f"{options.prefix}_{output}"
-    new_registers[key] = net
-    root = clock_root(patched, patched.insts[name][1]["CLK"])
-    lines.append(f"eco_register {tcl(name)} {master} {tcl(net)} [list {tcl_list(root)}]")
-    summary.append(f"new {name} clock {root[0]} {root[1]}")
-for key, (name, master, pins) in sorted(patched_ends.items()):
-    if key in start_ends:
-        continue
-    if key not in patched.fresh:
-        raise SystemExit(f"new instance {name} ({master}) is no register; only registers may be added")
-    for pin, net in pins.items():
-        lines.append(f"eco_connect {tcl(name)} {pin} [list {tcl_list(reference(net))}]")
-
-# changed inputs of existing registers, clock gates and memories
-for key, (name, master, pins) in sorted(patched_ends.items()):
-    if key not in start_ends:
-        continue
-    start_name, start_master, start_pins = start_ends[key]
-    for pin, net in pins.items():
-        if not changed(start_pins.get(pin), net):
+        output = patched.find(patched.insts[name][1]["Q"])
+        net = output if output not in start_nets else f"{options.prefix}_{output}"
+        new_registers[key] = net
+        root = clock_root(patched, patched.insts[name][1]["CLK"])
+        lines.append(f"eco_register {tcl(name)} {master} {tcl(net)} [list {tcl_list(root)}]")
+        summary.append(f"new {name} clock {root[0]} {root[1]}")
+    for key, (name, master, pins) in sorted(patched_ends.items()):
+        if key in start_ends:
             continue
-        lines.append(f"eco_reconnect {tcl(start_name)} {pin} [list {tcl_list(reference(net))}]")
-        summary.append(f"changed {start_name}/{pin}")
-for key, (name, master, pins) in sorted(start_ends.items()):
-    if key not in patched_ends:
-        lines.append(f"eco_remove {tcl(name)}")
-        summary.append(f"removed {name}")
-for bit in patched.output_bits:
-    if any(fnmatch.fnmatchcase(bit, pattern) for pattern in options.inserted):
-        continue
-    if not changed(bit, bit):
-        continue
-    lines.append(f"eco_output {tcl(bit)} [list {tcl_list(reference(bit))}]")
-    summary.append(f"changed output {bit}")
+        if key not in patched.fresh:
+            raise SystemExit(f"new instance {name} ({master}) is no register; only registers may be added")
+        for pin, net in pins.items():
+            lines.append(f"eco_connect {tcl(name)} {pin} [list {tcl_list(reference(net))}]")
+
+    # changed inputs of existing registers, clock gates and memories
+    for key, (name, master, pins) in sorted(patched_ends.items()):
+        if key not in start_ends:
+            continue
+        start_name, start_master, start_pins = start_ends[key]
+        for pin, net in pins.items():
+            if not changed((key, pin), start_pins.get(pin), net):
+                continue
+            lines.append(f"eco_reconnect {tcl(start_name)} {pin} [list {tcl_list(reference(net))}]")
+            summary.append(f"changed {start_name}/{pin}")
+    for key, (name, master, pins) in sorted(start_ends.items()):
+        if key not in patched_ends:
+            lines.append(f"eco_remove {tcl(name)}")
+            summary.append(f"removed {name}")
+    for bit in patched.output_bits:
+        if any(fnmatch.fnmatchcase(bit, pattern) for pattern in options.inserted):
+            continue
+        if not changed(bit, bit, bit):
+            continue
+        lines.append(f"eco_output {tcl(bit)} [list {tcl_list(reference(bit))}]")
+        summary.append(f"changed output {bit}")
+    return lines, summary, claims, count, new_registers
+
+
+def start_net(reference):
+    if reference[0] == "port":
+        return reference[1]
+    master, connections = start.insts[reference[1]]
+    return connections[reference[2]]
+
+
+# cones of the claimed nets down to registers, memories and ports, as BLIF for ABC's equivalence check
+def truth_table(master, pin):
+    evaluate, variables = functions[master][pin]
+    rows = []
+    for bits in itertools.product((0, 1), repeat=len(variables)):
+        if evaluate({variable: MASK if bit else 0 for variable, bit in zip(variables, bits)}) & 1:
+            rows.append("".join(str(bit) for bit in bits) + " 1")
+    return variables, rows
+
+
+def write_cones(netlist, nets):
+    body = [".names c1", "1", ".names c0"]
+    names = {}
+    inputs = set()
+    for root in nets:
+        stack = [netlist.find(root)]
+        while stack:
+            current = stack[-1]
+            if current in names:
+                stack.pop()
+                continue
+            found = netlist.driver.get(current)
+            if current.startswith("'"):
+                names[current] = "c1" if current == "'1" else "c0"
+            elif found is None:
+                if current in netlist.input_bits:
+                    names[current] = f"i{node(('port', current))}"
+                    inputs.add(names[current])
+                else:
+                    names[current] = "c0"
+            else:
+                name, pin = found
+                master, connections = netlist.insts[name]
+                kind = netlist.kind(master)
+                if kind == "tie":
+                    names[current] = "c1" if TIE[master] == "1" else "c0"
+                elif kind == "leaf":
+                    names[current] = f"i{node(('leaf', register_key(name), pin))}"
+                    inputs.add(names[current])
+                else:
+                    variables = ["A"] if kind == "buffer" or INVERTER.match(master) else functions[master][pin][1]
+                    pending = [netlist.find(connections[v]) for v in variables if netlist.find(connections[v]) not in names]
+                    if pending:
+                        stack.extend(pending)
+                        continue
+                    signal = f"n{len(names)}"
+                    operands = " ".join(names[netlist.find(connections[v])] for v in variables)
+                    body.append(f".names {operands} {signal}")
+                    if kind == "buffer":
+                        body.append("1 1")
+                    elif INVERTER.match(master):
+                        body.append("0 1")
+                    else:
+                        body.extend(truth_table(master, pin)[1])
+                    names[current] = signal
+            stack.pop()
+    for index, root in enumerate(nets):
+        body.append(f".names {names[netlist.find(root)]} o{index}")
+        body.append("1 1")
+    return inputs, body
+
+
+def prove(claims, folder):
+    start_inputs, start_body = write_cones(start, [claim[3] for claim in claims])
+    patched_inputs, patched_body = write_cones(patched, [claim[2] for claim in claims])
+    inputs = sorted(start_inputs | patched_inputs)
+    outputs = [f"o{index}" for index in range(len(claims))]
+    for name, body in (("start", start_body), ("patched", patched_body)):
+        with open(os.path.join(folder, f"eco_proof_{name}.blif"), "w") as handle:
+            handle.write(".model cones\n.inputs " + " ".join(inputs) + "\n.outputs " + " ".join(outputs) + "\n")
+            handle.write("\n".join(body) + "\n.end\n")
+    result = subprocess.run(["yosys-abc", "-c", f"cec -T 1200 -C 1000000 {folder}/eco_proof_start.blif "
+                             f"{folder}/eco_proof_patched.blif"], capture_output=True, text=True)
+    text = result.stdout + result.stderr
+    with open(os.path.join(folder, "eco_proof.log"), "a") as handle:
+        handle.write(text)
+    if "Networks are equivalent" in text:
+        return set()
+    failing = set()
+    for line in text.splitlines():
+        match = re.match(r"Verification failed for at least \d+ outputs:\s*(.*)$", line)
+        if match:
+            failing.update(match.group(1).split())
+        match = re.match(r"Output (o\d+):", line)
+        if match:
+            failing.add(match.group(1))
+    if "NOT EQUIVALENT" not in text or not failing:
+        raise SystemExit(f"the equivalence check of {len(claims)} claims ended undecided, see eco_proof.log")
+    return {int(name[1:]) for name in failing}
+
+
+# generation and proof in rounds: every match by function and every unchanged input of other
+# structure is proved, and a refuted one is taken as changed in the next round
+folder = os.path.dirname(os.path.abspath(options.edits))
+open(os.path.join(folder, "eco_proof.log"), "w").close()
+refuted_inputs = set()
+refuted_matches = set()
+for round in range(20):
+    lines, summary, claims, count, new_registers = patch(refuted_inputs, refuted_matches)
+    if not claims:
+        break
+    failing = prove(claims, folder)
+    print(f"eco_diff: round {round}, {len(claims)} claims proved, {len(failing)} refuted")
+    if not failing:
+        break
+    for index in failing:
+        kind, item = claims[index][:2]
+        if kind == "match":
+            refuted_matches.add(item)
+        else:
+            refuted_inputs.add(item)
+else:
+    raise SystemExit("eco_diff: claims still refuted after 20 rounds")
 
 with open(options.edits, "w") as handle:
     handle.write("\n".join(lines) + "\n")
@@ -493,4 +630,5 @@ with open(options.summary, "w") as handle:
     handle.write(f"registers added {len(new_registers)}\n")
     handle.write(f"cells copied {count['cells']}\n")
     handle.write(f"nets reused by structure {count['structure']}, by function {count['function']}\n")
+    handle.write(f"claims proved {len(claims)}, refuted inputs {len(refuted_inputs)}, refuted matches {len(refuted_matches)}\n")
 print(f"eco_diff: {len(summary)} changes, {len(new_registers)} new registers, {count['cells']} cells copied")

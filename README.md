@@ -73,6 +73,8 @@ copied).
 | `make place`, `cts`, `route`, `repair`, `finish` | the flow into build/flow, one checkpoint a stage, each redone when its inputs' content changes |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and the SDC files into build/handoff/base |
 | `make signoff` | every stage to GDS, the whole `signoff` run and the project's own checks |
+| `make eco2`, `make eco` | the ECO revisions on the closed database: eco/eco2.patch into build/eco2, then eco/eco1.patch on top into build/eco, each with the finish stage's outputs and eco_report.txt |
+| `make signoff-eco2`, `signoff-eco` | `signoff run signoff/damson_eq.toml -D variant=eco2 -D design=build/eco2/design.json`, and the same for eco |
 | `make check-scan`, `check-x`, `check-clocks`, `check_floorplan` | scan flush through every chain, four-state reset check, clock report, floorplan and scan targets |
 
 `build/` is a link to a folder under /var/cache and is not committed. A whole
