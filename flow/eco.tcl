@@ -459,7 +459,7 @@ puts $handle "nets routed again $cleared"
 puts $handle "antenna violations after routing $antennas (start $start_antennas)"
 foreach line $clock_report { puts $handle "clock $line" }
 foreach line $scan_report { puts $handle "scan $line" }
-foreach name $removed_cells { puts $handle "removed $name" }
+foreach name $removed_cells { puts $handle "dead $name" }
 close $handle
 
 # timing on extracted wires, with constraints that now find the new registers too; the database

@@ -13,8 +13,10 @@ Runs
    r06  3afa217  global route          -2.553    -640.6    -1.103   594 or 0   n/a    n/a
    r07  73acc4c  routed, sign-off      -1.702    -215      -1.537   0          0      1.030 mm2
    r08  90ec04e  repaired, sign-off    -1.161    -51.8     +0.001   0          0      1.064 mm2
+   r09  9044fb2  ECO trial, flow       -1.161    -51.7     +0.002   n/a        0      n/a
    ==== ======== ===================== ========= ========= ======== ========== ====== ============
 
 WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no
 failing endpoint in these runs. Hold is the worst of the fast and slow corners, judged from the clock tree on.
-From r07 on the figures are sign-off's, on extracted parasitics.
+From r07 on the figures are sign-off's, on extracted parasitics, except r09,
+which gives the flow's own extraction of a trial ECO on the r08 layout.
