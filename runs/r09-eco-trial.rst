@@ -126,5 +126,11 @@ scan_flush passes (7,423 flip-flops), and ``--only frozen,goals,equiv`` with
 ``-D variant=eco`` gives the same result as above: equiv and frozen pass, with
 the two flags under ``except``.
 
+``--only design,rtl`` with ``-D variant=eco2 -D design=build/eco2/design.json``
+passes on the first trial layout against the patched RTL (rtl 7 of 7, 198 s,
+54 of 26,821 compare points on random cycles).
+
 Not run on the trial layouts: timing, layout, decks, crossings (the trial
-synchronizer has no crossing entry), rtl and the bench on the patched RTL.
+synchronizer has no crossing entry), the bench on the patched RTL, and rtl on
+the second stage's layout. No trial removed a register or changed an output
+port, so those edits of the script are not exercised.
