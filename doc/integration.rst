@@ -398,7 +398,9 @@ no lockup latch is needed, and none ends on a synchronizer's first stage.
      - ``clk_apb``
      - not yet measured
 
-The chain order above is planned. In ``test_mode`` the reset synchronizers are
+The chain order above is planned. An ECO inserts each new flip-flop into a
+chain of its own clock, after the nearest flip-flop, so a chain grows by the
+ECO's flip-flops of that clock and its last flip-flop stays. In ``test_mode`` the reset synchronizers are
 bypassed, so the reset ports control every flip-flop directly. The memory
 enables are held off while ``scan_en`` or ``test_mode`` is 1, so shift never
 writes a bank. The memories are not tested by scan, and their BIST inputs are
