@@ -130,6 +130,14 @@ the two flags under ``except``.
 passes on the first trial layout against the patched RTL (rtl 7 of 7, 198 s,
 54 of 26,821 compare points on random cycles).
 
+The region repair did not run in either stage, so it was run once by hand on
+the second stage's routed database, with its condition forced, into a scratch
+folder: hold repair at a 0.03 ns margin found 26 endpoints under it and, with
+every cell and net outside the region held, inserted 2 buffers. Legalization
+moved nothing else, 4 nets were routed again (943 s, 0 violations), and the
+region's hold slack went from +0.001 to +0.031 ns (fast clk_core +0.002 to
++0.005 ns).
+
 Not run on the trial layouts: timing, layout, decks, crossings (the trial
 synchronizer has no crossing entry), the bench on the patched RTL, and rtl on
 the second stage's layout. No trial removed a register or changed an output
