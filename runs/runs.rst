@@ -18,6 +18,7 @@ Runs
    r11  2f1a43e  repaired, flow STA    -2.281    -124.8    +0.028   0          n/a    n/a
    e2-1 dde1df9  ECO 2 synthesis       n/a       n/a       n/a      n/a        n/a    n/a
    e1-1 f51d4d0  ECO 1 synthesis       n/a       n/a       n/a      n/a        n/a    1.206 mm2
+   e0-1 9044fb2  ECO trial, flow       -1.161    -51.7     +0.002   n/a        0      n/a
    ==== ======== ===================== ========= ========= ======== ========== ====== ============
 
 WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no
@@ -25,4 +26,6 @@ failing endpoint in these runs. Hold is the worst of the fast and slow corners, 
 From r07 on the figures are sign-off's, on extracted parasitics, but for r09
 (the flow's own timing of the r08 layout on its scaled extraction, for the
 correlation table), r10 (placement trials, flow estimates; trial c was
-adopted) and r11 (the flow's figures on its own extraction, not signed off).
+adopted), r11 (the flow's figures on its own extraction, not signed off) and
+e0-1 (the flow's own extraction of a trial ECO on the r08 layout). Rows e1-1
+and e2-1 are the ECO patches' synthesis on the RTL before the relay.
