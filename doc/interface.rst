@@ -118,7 +118,7 @@ force as follows:
    ======================== ==================================================
    ENABLE                   for every pass decided at the 13th ``clk_core``
                             edge after E or later (the edge at which its
-                            cycle -1 begins). Passes decided at the 12th edge
+                            cycle -2 begins). Passes decided at the 12th edge
                             or earlier use the previous value.
    ADAPT, PRED_ADAPT, steps from the first grid interval that begins at the
                             4th ``clk_core`` edge after E or later, for the

@@ -428,7 +428,7 @@ words and the core is ready. The second (phase 1) is written only if its
 partner was written. The buffer therefore holds whole pairs only.
 
 The sequencer pops a pair on the same edge as it decides the pass (the edge
-that begins cycle -1), and the buffer then reads that pair at edges 1 and 2
+that begins cycle -2), and the buffer then reads that pair at edges 0 and 1
 from an address that it holds from the decision on, whatever happens to its
 pointers. A flush (a front-end or a core reset) asserts in the core domain at
 once and clears the read pointer and the pair-ready flag:
@@ -439,8 +439,8 @@ once and clears the read pointer and the pair-ready flag:
    flush asserts                      outcome
    ================================== ===========================================
    before the edge that begins cycle  no pass is decided there, and no pair of a
-   -1 of a grid position              disabled channel is discarded
-   after that edge (cycle -1 to the   the pass goes on and reads its own pair, and
+   -2 of a grid position              disabled channel is discarded
+   after that edge (cycle -2 to the   the pass goes on and reads its own pair, and
    end of the read)                   the cleared pointer does not move on the pop
    in the cycles between passes       no pass is decided until a pair written
                                       after the flush is stored

@@ -3,8 +3,8 @@ module damson_eq_tb;
   timeprecision 1ps;
 
   localparam int PASS_CYCLES = 10;
-  // from the edge that begins a pass's cycle -1 to the monitor's edge that sees its dec_valid
-  localparam int DECISION_EDGES = 22;
+  // from the edge that begins a pass's cycle -2 to the monitor's edge that sees its dec_valid
+  localparam int DECISION_EDGES = 23;
   localparam int MAX_SAMPLES = 8192;
   localparam int MAX_SYMBOLS = 4096;
   localparam int MAX_WORDS = 64;
@@ -2289,7 +2289,7 @@ module damson_eq_tb;
     check_enable_timing();
   endtask
 
-  // the first grid position (edge that begins cycle -1) at or after an edge, given one decision
+  // the first grid position (edge that begins cycle -2) at or after an edge, given one decision
   function automatic longint grid_at_or_after(longint edge_index, longint reference);
     longint offset;
     offset = (edge_index - reference) % PASS_CYCLES;
