@@ -95,10 +95,10 @@ index 5d67a9a..ef2f0e6 100644
    assign config_busy = config_req ^ config_ack_apb;
  
 diff --git a/tb/damson_eq_tb.sv b/tb/damson_eq_tb.sv
-index 2ec6a3e..164ac17 100644
+index 49b3640..94dcba9 100644
 --- a/tb/damson_eq_tb.sv
 +++ b/tb/damson_eq_tb.sv
-@@ -887,6 +887,19 @@ module damson_eq_tb;
+@@ -924,6 +924,19 @@ module damson_eq_tb;
      apb_poll(ADDR_READY, 32'h1, 32'h1, limit_us, "core ready");
    endtask
  
@@ -118,7 +118,7 @@ index 2ec6a3e..164ac17 100644
    // tap window
  
    task automatic window_read(input logic [11:0] window_address, output logic [31:0] word_i,
-@@ -1180,6 +1193,9 @@ module damson_eq_tb;
+@@ -1217,6 +1230,9 @@ module damson_eq_tb;
      bit needed [2];
      logic [31:0] status;
      real power;
@@ -128,7 +128,7 @@ index 2ec6a3e..164ac17 100644
      found_bound = 1'b0;
      found_window = 1'b0;
      handle = $fopen("tests/cases/cw/case.txt", "r");
-@@ -1218,19 +1234,46 @@ module damson_eq_tb;
+@@ -1255,19 +1271,46 @@ module damson_eq_tb;
      end
      if (!needed[0])
        fail("cw case: channel 0 never holds the detect flag for 50 symbols in ch0_detect.hex");
@@ -177,7 +177,12 @@ index 2ec6a3e..164ac17 100644
      if (window > expect_count[0] || window <= 0)
        fail($sformatf("error power window %0d does not fit %0d symbols", window, expect_count[0]));
      power = 0.0;
-@@ -1256,15 +1299,65 @@ module damson_eq_tb;
+@@ -1289,19 +1332,70 @@ module damson_eq_tb;
+                    bound));
+     if (power >= bound)
+       fail($sformatf("cw error power %0.4f not below %0.4f", power, bound));
++    sticky_edge_sweeps();
+   endtask
  
    task automatic run_idle();
      int position;
@@ -244,7 +249,7 @@ index 2ec6a3e..164ac17 100644
      while (position < expect_count[0]) begin
        int chunk;
        chunk = random_range(10, 60);
-@@ -1362,6 +1455,120 @@ module damson_eq_tb;
+@@ -1399,6 +1493,303 @@ module damson_eq_tb;
      apb_expect(ADDR_OVERFLOW, 32'h0, 32'h3, "no overflow after core reset");
    endtask
  
@@ -362,10 +367,193 @@ index 2ec6a3e..164ac17 100644
 +    clear_source(1);
 +  endtask
 +
++  // STATUS accesses swept across the edge at which the detect flag of channel 0 changes. After
++  // a core reset with adaptation off, Sr equals Sp, so gains 0 set the flag at the next pass and
++  // gains 255 clear it. Each trial feeds one pair to the stopped channel and starts the access
++  // a set number of core edges from the pass's expected decision.
++  longint sweep_grid;
++  longint sweep_latency;
++  int rise_trials [int];
++  int rise_new [int];
++  int fall_trials [int];
++  int fall_new [int];
++
++  // one pair on channel 0, pushed at edge 5 of a grid interval
++  task automatic sweep_pair(output longint pushed);
++    wait_core_edge(grid_at_or_after(core_edges + 1, sweep_grid) + 5);
++    pushed = core_edges;
++    queue0.push_back(24'(random_next()));
++    queue0.push_back(24'(random_next()));
++    burst[0] += 2;
++  endtask
++
++  // monitor edge of the next decision of channel 0, then the pipeline drains
++  task automatic sweep_decision(input int seen, output longint decided);
++    realtime start;
++    start = $realtime;
++    #0.001;
++    while (decisions_seen[0] == seen) begin
++      @(posedge clk_core);
++      #0.001;
++      if ($realtime - start > 3000.0) begin
++        fail("sticky sweep: no decision within 3 us of a pair");
++        return;
++      end
++    end
++    decided = decision_edge[0];
++    repeat (4 * PASS_CYCLES) @(posedge clk_core);
++  endtask
++
++  // a STATUS read, or a write that clears channel 0, whose setup edge comes lead core edges
++  // after the expected decision; offset is that edge counted from the actual decision
++  task automatic sweep_trial(input bit write, input int lead, output int offset, output logic [31:0] data);
++    longint pushed;
++    longint setup;
++    longint decided;
++    int seen;
++    bit error;
++    int waits;
++    seen = decisions_seen[0];
++    sweep_pair(pushed);
++    wait_core_edge(pushed + sweep_latency + lead);
++    #(0.01 * real'(random_range(0, 700)));
++    @(posedge clk_apb);
++    setup = core_edges;
++    apb_access(write, ADDR_STATUS, 32'h4, 1'b0, data, error, waits);
++    if (error)
++      fail($sformatf("sticky sweep: STATUS %s at lead %0d ended with apb_pslverr", write ? "write" : "read", lead));
++    sweep_decision(seen, decided);
++    offset = int'(setup - decided);
++    sweep_latency = decided - pushed;
++  endtask
++
++  // The change lies between the lowest offset that saw the new state and the highest that saw the
++  // old one. Each offset within two of those is met twice, so that one access fell on the changing
++  // edge itself, since a synchronizer adds at most one edge. Returns the first offset still short.
++  localparam int SWEEP_NONE = 1 << 30;
++
++  function automatic int sweep_missing(input int trials [int], input int changed [int], output int low,
++                                       output int high);
++    low = SWEEP_NONE;
++    high = -SWEEP_NONE;
++    foreach (trials[offset]) begin
++      if (changed[offset] > 0 && offset < low)
++        low = offset;
++      if (changed[offset] < trials[offset] && offset > high)
++        high = offset;
++    end
++    if (low == SWEEP_NONE || high == -SWEEP_NONE)
++      return -SWEEP_NONE;
++    for (int offset = low - 2; offset <= high + 2; offset++)
++      if (!trials.exists(offset) || trials[offset] < 2)
++        return offset;
++    return SWEEP_NONE;
++  endfunction
++
++  // one read across the rise of the flag and one clear across its fall
++  task automatic sweep_round(input int lead);
++    int offset;
++    logic [31:0] data;
++    bit flag_at_clear;
++
++    // rise: a read that sees the flag also sees the bit, through the OR
++    apb_write(ADDR_DETECT, 32'h0000_0000);
++    #300.0;
++    sweep_trial(1'b0, lead, offset, data);
++    if (data[31:4] != 28'h0 || data[1] || data[3])
++      fail($sformatf("sticky sweep: read at offset %0d returned %08h with channel 1 idle", offset, data));
++    if (data[2] != data[0])
++      fail($sformatf("sticky sweep: read at offset %0d of the flag's rise returned %08h, bit 2 is not bit OR flag",
++                     offset, data));
++    rise_trials[offset]++;
++    rise_new[offset] += int'(data[0]);
++    status_expect(4'h5, "sticky sweep: flag and bit after the rise");
++
++    // fall: a clear at an edge with the flag still 1 leaves the bit set
++    apb_write(ADDR_DETECT, 32'h0000_FFFF);
++    #300.0;
++    sweep_trial(1'b1, lead, offset, data);
++    if (data[31:4] != 28'h0 || data[1] || data[3] || !data[2])
++      fail($sformatf("sticky sweep: clear at offset %0d returned %08h as the value before it", offset, data));
++    flag_at_clear = data[0];
++    fall_trials[offset]++;
++    fall_new[offset] += int'(!flag_at_clear);
++    apb_read(ADDR_STATUS, data);
++    if (data !== {29'h0, flag_at_clear, 2'b00})
++      fail($sformatf("sticky sweep: clear at offset %0d met the flag at %0d, then STATUS reads %08h, expected %08h",
++                     offset, flag_at_clear, data, {29'h0, flag_at_clear, 2'b00}));
++    if (flag_at_clear) begin
++      status_clear(2'b01);
++      status_expect(4'h0, "sticky sweep: clear after the flag fell");
++    end
++  endtask
++
++  task automatic sticky_edge_sweeps();
++    longint pushed;
++    longint decided;
++    int seen;
++    int rounds;
++    int rise_gap;
++    int fall_gap;
++    int rise_low;
++    int rise_high;
++    int fall_low;
++    int fall_high;
++    monitor_mode[0] = MONITOR_OFF;
++    monitor_mode[1] = MONITOR_OFF;
++    clear_source(0);
++    clear_source(1);
++    rst_core_n = 1'b0;
++    rst_fe_n = 1'b0;
++    monitor_core_reset();
++    #100.0;
++    rst_fe_n = 1'b1;
++    rst_core_n = 1'b1;
++    wait_ready(30.0);
++    write_config(32'h0005_0001, RESET_STEP, 32'h0000_FFFF);
++    status_clear(2'b11);
++    status_expect(4'h0, "sticky sweep: start");
++
++    // first pass gives the grid and the latency from a pushed pair to its decision
++    sweep_grid = core_edges;
++    seen = decisions_seen[0];
++    sweep_pair(pushed);
++    sweep_decision(seen, decided);
++    sweep_grid = decided - DECISION_EDGES;
++    sweep_latency = decided - pushed;
++    status_expect(4'h0, "sticky sweep: gains 255 keep the flag off");
++
++    // coarse sweep, then accesses aimed at the offsets still missing
++    rounds = 0;
++    for (int lead = -26; lead <= 4; lead++) begin
++      sweep_round(lead);
++      rounds++;
++    end
++    forever begin
++      rise_gap = sweep_missing(rise_trials, rise_new, rise_low, rise_high);
++      fall_gap = sweep_missing(fall_trials, fall_new, fall_low, fall_high);
++      if (rise_gap == -SWEEP_NONE || fall_gap == -SWEEP_NONE) begin
++        fail("sticky sweep: the accesses did not meet the flag change on both sides");
++        return;
++      end
++      if (rise_gap == SWEEP_NONE && fall_gap == SWEEP_NONE)
++        break;
++      if (rounds >= 150) begin
++        fail($sformatf("sticky sweep: offsets %0d (reads) and %0d (clears) not met twice in %0d rounds", rise_gap,
++                       fall_gap, rounds));
++        return;
++      end
++      sweep_round(((rise_gap != SWEEP_NONE) ? rise_gap : fall_gap) - random_range(1, 3));
++      rounds++;
++    end
++    note($sformatf("sticky sweep: %0d rounds, the flag change met from offset %0d to %0d by reads and from %0d to %0d by clears",
++                   rounds, rise_low, rise_high, fall_low, fall_high));
++  endtask
++
    task automatic run_reset_core();
      int pairs [3];
      int firsts [3];
-@@ -1404,6 +1611,7 @@ module damson_eq_tb;
+@@ -1441,6 +1832,7 @@ module damson_eq_tb;
      wait_decisions(1, expect_count[1], 200.0);
      repeat (40 * PASS_CYCLES) @(posedge clk_core);
      apb_expect(ADDR_DROPS, 32'h0004_0004, 32'hFFFF_FFFF, "drops after both core resets");
@@ -373,15 +561,15 @@ index 2ec6a3e..164ac17 100644
    endtask
  
    // channel 1 streams the identity pattern with adaptation off
-@@ -1524,6 +1732,7 @@ module damson_eq_tb;
-     identity_tail(1, 100.0);
+@@ -1562,6 +1954,7 @@ module damson_eq_tb;
      note($sformatf("reset_fe: channel 1 lost %0d pairs to the two flushes", identity_missing[1]));
      apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "no drops after the front-end resets");
+     race_sweeps();
 +    sticky_reset_check("front-end");
    endtask
  
-   task automatic apb_reset_cycle(input int reset_number, input logic [31:0] ctrl, input int writes);
-@@ -1616,6 +1825,7 @@ module damson_eq_tb;
+   // One burst of eight identity pairs on channel 1, whose passes are then decided every 20
+@@ -1780,6 +2173,7 @@ module damson_eq_tb;
      identity_tail(1, 100.0);
      note($sformatf("reset_apb: channel 1 discarded %0d pairs while disabled", identity_missing[1]));
      apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "no drops after the APB resets");
@@ -389,7 +577,7 @@ index 2ec6a3e..164ac17 100644
    endtask
  
    // all resets together at their minimum length, at each core-cycle offset of a configuration transfer
-@@ -1691,6 +1901,46 @@ module damson_eq_tb;
+@@ -1855,6 +2249,46 @@ module damson_eq_tb;
        apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "DROPS after the stream");
      end
      note("reset_all: 24 core-cycle offsets passed");
@@ -436,7 +624,7 @@ index 2ec6a3e..164ac17 100644
    endtask
  
    // the full buffer drains before channel 0 resumes, so no pair after the burst can be dropped
-@@ -1907,12 +2157,12 @@ module damson_eq_tb;
+@@ -2156,12 +2590,12 @@ module damson_eq_tb;
      int waits;
      logic [11:0] unmapped [12];
      logic [11:0] apb_registers [10];
@@ -451,15 +639,15 @@ index 2ec6a3e..164ac17 100644
  
      rst_core_n = 1'b0;
      rst_fe_n = 1'b0;
-@@ -1927,6 +2177,7 @@ module damson_eq_tb;
+@@ -2176,6 +2610,7 @@ module damson_eq_tb;
      if (error || data !== 32'h0)
        fail($sformatf("READY at the first access after reset reads %08h, apb_pslverr %0d", data, error));
      apb_expect_error(1'b0, ADDR_STATUS, 32'h0, "STATUS previous the core is ready");
 +    apb_expect_error(1'b1, ADDR_STATUS, 32'hF, "STATUS write previous the core is ready");
      apb_expect_error(1'b0, ADDR_SYMBOLS, 32'h0, "SYMBOLS previous the core is ready");
      apb_expect_error(1'b1, ADDR_WIN_CMD, 32'h1, "WIN_CMD previous the core is ready");
-     apb_expect(ADDR_ID, RESET_ID, 32'hFFFF_FFFF, "ID reset value");
-@@ -1977,6 +2228,12 @@ module damson_eq_tb;
+     apb_expect_error(1'b0, ADDR_WIN_CMD, 32'h0, "WIN_CMD read before the core is ready");
+@@ -2233,6 +2668,12 @@ module damson_eq_tb;
        apb_expect(read_only[k], previous, 32'hFFFF_FFFF, "read-only register after a write");
      end
  
