@@ -163,10 +163,11 @@ interface.
        while channel 0 carries crafted errors of 6143 and 6144 in I and Q and
        of -6144 and -6145 in both, a noise burst, back-to-back impulses, one
        impulse with its adaptation enable off, and one before front-end, APB
-       and core resets. Channel 0 stops at set decisions, and the bench reads
-       every tap through the window, writes two predictor words inside a
-       freeze and checks that the base revision would have moved the
-       predictor words that the freeze holds.
+       and core resets. A last impulse comes with the enable on, which is
+       switched off and on again inside the freeze. Channel 0 stops at set
+       decisions, and the bench reads every tap through the window, writes
+       two predictor words inside a freeze and checks that the base revision
+       would have moved the predictor words that the freeze holds.
      - Adaptation, Impulse freeze
      - Ports, Registers
      - every decision and every tap read equals the model of the revision
@@ -195,11 +196,21 @@ than add new ones.
    * - cw
      - STATUS is read every 40 ``clk_apb`` cycles while the flag of channel 0
        sets. After the stream, with the flag still on, channel 0 and then
-       both channels are cleared.
+       both channels are cleared. Then, after a core and a front-end reset,
+       with adaptation off and channel 1 disabled, DETECT gains of 0 and 255
+       make each pass of channel 0 set or clear its flag. One pair is fed at
+       a time. STATUS reads are swept across the rise of the flag and STATUS
+       clears of channel 0 across its fall, in steps of one core edge from
+       the pass's decision, until every offset within two of the change has
+       been met twice.
      - the bit of channel 0 is 0 in every read that ends before the decision
        ahead of the first flagged symbol and 1 in every read that starts after
        the first flagged decision, it is 1 whenever the flag reads 1, channel
-       1's bit and bits 31:4 stay 0, and STATUS reads 0x5 after each clear
+       1's bit and bits 31:4 stay 0, and STATUS reads 0x5 after each clear.
+       In the sweeps a read returns bit 2 equal to bit 0 (the OR with the
+       flag), a clear returns the STATUS value before it with bit 2 set, and
+       after the fall bit 2 is 1 exactly when the clear met the flag at 1
+       (set over clear)
    * - idle
      - The stream stops where the flag is off after earlier flagged symbols,
        the bit is cleared, and the next two pairs arrive back to back, so the
@@ -227,10 +238,13 @@ than add new ones.
      - the configuration returns to reset values and STATUS reads 0 after the
        core is ready
 
-Two properties are not reached from the ports. A set and a clear at the same
-core edge cannot be told from a set one edge later while the flag stays on,
-and no read is aimed at the first core cycle after the flag rises, where only
-the OR with the flag makes the bit read 1.
+The sweeps of the cw run reach the two properties that a stream alone does
+not: a set and a clear at the same core edge, seen at the last edge of an
+on-time through the value that the clear returns, and a read in the first core
+cycle after the flag rises, where only the OR with the flag makes the bit
+read 1. That an access met the changing edge itself rests on the interface's
+rule that a synchronizer adds at most one edge. While the flag stays on, a set
+and a clear at one edge still cannot be told from a set one edge later.
 
 Mutants
 -------
