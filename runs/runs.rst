@@ -17,6 +17,7 @@ Runs
    r10  de8e977  clock tree (trial c)  -0.054    -0.17     +0.060   n/a        n/a    n/a
    e2-1 dde1df9  ECO 2 synthesis       n/a       n/a       n/a      n/a        n/a    n/a
    e1-1 f51d4d0  ECO 1 synthesis       n/a       n/a       n/a      n/a        n/a    1.206 mm2
+   e3-1 4f84f55  ECO benches on RTL    n/a       n/a       n/a      n/a        n/a    n/a
    ==== ======== ===================== ========= ========= ======== ========== ====== ============
 
 WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no
