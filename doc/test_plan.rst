@@ -265,24 +265,29 @@ These survive because no port shows their change:
        the write side two ``clk_fe`` edges early. The core is then still in
        reset or sweeping, so the write side accepts nothing either way.
      - undecided (the prover gave no result)
-   * - 25
+   * - 24
      - The waiting OVERFLOW clear of the APB end is not reset. Every reset
        of that end lasts at least the two ``clk_apb`` edges of its
        synchronizer's release, even with ``clk_apb`` stopped during the
        reset, and on those edges the waiting clear is sent into a handshake
        that is itself held in reset, so it is lost as the interface states.
      - undecided (bounded check, no failure in 5 frames)
-   * - 93
-     - The stall term is inverted. It acts only when a core access is still
-       in flight as a new one starts, which the slave never allows, because
-       a core access completes only on its acknowledge or on a core reset,
-       and a core reset clears both ends.
-     - undecided (the prover gave no result)
-   * - 108
-     - The relay register of a lane's error signs is not reset. The relayed
+   * - 96
+     - Lane 1's ``second_first`` held at 1 in the clear of ``acc_y_i``. The
+       predictor slots run first in each pass, so ``acc_y_i`` is already 0
+       when the held term clears it.
+     - none run; from reading the RTL
+   * - 107
+     - The relay register of lane 3's error signs is not reset. The relayed
        and the stored signs are both 0 after a reset, so the spurious relay
        writes 0 over 0.
-     - undecided (bounded check, no failure in 7 frames)
+     - none run; the same change in lane 1 (drawn before the relay stage)
+       gave no failure in a bounded check of 7 frames
+
+Mutant numbers follow the draw of the function run on the RTL with the relay
+stage (runs/r13); before it the same changes were drawn as 25 and 108, and
+mutant 93 (an inverted stall term, which no port shows because a core access
+completes only on its acknowledge or a core reset) is no longer drawn.
 
 Mutants 100, 109 and 110 are caught by the regs and overflow runs since the
 interface states what a WIN_CMD read returns and when a configuration copy and
