@@ -16,6 +16,8 @@ Runs
    r09  a74001e  r08 layout, flow STA  -1.161    -51.8     +0.001   n/a        n/a    n/a
    r10  de8e977  clock tree (trial c)  -0.054    -0.17     +0.060   n/a        n/a    n/a
    r11  2f1a43e  repaired, flow STA    -2.281    -124.8    +0.028   0          n/a    n/a
+   r12  03e66a5  final, flow STA       -0.151    -0.55     +0.021   0          n/a    n/a
+   r13  2d84a11  make signoff, clean   -0.151    -0.54     +0.021   0          0      1.089 mm2
    e2-1 dde1df9  ECO 2 synthesis       n/a       n/a       n/a      n/a        n/a    n/a
    e1-1 f51d4d0  ECO 1 synthesis       n/a       n/a       n/a      n/a        n/a    1.206 mm2
    e0-1 9044fb2  ECO trial, flow       -1.161    -51.7     +0.002   n/a        0      n/a
@@ -27,6 +29,9 @@ failing endpoint in these runs. Hold is the worst of the fast and slow corners, 
 From r07 on the figures are sign-off's, on extracted parasitics, but for r09
 (the flow's own timing of the r08 layout on its scaled extraction, for the
 correlation table), r10 (placement trials, flow estimates; trial c was
-adopted), r11 (the flow's figures on its own extraction, not signed off) and
+adopted), r11 and r12 (the flow's figures on its own extraction, not signed
+off; r12 equals r13's layout) and
 e0-1 (the flow's own extraction of a trial ECO on the r08 layout). Rows e1-1
-and e2-1 are the ECO patches' synthesis on the RTL before the relay.
+and e2-1 are the ECO patches' synthesis on the RTL before the relay. The
+bench record of the interface timing and the races is v1-interface-timing-and-races
+(no layout).

@@ -12,46 +12,73 @@ The block holds fourteen two-port 256 x 32 memories.
 
 ![routed layout](runs/layout.png)
 
-**The design is not signed off.** The last whole `signoff` run gave SIGNOFF
-FAIL with 25 checks passed and antenna, slack, clocks and electrical failed;
-every miss now stands in signoff/pending with its figure. The figures below
-come from commit 90ec04e (flow) with the RTL of commit 73acc4c and the runs named in runs/.
+**The design is not signed off, and release 1.0 is not made.** One timed
+`make signoff` from an empty build folder (run r13, 1 h 56 min on eight
+threads) rebuilt the base revision to GDS and signed it off with SIGNOFF FAIL:
+21 checks passed; setup misses by 0.151 ns on 9 endpoints and 27 pins miss a
+slew or load limit, both open in signoff/pending with their causes; the bench's
+race trials, and the coverage, mutant and gate-level runs that need them,
+failed on a stale decision offset, which commit c38354c corrects (the function
+checks then pass); antenna and clocks passed and failed only on pending rows
+that commit 2d84a11 removes. The figures below come from run r13 on the
+inputs of commit 2d84a11 (RTL of 87cb9c2) unless a row says otherwise.
 
-| target | specification | measured | run |
+| target | specification | base revision | run |
 |---|---|---|---|
-| core clock setup, slow corner, `func` | 7.142 ns, slack >= 0 | -1.161 ns (207 endpoints) | r08 |
-| front-end and APB clock setup | 10 ns and 20 ns | met | r08 |
-| hold, slow and fast corners, both modes | slack >= 0 | met | r08 |
-| scan shift, 25 MHz (`shift`) | 40 ns | met; 8 chains flush | r08 |
-| port registers' skew to mean arrival | 0.5 ns (with macros) | met | r08 |
-| clock-pin slew at typical | 150 ps | 256.8 ps on 4 of 7,415 pins | r08 |
-| throughput per channel | >= 5.36 Msym/s | 7.001 Msym/s | bench |
-| logic cells | planned 45,825 (requirement about 31,000; locked ceiling 62,000) | 45,825 | r08 |
-| die area | 4,870,000 to 4,880,000 um2 | 4,874,600 um2 (1939.2 x 2513.7 um) | r08 |
-| starting utilization | 46% | 45.97% | r08 |
-| outline, height to width | 1.3 : 1 | 1.301 (1915.2 x 2491.0 um core) | r08 |
-| PLL keep-out 300 x 300 um | no cells, no routing | clear | r08 |
-| signal layers | Metal2 to Metal5 | held | r08 |
-| static IR drop per rail | within 3% | 0.122% (1.47 mV) on VDD, 0.111% on VSS, fed where the chip's TopMetal2 straps cross the pins | r08 |
-| power, workload at typical | none | 160.5 mW (memories 57.6, clock 47.4) | r08 |
-| DRC, LVS | clean | clean (kit deck, no waiver) | r08 |
-| ECO size | at most 150 cells added, 300 moved | not started | |
+| core clock setup, slow corner, `func` | 7.142 ns, slack >= 0 | -0.151 ns (9 of 16,167 endpoints, 0.545 ns in all) | r13 |
+| front-end and APB clock setup | 10 ns and 20 ns | met | r13 |
+| hold, every corner, both modes | slack >= 0 | met, +0.021 ns at worst | r13 |
+| scan shift, 25 MHz (`shift`) | 40 ns | met; 8 chains flush | r13 |
+| port registers' skew to mean arrival | 0.5 ns | 0.207 ns at worst (clk_fe, slow) | r13 |
+| register clock-pin slew at typical | 150 ps | 84.2 ps | r13 |
+| slew and load limits | none over | 7 slew pins (worst 0.815 ns against 0.595 ns) and 20 pins over 300 fF at slow | r13 |
+| antenna | no net over | none | r13 |
+| throughput per channel | >= 5.36 Msym/s | 7.001 Msym/s | r13 (bench) |
+| logic cells | planned 45,825 (requirement about 31,000; locked ceiling 62,000) | 46,366 | r13 |
+| die area | 4,870,000 to 4,880,000 um2 | 4,874,600 um2 (1939.2 x 2513.7 um) | r13 |
+| starting utilization | 46% | 46.26% | r13 |
+| outline, height to width | 1.3 : 1 | 1.301 (1915.2 x 2491.0 um core) | r13 |
+| PLL keep-out 300 x 300 um | no cells, no routing, free in the abstract | clear | r13 |
+| signal layers | Metal2 to Metal5 | held | r13 |
+| static IR drop per rail | within 3% | 0.157% (1.89 mV) on VDD, 0.191% (2.29 mV) on VSS, fed where the chip's TopMetal2 straps cross the pins | r13 |
+| power, workload at typical | none | 161.3 mW | r13 |
+| DRC, LVS | clean | clean (kit deck, no waiver) | r13 |
+| ECO 2 size | at most 150 cells added, 300 moved | not built on this layout; a trial patch added 103 and moved 0 on r08 | e0-1 |
+| ECO revision size | at most 150 cells added, 300 moved | not built on this layout; a trial patch added 93 and moved 0 on r08 | e0-1 |
+
+The ECO revision (ECO 2, the sticky subtraction bits, then ECO 1, the impulse
+freeze) exists as RTL and bench patches in eco/ and as the scripted stages
+`make eco2` and `make eco`. Its layout was not built, since the ECO rounds
+start from a closed base layout. Its bench fails the regs run's ENABLE timing
+trial since the decision offset moved (run e3-1 and r13), which is open.
 
 ## Status
 
-Closed: the specification and interface, the reference model, the full RTL
-(frozen at commit 73acc4c), the self-checking bench (twelve runs, coverage
-and mutants pass), constraints by mode, the flow from synthesis to GDS with a
-repair stage on the routed database, DRC, LVS, equivalence, crossings, power
-and IR drop.
+Closed: specification, interface and integration notes, the reference model,
+the RTL with the data-bank relay (commit 87cb9c2), the self-checking bench
+(17 runs; coverage 98.9% of lines and 97.6% of branches; mutants 28 of 30
+caught, the survivors listed in the test plan), constraints by mode, the flow
+from synthesis to GDS with lane anchors, a clock-tree pass for far sinks and
+two repair rounds on correlated parasitics (the flow reads sign-off's slack to
+a picosecond, run r09), DRC, LVS, equivalence, crossings, antenna, clock
+slew, power and IR drop with chip feed points, the hand-off views for the
+base revision and the abstract's keep-out check.
 
-Open: setup on clk_core at the slow corner, slew and load on nets that detour
-round the memory strips, four clock pins over the typical slew bound, two
-antenna nets (all in signoff/pending with their figures), and the two
-functional ECOs. The project's own scripts (scan flush, four-state reset
-check, floorplan and scan targets, the placement gate) pass on the final
-layout. The clock report, which reads the extracted wires of each corner,
-fails on the same four `clk_fe` clock pins as sign-off (runs/own-checks.rst).
+Open, each with its cause in signoff/pending and runs/r13:
+
+* setup at slow: 9 accumulator endpoints behind the lanes' pass-control
+  registers (-0.151 ns) and two combiner history words; three layouts missed it
+  (r08 -1.161 ns, r11 -2.281 ns in the flow, r13 -0.151 ns);
+* slew and load: the flow does not set sign-off's 300 fF limit, so the
+  capture registers' nets along the strips were never repaired against it;
+* finding R3-2 of the design review (a flush against the pass decision's
+  setup window), not fixed;
+* the ECO revision: bench miss above, layout, sign-off and hand-off views not
+  built; release 1.0 and `signoff run --release` not run.
+
+The project's own scripts (scan flush, four-state reset check, clock report on
+the extracted wires of each corner, floorplan and abstract check, the placement
+gate) pass on the r13 layout.
 
 There is one level, so there is no separate flat timing script: sign-off times
 the whole block flat.
@@ -71,7 +98,7 @@ copied).
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after installing what is missing |
 | `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (about 20 minutes) |
-| `make place`, `cts`, `route`, `repair`, `finish` | the flow into build/flow, one checkpoint a stage, each redone when its inputs' content changes |
+| `make place`, `cts`, `route`, `repair`, `repair2`, `finish` | the flow into build/flow (or `FLOW=...`), one checkpoint a stage, each redone when its inputs' content changes |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and a standalone SDC per mode into build/handoff/base; `VARIANT=eco` or `eco2` takes an ECO's final layout from build/eco or build/eco2 |
 | `make signoff` | every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks |
 | `make eco2`, `make eco` | the ECO revisions on the closed database: eco/eco2.patch into build/eco2, then eco/eco1.patch on top into build/eco, each with the finish stage's outputs and eco_report.txt |
@@ -79,8 +106,8 @@ copied).
 | `make check-scan`, `check-x`, `check-clocks`, `check_floorplan` | scan flush through every chain, four-state reset check, clock report, floorplan and scan targets |
 
 `build/` is a link to a folder under /var/cache and is not committed. A whole
-`make signoff` from a clean checkout takes about two and a half hours on eight
-cores (the sum of the stage and sign-off times in runs/; not timed end to end).
+`make signoff` from an empty build folder took 6,937 s on eight threads (run
+r13, timed end to end).
 
 ## Documents
 
