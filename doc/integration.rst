@@ -178,7 +178,9 @@ vertical spine 510 um wide. Each column holds two lanes and one elastic
 buffer. Every lane's coefficient banks face an A channel, which holds the
 lane's multipliers and update adders, so the read-modify-write loop of the
 coefficients stays in the channel. The data banks of two lanes face a shared
-B channel, which holds only capture and relay registers.
+B channel, which holds their capture registers; each lane's relay registers
+stand at the spine edge beside the strips between its data bank and its A
+channel, and its lane sums at the A channel's spine mouth (run r13).
 
 .. list-table:: Column stack, north to south (floorplan stage, run r08)
    :header-rows: 1
@@ -286,7 +288,8 @@ Pins
        ``rst_fe_n``, directly above the keep-out
      - 52
    * - east
-     - ``dec_*``
+     - ``dec_*``, facing the east column's B channel (20 um inside each of its
+       edges), with their registers beside them
      - 38
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, east of the
