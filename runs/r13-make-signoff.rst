@@ -132,3 +132,20 @@ Worst setup path (sign-off, func, slow; clock-tree buffers left out)
                                           -9.6348   data arrival time
    -------------------------------------------------------------------------------------
                                           -0.1510   slack (VIOLATED)
+
+Second sign-off run on the same layout
+--------------------------------------
+
+``signoff run signoff/damson_eq.toml -j 8 --record`` on the r13 layout with
+the inputs of commit 2d84a11 (corrected bench offset, pending list without
+the antenna and clock rows) wrote runs/signoff.csv (the generator of that
+file is this command) and gave::
+
+   SIGNOFF OPEN damson_eq-base (not signed off): 27 passed; open: slack,
+         electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+bench (17 of 17), coverage (98.9% of lines, 97.6% of branches), mutants (28
+of 30; survivors 8, 24, 96, 107), gate-level simulation, antenna and clocks
+now pass; slack and electrical are open with the figures above.
+``signoff run --release`` was not run: it compares with the record, which this
+run wrote.

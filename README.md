@@ -13,15 +13,15 @@ The block holds fourteen two-port 256 x 32 memories.
 ![routed layout](runs/layout.png)
 
 **The design is not signed off, and release 1.0 is not made.** One timed
-`make signoff` from an empty build folder (run r13, 1 h 56 min on eight
-threads) rebuilt the base revision to GDS and signed it off with SIGNOFF FAIL:
-21 checks passed; setup misses by 0.151 ns on 9 endpoints and 27 pins miss a
-slew or load limit, both open in signoff/pending with their causes; the bench's
-race trials, and the coverage, mutant and gate-level runs that need them,
-failed on a stale decision offset, which commit c38354c corrects (the function
-checks then pass); antenna and clocks passed and failed only on pending rows
-that commit 2d84a11 removes. The figures below come from run r13 on the
-inputs of commit 2d84a11 (RTL of 87cb9c2) unless a row says otherwise.
+`make signoff` from an empty build folder (run r13, 6,937 s on eight threads)
+rebuilt the base revision to GDS; its sign-off run failed on a stale bench
+offset and on two pending rows that no longer failed, both corrected in commits
+c38354c and 2d84a11. A second `signoff run --record` on the same layout with
+those inputs gave **SIGNOFF OPEN: 27 checks passed; open: slack and
+electrical**, both in signoff/pending with their causes: setup misses by
+0.151 ns on 9 endpoints, and 27 pins miss a slew or load limit. The figures
+below come from run r13 on the inputs of commit 2d84a11 (RTL of 87cb9c2)
+unless a row says otherwise.
 
 | target | specification | base revision | run |
 |---|---|---|---|
