@@ -49,8 +49,9 @@ unless a row says otherwise.
 The ECO revision (ECO 2, the sticky subtraction bits, then ECO 1, the impulse
 freeze) exists as RTL and bench patches in eco/ and as the scripted stages
 `make eco2` and `make eco`. Its layout was not built, since the ECO rounds
-start from a closed base layout. Its bench fails the regs run's ENABLE timing
-trial since the decision offset moved (run e3-1 and r13), which is open.
+start from a closed base layout. On a copy of commit f90763d with both patches applied, its
+bench fails the regs run's ENABLE timing trial (first pass decided 12 core
+edges after the write, expected 22), which is open; the base bench passes.
 
 ## Status
 
