@@ -13,7 +13,7 @@ PLACE_INPUTS = $(FLOW)/pdn.odb flow/setup.tcl flow/scan.tcl flow/guide.tcl flow/
 # a stage runs again only when the content of its inputs differs from its last run
 define stage
 	@mkdir -p $(FLOW)
-	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	@hash=$$(sha256sum $(2) | cut -c1-64 | sha256sum | cut -c1-64); \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(FLOW)/$(1).hash 2>/dev/null)" ]; then \
 	  echo "$(1): up to date"; \
 	else \
@@ -62,6 +62,8 @@ check-clocks:
 .PHONY: ci ci-function ci-flow ci-early ci-model
 
 SIGNOFF_CORES ?= 8
+# the two ECO revisions' runs side by side
+ECO_SIGNOFF_CORES ?= 7
 
 # continuous integration: function checks, the flow through placement with
 # its gate, early sign-off on the placed database and the floorplan check
@@ -86,14 +88,15 @@ SDC ?= constraints/func.sdc
 LATE = FLOW_OUT=$(abspath $(FLOW)) FLOW_SDC=$(abspath $(SDC))
 CTS_INPUTS = $(FLOW)/place.odb $(SDC) flow/corners.tcl flow/cts.tcl
 ROUTE_INPUTS = $(FLOW)/cts.odb $(SDC) flow/corners.tcl flow/route.tcl
-REPAIR_INPUTS = $(FLOW)/routed.odb $(FLOW)/routed.spef $(SDC) flow/corners.tcl flow/repair.tcl
-REPAIR2_INPUTS = $(FLOW)/repaired.odb $(FLOW)/repaired.spef $(SDC) flow/corners.tcl flow/repair.tcl
-FINISH_INPUTS = $(FLOW)/repaired2.odb $(SDC) flow/corners.tcl flow/finish.tcl flow/stream.py flow/picture.py
+REPAIR_INPUTS = $(FLOW)/routed.odb $(FLOW)/routed.spef $(SDC) flow/corners.tcl flow/repair.tcl flow/skew.tcl
+REPAIR2_INPUTS = $(FLOW)/repaired.odb $(FLOW)/repaired.spef $(SDC) flow/corners.tcl flow/repair.tcl flow/skew.tcl
+REPAIR3_INPUTS = $(FLOW)/repaired2.odb $(FLOW)/repaired2.spef $(SDC) flow/corners.tcl flow/repair.tcl flow/skew.tcl
+FINISH_INPUTS = $(FLOW)/repaired3.odb $(SDC) flow/corners.tcl flow/finish.tcl flow/stream.py flow/picture.py
 corner_slow := slow_1p08V_125C
 corner_typ := typ_1p20V_25C
 corner_fast := fast_1p32V_m40C
 
-.PHONY: cts route repair repair2 finish
+.PHONY: cts route repair repair2 repair3 finish
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(FLOW)/cts.odb,$(LATE) FLOW_THREADS=4 $(OPENROAD) -log $(FLOW)/cts.log flow/cts.tcl)
@@ -105,11 +108,14 @@ route: cts
 repair: route
 	$(call stage,repair,$(REPAIR_INPUTS),$(FLOW)/repaired.odb,$(LATE) FLOW_THREADS=8 $(OPENROAD) -log $(FLOW)/repair.log flow/repair.tcl)
 
-# a second round on the first round's extraction
+# further rounds, each on the last round's extraction
 repair2: repair
 	$(call stage,repair2,$(REPAIR2_INPUTS),$(FLOW)/repaired2.odb,$(LATE) REPAIR_FROM=repaired REPAIR_TO=repaired2 FLOW_THREADS=8 $(OPENROAD) -log $(FLOW)/repair2.log flow/repair.tcl)
 
-finish: repair2
+repair3: repair2
+	$(call stage,repair3,$(REPAIR3_INPUTS),$(FLOW)/repaired3.odb,$(LATE) REPAIR_FROM=repaired2 REPAIR_TO=repaired3 FLOW_THREADS=8 $(OPENROAD) -log $(FLOW)/repair3.log flow/repair.tcl)
+
+finish: repair3
 	$(call stage,finish,$(FINISH_INPUTS),$(FLOW)/final.gds,$(LATE) FLOW_THREADS=4 $(OPENROAD) -log $(FLOW)/finish.log flow/finish.tcl)
 
 # hand-off views of a revision, taken from the folder of its final layout: the
@@ -154,10 +160,16 @@ handoff: handoff-slow handoff-typ handoff-fast handoff-lef
 
 .PHONY: signoff
 
-# the whole sign-off: every stage to GDS, the command's full run, the
-# hand-off views and the project's own checks; every check runs even after one fails
+# the whole sign-off of both revisions: every stage to GDS, the command's full run, the hand-off
+# views and the project's own checks on the base; the ECO stages build meanwhile, and then each
+# ECO revision gets its full run, the scan flush of its netlist and its views. Every check runs
+# even after one fails
+REVISIONS := eco2 eco
+
 signoff: finish
 	@failed=0; \
+	mkdir -p build; \
+	$(MAKE) --no-print-directory eco ECO_THREADS=4 > build/eco_stages.out 2>&1 & stages=$$!; \
 	signoff run signoff/damson_eq.toml -j $(SIGNOFF_CORES) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-scan NETLIST=$(FLOW)/final.v || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-x || failed=$$((failed + 1)); \
@@ -165,7 +177,20 @@ signoff: finish
 	$(MAKE) --no-print-directory handoff VARIANT=base || failed=$$((failed + 1)); \
 	HANDOFF_LEF=$(abspath build/handoff/base/damson_eq.lef) $(MAKE) --no-print-directory check_floorplan || failed=$$((failed + 1)); \
 	scripts/log_gate $(FLOW)/place.log || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 7 failed"; \
+	wait $$stages || { tail -20 build/eco_stages.out; failed=$$((failed + 1)); }; \
+	cat build/eco_stages.out; \
+	for revision in $(REVISIONS); do \
+	  signoff run signoff/damson_eq.toml -D variant=$$revision -D design=build/$$revision/design.json \
+	    -j $(ECO_SIGNOFF_CORES) --out build/signoff/$$revision > build/signoff_$$revision.out 2>&1 & \
+	  eval "run_$$revision=$$!"; \
+	done; \
+	for revision in $(REVISIONS); do \
+	  eval "wait \$$run_$$revision" || failed=$$((failed + 1)); \
+	  tail -40 build/signoff_$$revision.out; \
+	  $(MAKE) --no-print-directory check-scan NETLIST=build/$$revision/final.v || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory handoff VARIANT=$$revision || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of 14 failed"; \
 	test $$failed -eq 0
 
 .PHONY: eco2 eco signoff-eco2 signoff-eco
@@ -189,7 +214,7 @@ ECO_INPUTS = design.json $(RTL) $(SDC) $(ECO_SCRIPTS) $(ECO_START_$(1)) $(ECO_ST
 
 define eco_stage
 	@mkdir -p build/$(1)
-	@hash=$$(sha256sum $(call ECO_INPUTS,$(1)) | sha256sum | cut -c1-64); \
+	@hash=$$(sha256sum $(call ECO_INPUTS,$(1)) | cut -c1-64 | sha256sum | cut -c1-64); \
 	if [ -f build/$(1)/final.gds ] && [ "$$hash" = "$$(cat build/$(1)/$(1).hash 2>/dev/null)" ]; then \
 	  echo "$(1): up to date"; \
 	else \

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/corners.tcl
-read_db $out/repaired2.odb
+read_db $out/repaired3.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -33,6 +33,8 @@ read_extracted $out/final.spef
 # a typical copy as well, for the clock report and the hand-off views
 exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT [dict get $::wire_cap_scale typ] PF/" $out/final.spef > $out/final_typ.spef
 write_timing_figures $out/final_timing.txt
+# pins over their slew and load limits on the extraction, at the flow's corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final_electrical.txt
 report_design_area
 
 # layout and picture

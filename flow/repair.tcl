@@ -14,7 +14,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # the routing stage's extraction; extracting here would drop the router's patches and leave
-# wires that the router cannot read again (DRT-1010, non-orthogonal wire)
+# wires that the router cannot read again (DRT-1010, non-orthogonal wire).
+# Estimates first: a net that a repair changes loses its extracted wires and is estimated
+# from placement. Without them it had no wire at all (EST-0027), so r13's second round read
+# +0.014 ns and -0.151 once extracted, and buffered no capture net over 300 fF
+estimate_parasitics -placement
 read_extracted $out/$from.spef
 write_timing_figures $out/${to}_before_timing.txt
 
@@ -37,8 +41,11 @@ foreach {layer adjustment} {Metal2 0.45 Metal3 0.2 Metal4 0.15 Metal5 0.05} {
 }
 global_route -start_incremental
 
+proc sta_load_pins {iterms} {
+  lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+}
+
 # clock nets over the kit's fanout limit of 8: the farthest sinks move to a buffer of their own
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -57,29 +64,120 @@ foreach net [$block getNets] {
     set far [lrange [lsort -integer -decreasing -index 0 $by_distance] 0 [expr {$count - 1}]]
     set x [expr {round([tcl::mathop::+ {*}[lmap item $far {lindex $item 1}]] / double($count))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap item $far {lindex $item 2}]] / double($count))}]
-    set buffer [odb::dbInst_create $block $buffer_master clock_split_$split]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block clock_split_net_$split]
-    $branch setSigType CLOCK
-    foreach item $far {
-      set iterm [lindex $item 3]
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
+    # through the resizer, which keeps the estimates of changed nets in step
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_load_pins [lmap item $far { lindex $item 3 }]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_split_$split -net_name clock_split_net_$split
+    [[lindex $far 0 3] getNet] setSigType CLOCK
     incr split
   }
 }
 puts "clock nets split $split"
 
-# slew, load and timing on extracted wires
-# small margins over sign-off's limits and slack, which the flow's scaled extraction reads to a
-# picosecond (r09): each change reroutes its nets round the others, and the wider margins of r11
-# (0.08 ns setup, 0.05 ns hold, 15% slew and load) changed 1,761 nets and lost 0.65 ns once extracted
+# slew and load misses on the extraction, where placement estimates read less than the
+# routed wire: a pin over its slew limit gets a buffer beside it, and a driver over its load
+# limit hands its farther half of loads to a buffer amid them
+proc electrical_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set misses {}
+  set kind ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)$} [string trim $line] -> kind]} continue
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} [string trim $line] -> name]} {
+      error "electrical misses: unparsed line '$line'"
+    }
+    if {$kind eq ""} { error "electrical misses: a miss before its heading" }
+    lappend misses [list $kind $name]
+  }
+  return [lsort -unique $misses]
+}
+
+proc find_iterm {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} { error "electrical misses: no pin $name" }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} { error "electrical misses: no database pin for $name" }
+  return $iterm
+}
+
+proc centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+}
+
+proc repair_electrical_misses {} {
+  set loads_by_net {}
+  set drivers {}
+  foreach miss [electrical_misses] {
+    lassign $miss kind name
+    set iterm [find_iterm $name]
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      puts "electrical miss on a clock net left to the tree: $kind $name"
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } else {
+      dict lappend loads_by_net [[$iterm getNet] getName] $iterm
+    }
+  }
+  set count 0
+  dict for {net_name loads} $loads_by_net {
+    set loads [lsort -unique $loads]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta_load_pins $loads] -location [centre $loads] \
+      -buffer_name ${::to}_electrical_$count -net_name ${::to}_electrical_net_$count
+    incr count
+  }
+  foreach driver [lsort -unique $drivers] {
+    lassign [$driver getAvgXY] found x0 y0
+    set by_distance {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend by_distance [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm]
+    }
+    set far [lmap item [lsort -integer -decreasing -index 0 $by_distance] { lindex $item 1 }]
+    set far [lrange $far 0 [expr {max(0, [llength $far] / 2 - 1)}]]
+    set place [centre $far]
+    if {[llength $far] == 1} {
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      lassign $place x y
+      set place [list [expr {($x + $x0 / double($dbu)) / 2}] [expr {($y + $y0 / double($dbu)) / 2}]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta_load_pins $far] -location $place \
+      -buffer_name ${::to}_electrical_$count -net_name ${::to}_electrical_net_$count
+    incr count
+  }
+  return $count
+}
+
+puts "electrical misses buffered [repair_electrical_misses]"
+
+# slew, load and timing
+# small margins over sign-off's limits, which the flow's scaled extraction reads to a picosecond
+# (r09): each change reroutes its nets round the others, and the wider margins of r11 (15% slew
+# and load) changed 1,761 nets
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -max_passes 10 -max_utilization 70
+# sizing and pin swaps only: a buffer placed on a routed net swaps its extracted wire for an
+# estimate, which each pass reads as a gain, so a first round strung 30 buffers along one lane
+# accumulator input and read +0.045 ns where the extraction then gave -0.264 ns. The margin,
+# for sizing and for the capture skew, covers the gap between a round's estimates and the
+# extraction after it, which went either way: -0.112 ns read and -0.089 ns extracted in a first
+# round, +0.020 ns and -0.074 ns in a second round with a skew margin of 0.02 ns
+repair_timing -setup -setup_margin 0.1 -max_passes 10 -max_utilization 70 -skip_buffering
+source [file dirname [info script]]/skew.tcl
+puts "capture clocks delayed [useful_skew 0.1 3]"
 repair_timing -hold -hold_margin 0.02 -max_utilization 70
 detailed_placement
 check_placement -verbose
