@@ -91,12 +91,13 @@ ROUTE_INPUTS = $(FLOW)/cts.odb $(SDC) flow/corners.tcl flow/route.tcl
 REPAIR_INPUTS = $(FLOW)/routed.odb $(FLOW)/routed.spef $(SDC) flow/corners.tcl flow/repair.tcl flow/skew.tcl
 REPAIR2_INPUTS = $(FLOW)/repaired.odb $(FLOW)/repaired.spef $(SDC) flow/corners.tcl flow/repair.tcl flow/skew.tcl
 REPAIR3_INPUTS = $(FLOW)/repaired2.odb $(FLOW)/repaired2.spef $(SDC) flow/corners.tcl flow/repair.tcl flow/skew.tcl
-FINISH_INPUTS = $(FLOW)/repaired3.odb $(SDC) flow/corners.tcl flow/finish.tcl flow/stream.py flow/picture.py
+REPAIR4_INPUTS = $(FLOW)/repaired3.odb $(FLOW)/repaired3.spef $(SDC) flow/corners.tcl flow/repair.tcl flow/skew.tcl
+FINISH_INPUTS = $(FLOW)/repaired4.odb $(SDC) flow/corners.tcl flow/finish.tcl flow/stream.py flow/picture.py
 corner_slow := slow_1p08V_125C
 corner_typ := typ_1p20V_25C
 corner_fast := fast_1p32V_m40C
 
-.PHONY: cts route repair repair2 repair3 finish
+.PHONY: cts route repair repair2 repair3 repair4 finish
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(FLOW)/cts.odb,$(LATE) FLOW_THREADS=4 $(OPENROAD) -log $(FLOW)/cts.log flow/cts.tcl)
@@ -115,7 +116,11 @@ repair2: repair
 repair3: repair2
 	$(call stage,repair3,$(REPAIR3_INPUTS),$(FLOW)/repaired3.odb,$(LATE) REPAIR_FROM=repaired2 REPAIR_TO=repaired3 FLOW_THREADS=8 $(OPENROAD) -log $(FLOW)/repair3.log flow/repair.tcl)
 
-finish: repair3
+# a last round that reads the slow corner's wires 2% heavier for slew and load
+repair4: repair3
+	$(call stage,repair4,$(REPAIR4_INPUTS),$(FLOW)/repaired4.odb,$(LATE) REPAIR_FROM=repaired3 REPAIR_TO=repaired4 REPAIR_DETECT=1.02 FLOW_THREADS=8 $(OPENROAD) -log $(FLOW)/repair4.log flow/repair.tcl)
+
+finish: repair4
 	$(call stage,finish,$(FINISH_INPUTS),$(FLOW)/final.gds,$(LATE) FLOW_THREADS=4 $(OPENROAD) -log $(FLOW)/finish.log flow/finish.tcl)
 
 # hand-off views of a revision, taken from the folder of its final layout: the

@@ -19,7 +19,14 @@ set dbu [$block getDbUnitsPerMicron]
 # from placement. Without them it had no wire at all (EST-0027), so r13's second round read
 # +0.014 ns and -0.151 once extracted, and buffered no capture net over 300 fF
 estimate_parasitics -placement
+# a last round reads the slow corner's wires 2% heavier (REPAIR_DETECT=1.02), since the flow
+# read the memory output u_lane[1].u_unit.u_data.u_mem/A_DOUT[29] under its 64 fF where sign-off
+# read 64.1 fF (r14); the figures after the round take the usual factors again
+set detect [expr {[info exists ::env(REPAIR_DETECT)] ? $::env(REPAIR_DETECT) : 1.0}]
+set usual_scale $::wire_cap_scale
+dict set ::wire_cap_scale slow [expr {$detect * [dict get $::wire_cap_scale slow]}]
 read_extracted $out/$from.spef
+set ::wire_cap_scale $usual_scale
 write_timing_figures $out/${to}_before_timing.txt
 
 # each net's pins, their places and cells, so that only changed nets lose their wires
@@ -175,9 +182,13 @@ repair_design -slew_margin 10 -cap_margin 10
 # for sizing and for the capture skew, covers the gap between a round's estimates and the
 # extraction after it, which went either way: -0.112 ns read and -0.089 ns extracted in a first
 # round, +0.020 ns and -0.074 ns in a second round with a skew margin of 0.02 ns
-repair_timing -setup -setup_margin 0.1 -max_passes 10 -max_utilization 70 -skip_buffering
-source [file dirname [info script]]/skew.tcl
-puts "capture clocks delayed [useful_skew 0.1 3]"
+# the last round mends slew and load alone: its setup pass stopped in the router's incremental
+# update (GRT-0703) after its load buffers
+if {$detect == 1.0} {
+  repair_timing -setup -setup_margin 0.1 -max_passes 10 -max_utilization 70 -skip_buffering
+  source [file dirname [info script]]/skew.tcl
+  puts "capture clocks delayed [useful_skew 0.1 3]"
+}
 repair_timing -hold -hold_margin 0.02 -max_utilization 70
 detailed_placement
 check_placement -verbose
