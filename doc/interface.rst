@@ -116,9 +116,9 @@ force as follows:
    ======================== ==================================================
    field                    in force
    ======================== ==================================================
-   ENABLE                   for every pass decided at the 13th ``clk_core``
+   ENABLE                   for every pass decided at the 12th ``clk_core``
                             edge after E or later (the edge at which its
-                            cycle -2 begins). Passes decided at the 12th edge
+                            cycle -2 begins). Passes decided at the 11th edge
                             or earlier use the previous value.
    ADAPT, PRED_ADAPT, steps from the first grid interval that begins at the
                             4th ``clk_core`` edge after E or later, for the

@@ -142,8 +142,9 @@ interface.
        channel that did not run last goes first, and the sweep after the core
        reset puts 1.0 on FFE tap 7 and 0 on tap 5. A WIN_CMD read returns 0
        after one wait state, commands 0 and 3 change nothing, and the first
-       pass after ENABLE is decided at the first grid position from the 13th
-       ``clk_core`` edge after the write completes (14th where late).
+       pass after ENABLE is decided at the first grid position from the 12th
+       ``clk_core`` edge after the write completes (13th where late), with
+       writes that complete in each of the ten cycles of a grid interval.
    * - window_live
      - Channel 0 streams a pattern with adaptation off while its lane taps,
        first taps and main tap are read and written through the window, and

@@ -2299,7 +2299,9 @@ module damson_eq_tb;
   endfunction
 
   // ENABLE written while the channel has pairs waiting: the first pass is decided at the first
-  // grid position 13 core edges after the write completes, or 14 where the synchronizer is late
+  // grid position 12 core edges after the write completes, or 13 where the synchronizer is late.
+  // Trials go on until a write has completed in each of the ten cycles of a grid interval, since
+  // a rule one edge off shows only where the write ends in one of them.
   task automatic check_enable_timing();
     longint reference;
     longint decided;
@@ -2307,6 +2309,10 @@ module damson_eq_tb;
     longint latest;
     int seen;
     int later;
+    int trial;
+    int phase;
+    int phases;
+    bit phase_met [PASS_CYCLES];
     monitor_mode[0] = MONITOR_OFF;
     monitor_mode[1] = MONITOR_OFF;
     junk_pending[0] = 1 << 30;
@@ -2316,7 +2322,14 @@ module damson_eq_tb;
       @(posedge clk_core);
     reference = decision_edge[0] - DECISION_EDGES;
     later = 0;
-    for (int trial = 0; trial < 8; trial++) begin
+    trial = 0;
+    phases = 0;
+    foreach (phase_met[k])
+      phase_met[k] = 1'b0;
+    while (trial < 8 || phases < PASS_CYCLES) begin
+      if (trial == 100)
+        fail($sformatf("enable timing: writes completed in only %0d of the %0d cycles of a grid interval in 100 trials",
+                       phases, PASS_CYCLES));
       apb_write(ADDR_CTRL, 32'h0005_0000);
       #(real'(random_range(400, 700)));
       seen = decisions_seen[0];
@@ -2324,8 +2337,15 @@ module damson_eq_tb;
       if (decisions_seen[0] != seen)
         fail("channel 0 gave a decision while disabled");
       apb_write(ADDR_CTRL, 32'h0005_0001);
-      earliest = grid_at_or_after(apb_end_core_edge + 13, reference);
-      latest = grid_at_or_after(apb_end_core_edge + 14, reference);
+      phase = int'((apb_end_core_edge - reference) % PASS_CYCLES);
+      if (phase < 0)
+        phase += PASS_CYCLES;
+      if (!phase_met[phase]) begin
+        phase_met[phase] = 1'b1;
+        phases++;
+      end
+      earliest = grid_at_or_after(apb_end_core_edge + 12, reference);
+      latest = grid_at_or_after(apb_end_core_edge + 13, reference);
       while (decisions_seen[0] == seen) begin
         @(posedge clk_core);
         if (core_edges > latest + 40)
@@ -2339,9 +2359,11 @@ module damson_eq_tb;
                        latest - apb_end_core_edge));
       if (decided != earliest)
         later++;
+      trial++;
     end
     junk_pending[0] = 0;
-    note($sformatf("enable timing: 8 trials on the grid, %0d at the later position", later));
+    note($sformatf("enable timing: %0d trials on the grid, writes completed in every cycle of its interval, %0d at the later position",
+                   trial, later));
   endtask
 
   initial begin
