@@ -95,7 +95,7 @@ index 5d67a9a..ef2f0e6 100644
    assign config_busy = config_req ^ config_ack_apb;
  
 diff --git a/tb/damson_eq_tb.sv b/tb/damson_eq_tb.sv
-index 49b3640..94dcba9 100644
+index 2239a57..8201a27 100644
 --- a/tb/damson_eq_tb.sv
 +++ b/tb/damson_eq_tb.sv
 @@ -924,6 +924,19 @@ module damson_eq_tb;
