@@ -589,12 +589,18 @@ def prove(claims, folder):
         return set()
     failing = set()
     for line in text.splitlines():
+        # ABC names only the first three failing outputs, so every output that differs under its
+        # counterexample, which it prints with the values of both networks, is refuted as well
         match = re.match(r"Verification failed for at least \d+ outputs:\s*(.*)$", line)
         if match:
-            failing.update(match.group(1).split())
+            failing.update(name for name in match.group(1).split() if re.fullmatch(r"o\d+", name))
         match = re.match(r"Output (o\d+):", line)
         if match:
             failing.add(match.group(1))
+        parts = re.split(r"\(eco_proof_(?:start|patched)\)", line)
+        if line.startswith("INPUT:") and len(parts) == 3:
+            values = [dict(re.findall(r"\b(o\d+) = 1'h([01])", part)) for part in parts[:2]]
+            failing.update(name for name, value in values[0].items() if values[1].get(name, value) != value)
     if "NOT EQUIVALENT" not in text or not failing:
         raise SystemExit(f"the equivalence check of {len(claims)} claims ended undecided, see eco_proof.log")
     return {int(name[1:]) for name in failing}
