@@ -1,8 +1,8 @@
 diff --git a/rtl/eq_apb_regs.sv b/rtl/eq_apb_regs.sv
-index 5d67a9a..ef2f0e6 100644
+index 5d67a9a..119b89f 100644
 --- a/rtl/eq_apb_regs.sv
 +++ b/rtl/eq_apb_regs.sv
-@@ -87,6 +87,7 @@ module eq_apb_regs #(
+@@ -87,10 +87,12 @@ module eq_apb_regs #(
    logic [31:0] local_rdata;
    logic        core_hit;
    logic [1:0]  core_kind;
@@ -10,7 +10,12 @@ index 5d67a9a..ef2f0e6 100644
    logic        win_reg_hit;
    logic        stall;
    logic        send_access;
-@@ -104,6 +105,7 @@ module eq_apb_regs #(
+   logic        local_write;
++  logic        status_write;
+   logic        config_write;
+   logic [1:0]  clear_write;
+ 
+@@ -104,6 +106,7 @@ module eq_apb_regs #(
    logic [31:0] win_rdata_q_reg;
    logic        waiting;
    logic [1:0]  access_kind;
@@ -18,7 +23,7 @@ index 5d67a9a..ef2f0e6 100644
  
    logic        core_ready_apb;
    logic        access_req;
-@@ -113,6 +115,8 @@ module eq_apb_regs #(
+@@ -113,6 +116,8 @@ module eq_apb_regs #(
    logic        access_ack;
    logic [31:0] response_i;
    logic [31:0] response_q;
@@ -27,7 +32,7 @@ index 5d67a9a..ef2f0e6 100644
  
    logic        config_dirty;
    logic        config_req;
-@@ -172,6 +176,7 @@ module eq_apb_regs #(
+@@ -172,6 +177,7 @@ module eq_apb_regs #(
      local_rdata = '0;
      core_hit    = 1'b0;
      core_kind   = KIND_STATUS;
@@ -35,7 +40,7 @@ index 5d67a9a..ef2f0e6 100644
      win_reg_hit = 1'b0;
      case (word_addr)
        ADDR_ID: begin
-@@ -192,10 +197,10 @@ module eq_apb_regs #(
+@@ -192,10 +198,10 @@ module eq_apb_regs #(
          local_error = apb_pwrite;
        end
        ADDR_STATUS: begin
@@ -49,7 +54,15 @@ index 5d67a9a..ef2f0e6 100644
        end
        ADDR_SYMBOLS: begin
          local_hit   = apb_pwrite;
-@@ -257,6 +262,7 @@ module eq_apb_regs #(
+@@ -248,6 +254,7 @@ module eq_apb_regs #(
+   assign local_write  = access_start & local_hit & ~local_error & ~stall & apb_pwrite;
+   assign config_write = local_write & (word_addr == ADDR_CTRL || word_addr == ADDR_STEP || word_addr == ADDR_DETECT);
+   assign clear_write  = (local_write && word_addr == ADDR_OVERFLOW) ? apb_pwdata[1:0] : 2'b00;
++  assign status_write = access_start & apb_pwrite & (word_addr == ADDR_STATUS);
+ 
+   // apb slave
+   always_ff @(posedge clk_apb or negedge apb_rst_n) begin
+@@ -257,6 +264,7 @@ module eq_apb_regs #(
        apb_prdata      <= '0;
        waiting         <= 1'b0;
        access_kind     <= KIND_STATUS;
@@ -57,7 +70,7 @@ index 5d67a9a..ef2f0e6 100644
      end else begin
        if (apb_pready) begin
          apb_pready  <= 1'b0;
-@@ -271,8 +277,9 @@ module eq_apb_regs #(
+@@ -271,8 +279,9 @@ module eq_apb_regs #(
            apb_pslverr <= 1'b1;
            apb_prdata  <= '0;
          end else if (core_hit) begin
@@ -69,7 +82,20 @@ index 5d67a9a..ef2f0e6 100644
          end else begin
            apb_pready  <= 1'b1;
            apb_pslverr <= 1'b0;
-@@ -470,11 +477,23 @@ module eq_apb_regs #(
+@@ -291,6 +300,12 @@ module eq_apb_regs #(
+           waiting     <= 1'b0;
+         end
+       end
++
++      // apb_prdata goes to 0 at a STATUS write's access phase, as it did when the base revision
++      // rejected the write, so that the read data logic is unchanged and the ECO stays small
++      if (status_write) begin
++        apb_prdata <= '0;
++      end
+     end
+   end
+ 
+@@ -470,11 +485,23 @@ module eq_apb_regs #(
        response_i <= {symbols1, symbols0};
        response_q <= '0;
      end else begin
