@@ -1,3 +1,37 @@
+diff --git a/constraints/func.sdc b/constraints/func.sdc
+index 47a2363..7f66207 100644
+--- a/constraints/func.sdc
++++ b/constraints/func.sdc
+@@ -75,9 +75,9 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_apb] -to $sync_s
+ # a synchronizer's first stage may go metastable and settles before the second samples it, so hold does not apply
+ set_false_path -hold -from [get_clocks clk_apb] -to $sync_stages
+ 
+-# configuration and window requests into clk_core
+-set core_capture [get_cells {u_regs.cfg_* u_regs.win_req$* u_regs.win_write$* u_regs.win_channel$* u_regs.win_target* u_regs.win_slot* u_regs.win_wdata_i[* u_regs.win_wdata_q[* u_regs.response_* u_regs.access_ack$*}]
+-# configuration and window words are held in clk_apb until the request toggle has passed two core stages, bounded to the core period
++# configuration, window and STATUS clear requests into clk_core
++set core_capture [get_cells {u_regs.cfg_* u_regs.win_req$* u_regs.win_write$* u_regs.win_channel$* u_regs.win_target* u_regs.win_slot* u_regs.win_wdata_i[* u_regs.win_wdata_q[* u_regs.response_* u_regs.access_ack$* u_regs.subtract_seen*}]
++# configuration and window words and STATUS clear bits are held in clk_apb until the request toggle has passed two core stages, bounded to the core period
+ set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_apb] -to $core_capture
+ # held words are loaded only after their request is synchronized, so hold does not apply
+ set_false_path -hold -from [get_clocks clk_apb] -to $core_capture
+diff --git a/constraints/shift.sdc b/constraints/shift.sdc
+index c86dac9..8f82b6a 100644
+--- a/constraints/shift.sdc
++++ b/constraints/shift.sdc
+@@ -73,9 +73,9 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_apb] -to $sync_s
+ # a synchronizer's first stage may go metastable and settles before the second samples it, so hold does not apply
+ set_false_path -hold -from [get_clocks clk_apb] -to $sync_stages
+ 
+-# configuration and window requests into clk_core
+-set core_capture [get_cells {u_regs.cfg_* u_regs.win_req$* u_regs.win_write$* u_regs.win_channel$* u_regs.win_target* u_regs.win_slot* u_regs.win_wdata_i[* u_regs.win_wdata_q[* u_regs.response_* u_regs.access_ack$*}]
+-# configuration and window words are held in clk_apb until the request toggle has passed two core stages, bounded to the core period
++# configuration, window and STATUS clear requests into clk_core
++set core_capture [get_cells {u_regs.cfg_* u_regs.win_req$* u_regs.win_write$* u_regs.win_channel$* u_regs.win_target* u_regs.win_slot* u_regs.win_wdata_i[* u_regs.win_wdata_q[* u_regs.response_* u_regs.access_ack$* u_regs.subtract_seen*}]
++# configuration and window words and STATUS clear bits are held in clk_apb until the request toggle has passed two core stages, bounded to the core period
+ set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_apb] -to $core_capture
+ # held words are loaded only after their request is synchronized, so hold does not apply
+ set_false_path -hold -from [get_clocks clk_apb] -to $core_capture
 diff --git a/rtl/eq_apb_regs.sv b/rtl/eq_apb_regs.sv
 index 5d67a9a..119b89f 100644
 --- a/rtl/eq_apb_regs.sv
