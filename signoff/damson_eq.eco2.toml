@@ -8,6 +8,15 @@ gds = "build/eco2/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "outline", "clock_tree"]
+except = [
+  # held clear bits of a STATUS write, on a clk_apb leaf of the register file
+  "u_regs.access_clear[0]$_DFFE_PN0P_",
+  "u_regs.access_clear[1]$_DFFE_PN0P_",
+  # sticky subtraction bits, on spare sinks of ungated clk_core leaves
+  "u_regs.subtract_seen[0]$_DFF_PN0_",
+  "u_regs.subtract_seen[1]$_DFF_PN0_",
+]
+reason = "ECO 2 adds four flip-flops, each joined to an existing clock-tree leaf with room under the fanout limit; the tree's buffers, places and other sinks stay as they are"
 
 [[goal]]
 figure = "cells_added"
@@ -16,3 +25,10 @@ max = 150
 [[goal]]
 figure = "cells_moved"
 max = 300
+
+# ECO 2: the clear bits of a STATUS write are held beside the access kind until the core's
+# acknowledge, and the core applies them in the cycle in which the request toggle leaves its synchronizer
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_clear"]
+reason = "clear bits held by the APB end until the request toggle has passed the core's synchronizer, whose output enables their use"
