@@ -65,7 +65,9 @@ if {$setup < 0 || $hold < 0} {
       unset_dont_touch [get_nets [$net getName]]
     }
   }
-  if {$setup < 0} { repair_timing -setup -setup_margin 0.02 -max_passes 2 -max_utilization 70 }
+  # no new buffers for setup: rebuffering builds its trees from global routes, and the start's
+  # guides do not reach every pin of a net (RSZ-0074 on the r13 layout)
+  if {$setup < 0} { repair_timing -setup -setup_margin 0.02 -max_passes 2 -max_utilization 70 -skip_buffering }
   repair_timing -hold -hold_margin 0.03 -max_utilization 70
   unset_dont_touch [get_cells *]
   unset_dont_touch [get_nets *]

@@ -27,12 +27,13 @@ proc write_corner_figures {path} {
   close $handle
 }
 
-# each net's pins and their places, so that only changed nets lose their wires
+# each net's pins, their places and cells, so that only changed nets lose their wires; a resized
+# cell's pins lie elsewhere, so its nets count as changed
 proc signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]:[[$inst getMaster] getName]"
   }
   return [lsort $pins]
 }
