@@ -18,6 +18,7 @@ Runs
    r11  2f1a43e  repaired, flow STA    -2.281    -124.8    +0.028   0          n/a    n/a
    r12  03e66a5  final, flow STA       -0.151    -0.55     +0.021   0          n/a    n/a
    r13  2d84a11  make signoff, clean   -0.151    -0.54     +0.021   0          0      1.089 mm2
+   r14  ffb9d13  four repair rounds    +0.034    0         +0.016   0          0      1.091 mm2
    e2-1 dde1df9  ECO 2 synthesis       n/a       n/a       n/a      n/a        n/a    n/a
    e1-1 f51d4d0  ECO 1 synthesis       n/a       n/a       n/a      n/a        n/a    1.206 mm2
    e0-1 9044fb2  ECO trial, flow       -1.161    -51.7     +0.002   n/a        0      n/a
