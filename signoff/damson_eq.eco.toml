@@ -8,6 +8,19 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/eco2/final.odb"
 keep = ["ports", "pins", "outline", "clock_tree"]
+except = [
+  # impulse count of channel 0, on a leaf of the slicer's result clock gate
+  "u_comb.u_slicer.g_freeze[0].count[0]$_DFFE_PN0P_",
+  "u_comb.u_slicer.g_freeze[0].count[1]$_DFFE_PN0P_",
+  "u_comb.u_slicer.g_freeze[0].count[2]$_DFFE_PN0P_",
+  "u_comb.u_slicer.g_freeze[0].count[3]$_DFFE_PN0P_",
+  # impulse count of channel 1, on the other leaf of that gate
+  "u_comb.u_slicer.g_freeze[1].count[0]$_DFFE_PN0P_",
+  "u_comb.u_slicer.g_freeze[1].count[1]$_DFFE_PN0P_",
+  "u_comb.u_slicer.g_freeze[1].count[2]$_DFFE_PN0P_",
+  "u_comb.u_slicer.g_freeze[1].count[3]$_DFFE_PN0P_",
+]
+reason = "ECO 1 adds eight flip-flops, each joined to an existing leaf of the slicer's result clock gate with room under the fanout limit; the tree's buffers, places and other sinks stay as they are"
 
 [[goal]]
 figure = "cells_added"
