@@ -22,6 +22,7 @@ Runs
    e1-1 f51d4d0  ECO 1 synthesis       n/a       n/a       n/a      n/a        n/a    1.206 mm2
    e0-1 9044fb2  ECO trial, flow       -1.161    -51.7     +0.002   n/a        0      n/a
    e3-1 4f84f55  ECO benches on RTL    n/a       n/a       n/a      n/a        n/a    n/a
+   e4-1 2a5c77d  ECO trial on r13      -0.151    -0.59     +0.021   n/a        n/a    1.091 mm2
    ==== ======== ===================== ========= ========= ======== ========== ====== ============
 
 WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no
@@ -31,7 +32,8 @@ From r07 on the figures are sign-off's, on extracted parasitics, but for r09
 correlation table), r10 (placement trials, flow estimates; trial c was
 adopted), r11 and r12 (the flow's figures on its own extraction, not signed
 off; r12 equals r13's layout) and
-e0-1 (the flow's own extraction of a trial ECO on the r08 layout). Rows e1-1
+e0-1 and e4-1 (the flow's own extraction of the ECO layouts, on the r08 and
+r13 layouts; e4-1 gives the ECO revision, and its cell area is sign-off's). Rows e1-1
 and e2-1 are the ECO patches' synthesis on the RTL before the relay. The
 bench record of the interface timing and the races is v1-interface-timing-and-races
 (no layout).

@@ -43,15 +43,16 @@ unless a row says otherwise.
 | static IR drop per rail | within 3% | 0.157% (1.89 mV) on VDD, 0.191% (2.29 mV) on VSS, fed where the chip's TopMetal2 straps cross the pins | r13 |
 | power, workload at typical | none | 161.3 mW | r13 |
 | DRC, LVS | clean | clean (kit deck, no waiver) | r13 |
-| ECO 2 size | at most 150 cells added, 300 moved | not built on this layout; a trial patch added 103 and moved 0 on r08 | e0-1 |
-| ECO revision size | at most 150 cells added, 300 moved | not built on this layout; a trial patch added 93 and moved 0 on r08 | e0-1 |
+| ECO 2 size | at most 150 cells added, 300 moved | trial on the r13 layout: 83 added, 22 removed, 0 moved | e4-1 |
+| ECO revision size | at most 150 cells added, 300 moved | trial on the r13 layout: 69 added, 1 resized, 0 moved | e4-1 |
 
 The ECO revision (ECO 2, the sticky subtraction bits, then ECO 1, the impulse
 freeze) exists as RTL and bench patches in eco/ and as the scripted stages
-`make eco2` and `make eco`. Its layout was not built, since the ECO rounds
-start from a closed base layout. On a copy of commit f90763d with both patches applied, its
-bench fails the regs run's ENABLE timing trial (first pass decided 12 core
-edges after the write, expected 22), which is open; the base bench passes.
+`make eco2` and `make eco`. Both stages were tried on a copy of the r13
+layout, which misses setup, so their layouts are not deliverables: frozen,
+goals, equivalence and crossings pass on both, and the ECO revision adds two
+failing setup endpoints (-0.02 ns) to r13's nine (run e4-1). The bench passes
+on the base and on both patched copies.
 
 ## Status
 
@@ -74,8 +75,10 @@ Open, each with its cause in signoff/pending and runs/r13:
   capture registers' nets along the strips were never repaired against it;
 * finding R3-2 of the design review (a flush against the pass decision's
   setup window), not fixed;
-* the ECO revision: bench miss above, layout, sign-off and hand-off views not
-  built; release 1.0 and `signoff run --release` not run.
+* the ECO revisions: layouts only as a trial on r13, whose full sign-off and
+  hand-off views were not run; `make signoff-eco` runs the bench from the
+  checkout's root, where the impulse run reads the base revision's case and
+  fails; release 1.0 and `signoff run --release` not run.
 
 The project's own scripts (scan flush, four-state reset check, clock report on
 the extracted wires of each corner, floorplan and abstract check, the placement
