@@ -469,16 +469,87 @@ tied inactive inside the block. The constraints time the ``func`` and
 ``shift`` modes only, so capture cycles are applied at the shift period. In
 functional operation the chip ties ``test_mode`` and ``scan_en`` to 0.
 
+Revisions
+---------
+
+The block is built in three revisions from one checkout. The base revision
+is the frozen design and carries neither ECO. The two functional ECOs are
+patches of its RTL and testbench in ``eco/``, which the build applies to a
+copy of the sources, and each ECO revision's layout is the final layout of
+the revision before it, changed by script. ECO 1 is applied only on top of
+ECO 2, so the revision with the impulse freeze always has the sticky bits
+too. The functions are given in the Damson-EQ specification, section ECO
+revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 24 36
+
+   * - revision
+     - carries
+     - built by
+     - starts from
+   * - ``base``
+     - neither ECO
+     - ``make finish``
+     - the RTL, to GDS in ``build/flow/``
+   * - ``eco2``
+     - ECO 2, sticky subtraction bits
+     - ``make eco2``
+     - the base revision's final layout, into ``build/eco2/``
+   * - ``eco``
+     - ECO 2 and ECO 1, impulse freeze
+     - ``make eco``
+     - the ``eco2`` revision's final layout, into ``build/eco/``
+
+The revisions have the same ports, pins, outline, memory placement, power
+grid and clock tree. They differ in the registers below. The ID register
+reads the same in all three, so firmware cannot tell the revisions apart by
+ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - item
+     - ``base``
+     - ``eco2``
+     - ``eco``
+   * - STATUS bits 3:2
+     - reserved, read 0
+     - sticky subtraction bit per channel
+     - as ``eco2``
+   * - STATUS write
+     - ends with ``apb_pslverr`` and changes nothing
+     - a core-domain access; a 1 in bit 2 + c clears the bit of channel c
+     - as ``eco2``
+   * - tap updates after an impulse
+     - made as usual
+     - made as usual
+     - the errors of an impulse's symbol and of the next seven symbols of
+       its channel update no tap
+   * - flip-flops added to the base revision
+     - none
+     - 4: two sticky bits on ``clk_core``, two held clear bits on ``clk_apb``
+     - 12: those 4 and two four-bit impulse counts on the slicer's gated
+       ``clk_core``
+
+The added flip-flops join existing leaves of the clock tree and the scan
+chains of their own clocks, so the chains of ``clk_apb`` and ``clk_core``
+grow by the ECO's flip-flops of that clock. Each revision is signed off with
+its own configuration, ``signoff/damson_eq.VARIANT.toml``, by ``make
+signoff-eco2`` and ``make signoff-eco``.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the base revision to
-``build/handoff/base/``. ``make handoff VARIANT=eco`` and ``VARIANT=eco2``
-write those of the ECO revisions to ``build/handoff/eco/`` and
-``build/handoff/eco2/`` from the final layouts that the ECO stages leave in
-``build/eco/`` and ``build/eco2/``, under the flow's file names. Only the base
-revision's layout is built by ``make handoff``, and ``FINAL`` names another
-folder of final outputs. Every folder uses the same file names.
+``build/handoff/base/``, and builds its layout first where it is out of date.
+``make handoff VARIANT=eco2`` and ``make handoff VARIANT=eco`` write those of
+the ECO revisions to ``build/handoff/eco2/`` and ``build/handoff/eco/`` from
+the final layouts in ``build/eco2/`` and ``build/eco/``. They do not build
+those layouts, so ``make eco2`` or ``make eco`` runs first. ``FINAL`` names
+another folder of final outputs. Every folder uses the same file names.
 
 .. list-table::
    :header-rows: 1
