@@ -15,6 +15,8 @@ design["files"] = [moved(path) for path in design["files"]]
 design["inc"] = [moved(path) for path in design["inc"]]
 for key in ("files", "inc", "data"):
     design["bench"][key] = [moved(path) for path in design["bench"][key]]
+# the bench runs from the project's root, so each run names the copy's case files
+design["bench"]["plusargs"] = [f"{entry} +cases={moved('tests/cases')}" for entry in design["bench"]["plusargs"]]
 design["spec"] = moved(design["spec"])
 design["model"] = moved(design["model"])
 design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]

@@ -378,7 +378,7 @@ module damson_eq_tb;
   endtask
 
   task automatic load_case(input string name, input bit spliced);
-    case_dir = {"tests/cases/", name};
+    case_dir = {case_root(), "/", name};
     load_config(case_dir);
     load_channel(case_dir, 0, spliced);
     load_channel(case_dir, 1, spliced);
@@ -2422,5 +2422,13 @@ module damson_eq_tb;
       $finish;
     end
   end
+
+  // a patched copy of the sources reads the case files of its own folder (+cases=FOLDER)
+  function automatic string case_root();
+    string root;
+    if (!$value$plusargs("cases=%s", root))
+      root = "tests/cases";
+    return root;
+  endfunction
 
 endmodule
