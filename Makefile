@@ -185,7 +185,7 @@ signoff: finish
 	wait $$stages || { tail -20 build/eco_stages.out; failed=$$((failed + 1)); }; \
 	cat build/eco_stages.out; \
 	for revision in $(REVISIONS); do \
-	  signoff run signoff/damson_eq.toml -D variant=$$revision -D design=build/$$revision/design.json \
+	  signoff run signoff/damson_eq.toml -D variant=$$revision -D design=build/$$revision/design.json -D sources=build/$$revision/src \
 	    -j $(ECO_SIGNOFF_CORES) --out build/signoff/$$revision > build/signoff_$$revision.out 2>&1 & \
 	  eval "run_$$revision=$$!"; \
 	done; \
@@ -250,5 +250,5 @@ eco: eco2
 # sign-off of an ECO revision: variant selects signoff/damson_eq.VARIANT.toml, and design the
 # description of the patched sources
 signoff-eco2 signoff-eco: signoff-%: %
-	signoff run signoff/damson_eq.toml -D variant=$* -D design=build/$*/design.json -j $(SIGNOFF_CORES) \
+	signoff run signoff/damson_eq.toml -D variant=$* -D design=build/$*/design.json -D sources=build/$*/src -j $(SIGNOFF_CORES) \
 	  --out build/signoff/$*

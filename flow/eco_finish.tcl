@@ -39,12 +39,58 @@ proc region_slack {region} {
   return [list $setup $hold]
 }
 
+# nets of the region over the kit's fanout limit of 8, where an ECO gave an old driver new
+# loads (sign-off found six at 11 on the ECO 2 layout of r14)
+proc overloaded_nets {region} {
+  set nets {}
+  foreach name [dict keys $region] {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+      if {[llength [$net getITerms]] - 1 > 8} { lappend nets $net }
+    }
+  }
+  lsort -unique $nets
+}
+
+# the farthest loads of such a net move to a buffer amid them, until the driver has 8
+proc split_fanout {nets} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x0 y0
+    while {1} {
+      set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+      if {[llength $loads] <= 8} break
+      set by_distance {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend by_distance [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
+      }
+      set moved [expr {min(8, [llength $loads] - 7)}]
+      set far [lrange [lsort -integer -decreasing -index 0 $by_distance] 0 [expr {$moved - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 1}]] / double($moved) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 2}]] / double($moved) / $dbu}]
+      set pins [lmap item $far { get_pins "[[[lindex $item 3] getInst] getName]/[[[lindex $item 3] getMTerm] getName]" }]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_fanout_$count -net_name eco_fanout_net_$count
+      incr count
+    }
+  }
+  return $count
+}
+
 # repair only inside the region: every other cell and net is held
 lassign [region_slack $region] setup hold
+set overloaded [overloaded_nets $region]
+puts "region nets over the fanout limit [llength $overloaded]"
 puts [format "region of %d cells: setup slack %.3f ns, hold slack %.3f ns" [dict size $region] $setup $hold]
 set repaired 0
 set cleared 0
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || [llength $overloaded]} {
   set before [net_signatures]
   set routed_antennas [check_antennas -report_file $out/eco_routed_antennas.txt]
   set cells_before [llength [$block getInsts]]
@@ -65,6 +111,9 @@ if {$setup < 0 || $hold < 0} {
       unset_dont_touch [get_nets [$net getName]]
     }
   }
+  set split [split_fanout $overloaded]
+  puts "fanout buffers $split"
+  lassign [region_slack $region] setup hold
   # no new buffers for setup: rebuffering builds its trees from global routes, and the start's
   # guides do not reach every pin of a net (RSZ-0074 on the r13 layout)
   if {$setup < 0} { repair_timing -setup -setup_margin 0.02 -max_passes 2 -max_utilization 70 -skip_buffering }

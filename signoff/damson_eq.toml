@@ -6,6 +6,8 @@ patience = 4
 [vars]
 variant = "base"
 design = "design.json"
+# the sources' folder: an ECO revision's patched copy brings its own constraints
+sources = "."
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -44,11 +46,11 @@ output_ns = [0.0, 10.0]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$sources/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$sources/constraints/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
