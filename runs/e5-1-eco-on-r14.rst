@@ -1,0 +1,59 @@
+ECO revisions on the signed-off base layout
+===========================================
+
+The ECO stages ran on the r14 layout, which signed off (SIGNOFF PASS), with
+the patches, scripts and sign-off configurations of commit 8c2d086::
+
+   make eco ECO_THREADS=4                    # eco2 first, then eco on its result
+   signoff run signoff/damson_eq.toml -D variant=eco2 -D design=build/eco2/design.json \
+     -j 4 --out build/signoff/eco2
+
+First ECO 2 layout
+------------------
+
+The eco2 stage took 1,821 s. Its report::
+
+   cells added 87, removed 22, resized 0, moved 0
+   region of 363 cells after: setup slack 0.150 ns, hold slack 0.065 ns
+   new flip-flops 4
+   nets routed again 162
+
+The new flip-flops joined two clk_apb leaves (5 sinks before, 16 and 30 um
+from their middles) and two spare leaves of the core tree (4 sinks before, 6
+and 21 um), and four scan chains, 1 to 13 um from their neighbours.
+``scripts/scan_flush build/eco2/final.v`` passed, and ``make handoff
+VARIANT=eco2`` built the views. The flow's timing on its extraction, before
+and after, at slow: clk_core setup +0.034 and +0.034 ns, clk_apb setup +2.140
+and +1.690 ns, clk_core hold +0.077 and +0.076 ns; at typical clk_apb setup
++5.086 and +4.838 ns.
+
+The whole sign-off run was stopped after 22 checks, with two failed::
+
+   FAIL  electrical   13 of 19 items passed, 402 s
+           fail fanout/func/slow_1p08V_125C: 6 pins over; worst _101329_/Y 11 (at most 8), _102416_/Y 11 (at most 8)
+   FAIL  slack        32 of 39 items passed, 404 s
+           fail setup/func/slow_1p08V_125C: -0.13546 ns (at least 0), u_regs.access_clear[1]$_DFFE_PN0P_/Q to u_regs.subtract_seen[1]$_DFF_PN0_/D; 1 of 16175 endpoints miss, by 0.1355 ns in all
+           fail hold/func/slow_1p08V_125C: -0.89382 ns (at least 0), u_regs.access_clear[0]$_DFFE_PN0P_/Q to u_regs.subtract_seen[0]$_DFF_PN0_/D; 2 of 15951 endpoints miss, by 1.418 ns in all
+
+Lock, design, size, structure, placement, grid, antenna, equivalence,
+crossings, frozen, macros, parasitics, corners, bench, LVS, constrained,
+clocks, sdc, exceptions and power passed; DRC, IR, gate simulation, coverage,
+mutants and goals were not reached.
+
+Causes and changes (commit 81736b1):
+
+* fanout: the ECO gave six drivers of the base new loads (``_102416_/Y``
+  drives five new gates), and the finish step of the stage repaired only setup
+  and hold. It now splits every net of the ECO's region that is over 8 loads,
+  moving the farthest loads to a buffer amid them.
+* slack: the patched copy's constraints hold the clear bits like the other
+  held APB words, but the sign-off modes named the base's
+  ``constraints/func.sdc``. The modes now name ``$sources/constraints``, with
+  ``sources`` the copy's folder for an ECO revision and the project's root for
+  the base; the base's slack, sdc, constrained, exceptions and clocks checks
+  pass unchanged with it.
+
+Second run
+----------
+
+.. the figures of the second run follow
