@@ -42,19 +42,22 @@ Figures come from run r14 unless a row says otherwise.
 | coverage, mutants | 90% lines and branches | 98.9% and 97.6%; 28 of 30 mutants caught | r14 |
 
 The ECO revision (ECO 2, the sticky subtraction bits, then ECO 1, the impulse
-freeze) exists as RTL and bench patches in eco/ and as the scripted stages
-`make eco2` and `make eco`, with their own sign-off configurations. At this
-commit their layouts were built only as a trial on the r13 layout, which
-missed setup (run e4-1): frozen, goals, equivalence and crossings passed on
-both, ECO 2 added 83 cells and moved none, the ECO revision added 69, resized
-1 and moved none. The bench passes 17 of 17 on the base and on both patched
-copies.
+freeze) exists as RTL and bench patches in eco/, as the scripted stages
+`make eco2` and `make eco` on the base revision's final layout, and with its
+own sign-off configurations. On the r14 layout the first ECO 2 layout added 87
+cells, removed 22 and moved none; its whole sign-off run failed fanout (six
+old drivers given 11 loads) and the slack of the clear bits into the sticky
+bits, which were timed with the base's constraints (run e5-1). Both causes are
+fixed in commit 81736b1; the second ECO 2 layout (97 cells added with its 10
+fanout buffers, 22 removed, none moved; scan flush of its netlist) and the ECO
+revision's layout were still being signed off at this commit. The bench
+passes 17 of 17 on the base and on both patched copies.
 
 | target | specification | ECO 2 | ECO revision | run |
 |---|---|---|---|---|
-| cells added | at most 150 | 83 (trial) | 69 (trial) | e4-1 |
-| cells moved | at most 300 | 0 (trial) | 0 (trial) | e4-1 |
-| SIGNOFF PASS | as the base | not run | not run | |
+| cells added | at most 150 | 97 | not built on r14 (69 in the r13 trial) | e5-1, e4-1 |
+| cells moved | at most 300 | 0 | not built on r14 (0 in the r13 trial) | e5-1, e4-1 |
+| SIGNOFF PASS | as the base | first layout: FAIL on fanout and slack, causes fixed; second layout not yet judged | not run | e5-1 |
 
 ## Status
 
@@ -72,8 +75,12 @@ check, placement gate) pass on the r14 layout. signoff/pending is empty.
 
 Open:
 
-* the ECO revisions on the r14 layout: their layouts, whole sign-off runs and
-  hand-off views; release 1.0;
+* the ECO revisions on the r14 layout: whole sign-off runs of the second ECO 2
+  layout and of the ECO revision, the ECO revision's hand-off views;
+* release 1.0 is not made: `signoff run --release` gave SIGNOFF PASS on the
+  base revision (30 checks passed, the record compared; bench of commit
+  9b337ea, before the case-folder plusarg of 8c2d086, which the base bench
+  passes 17 of 17), and was not run on the ECO revisions;
 * finding R3-2 of the design review (a flush against the pass decision's
   setup window), not fixed, since the RTL is frozen;
 * a whole `make signoff` from an empty build folder was last timed on r13's
