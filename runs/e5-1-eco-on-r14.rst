@@ -56,4 +56,14 @@ Causes and changes (commit 81736b1):
 Second run
 ----------
 
-.. the figures of the second run follow
+With commit 81736b1 the eco2 stage ran again (2,277 s)::
+
+   region nets over the fanout limit 10
+   fanout buffers 10
+   cells added 97, removed 22, resized 0, moved 0
+   timing repair cells 10, nets routed again in repair 20
+   region of 363 cells after: setup slack 0.150 ns, hold slack 0.064 ns
+
+Flow timing at slow after it: clk_core setup +0.034 ns, clk_apb setup +1.761
+ns, clk_core hold +0.076 ns. Its whole sign-off run and the eco stage on top
+of it had not ended when this record was written.
