@@ -24,7 +24,7 @@ Runs
    e0-1 9044fb2  ECO trial, flow       -1.161    -51.7     +0.002   n/a        0      n/a
    e3-1 4f84f55  ECO benches on RTL    n/a       n/a       n/a      n/a        n/a    n/a
    e4-1 2a5c77d  ECO trial on r13      -0.151    -0.59     +0.021   n/a        n/a    1.091 mm2
-   e5-1 81736b1  ECO 2 on r14, flow    +0.034    0         +0.064   n/a        n/a    n/a
+   e5-1 81736b1  ECO 2 on r14, flow    +0.034    0         +0.016   n/a        n/a    n/a
    ==== ======== ===================== ========= ========= ======== ========== ====== ============
 
 WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no
