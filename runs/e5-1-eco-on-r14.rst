@@ -65,5 +65,24 @@ With commit 81736b1 the eco2 stage ran again (2,277 s)::
    region of 363 cells after: setup slack 0.150 ns, hold slack 0.064 ns
 
 Flow timing at slow after it: clk_core setup +0.034 ns, clk_apb setup +1.761
-ns, clk_core hold +0.076 ns. Its whole sign-off run and the eco stage on top
-of it had not ended when this record was written.
+ns, clk_core hold +0.076 ns. ``scripts/scan_flush build/eco2/final.v`` passed and
+``make handoff VARIANT=eco2`` built the views.
+
+Whole sign-off run of the second ECO 2 layout (``-D sources=build/eco2/src``,
+six threads, about 38 minutes)::
+
+   SIGNOFF FAIL damson_eq-eco2 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+           error run: runs/signoff.csv has no row for damson_eq-eco2: run once with --record, and commit it
+
+Every check of the layout passed: frozen (ports, pins, outline, clock tree
+with the 4 new flip-flops excepted), goals (cells added 93, removed 22,
+resized 0, moved 0 as sign-off counts them; 279 nets rerouted), slack
+(setup +0.0336 ns, hold +0.0163 ns), electrical, DRC, LVS, antenna, equivalence,
+crossings, bench 17 of 17, coverage 98.9% and 97.7%, mutants, power 161.4 mW, IR
+0.191%. The run was started without ``--record``, so the record check had no
+row to compare; a run with ``--record`` was not made.
+
+The eco stage on this layout took 1,701 s: 72 cells added, 1 resized, none
+moved, 3 fanout buffers among them, and the flow read clk_core setup at slow
+-0.000 ns (one endpoint) after it. Its whole sign-off run had not ended when
+this record was written.

@@ -44,20 +44,20 @@ Figures come from run r14 unless a row says otherwise.
 The ECO revision (ECO 2, the sticky subtraction bits, then ECO 1, the impulse
 freeze) exists as RTL and bench patches in eco/, as the scripted stages
 `make eco2` and `make eco` on the base revision's final layout, and with its
-own sign-off configurations. On the r14 layout the first ECO 2 layout added 87
-cells, removed 22 and moved none; its whole sign-off run failed fanout (six
-old drivers given 11 loads) and the slack of the clear bits into the sticky
-bits, which were timed with the base's constraints (run e5-1). Both causes are
-fixed in commit 81736b1; the second ECO 2 layout (97 cells added with its 10
-fanout buffers, 22 removed, none moved; scan flush of its netlist) and the ECO
-revision's layout were still being signed off at this commit. The bench
-passes 17 of 17 on the base and on both patched copies.
+own sign-off configurations. ECO 2 alone (revision `eco2`) passes every check
+of sign-off on its r14-based layout but the record, which had no row since the
+run was not made with `--record` (run e5-1, commit 81736b1); the first ECO 2
+layout had failed fanout and the clear bits' slack, both fixed. The ECO
+revision's layout (72 cells added, 1 resized, 0 moved; the flow reads setup
+-0.000 ns on one endpoint) was still being signed off at this commit. The
+bench passes 17 of 17 on the base and on both patched copies.
 
 | target | specification | ECO 2 | ECO revision | run |
 |---|---|---|---|---|
-| cells added | at most 150 | 97 | not built on r14 (69 in the r13 trial) | e5-1, e4-1 |
-| cells moved | at most 300 | 0 | not built on r14 (0 in the r13 trial) | e5-1, e4-1 |
-| SIGNOFF PASS | as the base | first layout: FAIL on fanout and slack, causes fixed; second layout not yet judged | not run | e5-1 |
+| cells added | at most 150 | 93 (sign-off's count) | 72 (flow's count) | e5-1 |
+| cells moved | at most 300 | 0 | 0 (flow's count) | e5-1 |
+| setup, hold at worst | slack >= 0 | +0.034 ns, +0.016 ns | not judged | e5-1 |
+| SIGNOFF PASS | as the base | FAIL on record alone: 30 checks passed | not judged | e5-1 |
 
 ## Status
 
@@ -75,8 +75,8 @@ check, placement gate) pass on the r14 layout. signoff/pending is empty.
 
 Open:
 
-* the ECO revisions on the r14 layout: whole sign-off runs of the second ECO 2
-  layout and of the ECO revision, the ECO revision's hand-off views;
+* ECO 2: a sign-off run with `--record` for its row in runs/signoff.csv;
+* the ECO revision: its whole sign-off run and hand-off views;
 * release 1.0 is not made: `signoff run --release` gave SIGNOFF PASS on the
   base revision (30 checks passed, the record compared; bench of commit
   9b337ea, before the case-folder plusarg of 8c2d086, which the base bench
