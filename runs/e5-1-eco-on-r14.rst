@@ -84,5 +84,19 @@ row to compare; a run with ``--record`` was not made.
 
 The eco stage on this layout took 1,701 s: 72 cells added, 1 resized, none
 moved, 3 fanout buffers among them, and the flow read clk_core setup at slow
--0.000 ns (one endpoint) after it. Its whole sign-off run had not ended when
-this record was written.
+-0.000 ns (one endpoint) after it. ``scripts/scan_flush build/eco/final.v`` passed and ``make
+handoff VARIANT=eco`` built the views. Whole sign-off run of the ECO revision
+(``-D variant=eco -D design=build/eco/design.json -D sources=build/eco/src``,
+six threads, about 38 minutes)::
+
+   SIGNOFF FAIL damson_eq-eco (not signed off): 29 passed; failed: slack, record; not applicable: rebuilt, levels, faults
+           fail setup/func/slow_1p08V_125C: -7.7e-05 ns (at least 0), u_comb.z_top_18_q[11]$_DFF_PN0_/Q to u_comb.u_slicer.pe_stored_q[6]$_DFF_PN0_/D; 1 of 16191 endpoints miss, by 7.7e-05 ns in all
+
+Frozen, goals (72 cells added, 0 removed, 1 resized, 0 moved, 156 nets
+rerouted), electrical, DRC, LVS, antenna, equivalence, crossings, bench 17 of
+17 and hold (+0.0163 ns) passed. The setup miss is the endpoint that the r13
+trial already showed (run e4-1): the impulse freeze adds load to the
+``z_top_18`` words. The stage's repair acts only where its region reads below
+0 ns, and it read -0.000 ns, so no margin was repaired; the cause is the
+missing margin in flow/eco_finish.tcl, not fixed in this run. The record
+check had no row for the revision.

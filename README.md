@@ -48,16 +48,18 @@ own sign-off configurations. ECO 2 alone (revision `eco2`) passes every check
 of sign-off on its r14-based layout but the record, which had no row since the
 run was not made with `--record` (run e5-1, commit 81736b1); the first ECO 2
 layout had failed fanout and the clear bits' slack, both fixed. The ECO
-revision's layout (72 cells added, 1 resized, 0 moved; the flow reads setup
--0.000 ns on one endpoint) was still being signed off at this commit. The
+revision's layout (72 cells added, 1 resized, 0 moved) fails sign-off on setup
+by 0.077 ps on one endpoint, `u_comb.u_slicer.pe_stored_q[6]`, whose load the
+impulse freeze raises; the ECO stage repairs only below 0 ns and read
+-0.000 ns there, so it needs a setup margin (open). The
 bench passes 17 of 17 on the base and on both patched copies.
 
 | target | specification | ECO 2 | ECO revision | run |
 |---|---|---|---|---|
-| cells added | at most 150 | 93 (sign-off's count) | 72 (flow's count) | e5-1 |
-| cells moved | at most 300 | 0 | 0 (flow's count) | e5-1 |
-| setup, hold at worst | slack >= 0 | +0.034 ns, +0.016 ns | not judged | e5-1 |
-| SIGNOFF PASS | as the base | FAIL on record alone: 30 checks passed | not judged | e5-1 |
+| cells added | at most 150 | 93 | 72 | e5-1 |
+| cells moved | at most 300 | 0 | 0 | e5-1 |
+| setup, hold at worst | slack >= 0 | +0.034 ns, +0.016 ns | -0.000077 ns (1 endpoint), +0.016 ns | e5-1 |
+| SIGNOFF PASS | as the base | FAIL on record alone: 30 checks passed | FAIL: slack and record, 29 passed | e5-1 |
 
 ## Status
 
@@ -76,7 +78,8 @@ check, placement gate) pass on the r14 layout. signoff/pending is empty.
 Open:
 
 * ECO 2: a sign-off run with `--record` for its row in runs/signoff.csv;
-* the ECO revision: its whole sign-off run and hand-off views;
+* the ECO revision: setup at slow misses by 0.077 ps on one endpoint (needs a
+  setup margin in the ECO stage's repair), and its record row;
 * release 1.0 is not made: `signoff run --release` gave SIGNOFF PASS on the
   base revision (30 checks passed, the record compared; bench of commit
   9b337ea, before the case-folder plusarg of 8c2d086, which the base bench
