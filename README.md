@@ -84,6 +84,9 @@ Open:
   base revision (30 checks passed, the record compared; bench of commit
   9b337ea, before the case-folder plusarg of 8c2d086, which the base bench
   passes 17 of 17), and was not run on the ECO revisions;
+* the two-revision `make signoff` recipe has not run end to end; its parts
+  (flow, base sign-off and own checks, ECO stages, each revision's sign-off,
+  scan flush and hand-off views) were run one by one for r14 and e5-1;
 * finding R3-2 of the design review (a flush against the pass decision's
   setup window), not fixed, since the RTL is frozen;
 * a whole `make signoff` from an empty build folder was last timed on r13's
