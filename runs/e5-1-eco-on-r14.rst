@@ -80,7 +80,11 @@ resized 0, moved 0 as sign-off counts them; 279 nets rerouted), slack
 (setup +0.0336 ns, hold +0.0163 ns), electrical, DRC, LVS, antenna, equivalence,
 crossings, bench 17 of 17, coverage 98.9% and 97.7%, mutants, power 161.4 mW, IR
 0.191%. The run was started without ``--record``, so the record check had no
-row to compare; a run with ``--record`` was not made.
+row to compare. A second whole run on the same layout with ``--record``
+(``--out build/signoff/eco2-record``, six threads) wrote the revision's row into
+runs/signoff.csv::
+
+   SIGNOFF PASS damson_eq-eco2: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The eco stage on this layout took 1,701 s: 72 cells added, 1 resized, none
 moved, 3 fanout buffers among them, and the flow read clk_core setup at slow

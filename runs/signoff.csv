@@ -13,3 +13,17 @@ damson_eq-base,setup_slack_ns,0.033623
 damson_eq-base,synth_cells,96536
 damson_eq-base,timed_endpoints,46657
 damson_eq-base,wire_length_um,4.39278e+06
+damson_eq-eco2,bench_channel_msym_per_s,7.001
+damson_eq-eco2,cell_area_um2,1.09148e+06
+damson_eq-eco2,core_area_um2,4.7708e+06
+damson_eq-eco2,die_area_um2,4.87457e+06
+damson_eq-eco2,excepted_endpoints,16474
+damson_eq-eco2,exceptions,36
+damson_eq-eco2,hold_slack_ns,0.01627
+damson_eq-eco2,max_delays_ns,40.142
+damson_eq-eco2,period_ns,7.142
+damson_eq-eco2,power_mw,161.353
+damson_eq-eco2,setup_slack_ns,0.033622
+damson_eq-eco2,synth_cells,96883
+damson_eq-eco2,timed_endpoints,46681
+damson_eq-eco2,wire_length_um,4.4011e+06
