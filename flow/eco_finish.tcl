@@ -83,14 +83,43 @@ proc split_fanout {nets} {
   return $count
 }
 
-# repair only inside the region: every other cell and net is held
+# setup repair aims above zero: repair reads the routing session's extraction, and rerouting the
+# repaired nets cost the ECO revision's worst endpoint 5 ps at sign-off (run e5-1, -0.077 ps)
+set setup_margin 0.05
+
+# the logic cells of the region's paths under the margin, beyond the region too: the endpoint
+# that an ECO load slows is often fixed only by sizing the path's other gates
+proc setup_path_cells {region margin} {
+  set pins {}
+  foreach name [dict keys $region] {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet $name] -filter "direction == input"] {
+      set value [get_property $pin slack_max]
+      if {[string is double -strict $value] && $value < $margin} { lappend pins $pin }
+    }
+  }
+  set cells [dict create]
+  if {![llength $pins]} { return $cells }
+  foreach path [find_timing_paths -through $pins -path_delay max -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] isSequential]} continue
+      dict set cells [$inst getName] 1
+    }
+  }
+  return $cells
+}
+
+# repair only inside the region and on its paths under the margin: every other cell and net is held
 lassign [region_slack $region] setup hold
 set overloaded [overloaded_nets $region]
 puts "region nets over the fanout limit [llength $overloaded]"
 puts [format "region of %d cells: setup slack %.3f ns, hold slack %.3f ns" [dict size $region] $setup $hold]
 set repaired 0
 set cleared 0
-if {$setup < 0 || $hold < 0 || [llength $overloaded]} {
+if {$setup < $setup_margin || $hold < 0 || [llength $overloaded]} {
   set before [net_signatures]
   set routed_antennas [check_antennas -report_file $out/eco_routed_antennas.txt]
   set cells_before [llength [$block getInsts]]
@@ -116,7 +145,19 @@ if {$setup < 0 || $hold < 0 || [llength $overloaded]} {
   lassign [region_slack $region] setup hold
   # no new buffers for setup: rebuffering builds its trees from global routes, and the start's
   # guides do not reach every pin of a net (RSZ-0074 on the r13 layout)
-  if {$setup < 0} { repair_timing -setup -setup_margin 0.02 -max_passes 2 -max_utilization 70 -skip_buffering }
+  if {$setup < $setup_margin} {
+    set path_cells [setup_path_cells $region $setup_margin]
+    puts "setup path cells [dict size $path_cells]"
+    foreach name [dict keys $path_cells] {
+      unset_dont_touch [get_cells $name]
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        unset_dont_touch [get_nets [$net getName]]
+      }
+    }
+    repair_timing -setup -setup_margin $setup_margin -max_passes 10 -max_utilization 70 -skip_buffering
+  }
   repair_timing -hold -hold_margin 0.03 -max_utilization 70
   unset_dont_touch [get_cells *]
   unset_dont_touch [get_nets *]
