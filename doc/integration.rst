@@ -448,18 +448,23 @@ no lockup latch is needed, and none ends on a synchronizer's first stage.
 
    * - chains
      - clock
-     - length
+     - flip-flops per chain: ``base``, ``eco2``, ``eco``
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``clk_core``
-     - not yet measured
+     - base: 1173 in chains 0 to 4, 1168 in chain 5; ``eco2``: two more in
+       chain 3; ``eco``: those and eight more, seven in chain 2 and one in
+       chain 3
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_fe``
-     - not yet measured
+     - 207 in every revision
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_apb``
-     - not yet measured
+     - 318 in the base, 320 with either ECO
 
-The chain order above is planned. An ECO inserts each new flip-flop into a
+The lengths are those that the placement stage and the ECO stages write to
+``scan_chains.txt`` beside each final layout (runs r14 and e5-1), and
+``make check-scan`` shifts a pattern through every chain of each revision's
+final netlist. The chains are stitched in placement order after global placement. An ECO inserts each new flip-flop into a
 chain of its own clock, after the nearest flip-flop, so a chain grows by the
 ECO's flip-flops of that clock and its last flip-flop stays. In ``test_mode`` the reset synchronizers are
 bypassed, so the reset ports control every flip-flop directly. The memory

@@ -7,7 +7,10 @@ set_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# the routing session's extraction; extracting here would drop the router's patches
+# the routing session's extraction; extracting here would drop the router's patches. Estimates
+# first, so that a net that repair changes is estimated from placement: without them it had no
+# wire at all (EST-0027), and four pin swaps read +0.034 ns that were -0.014 ns once routed
+estimate_parasitics -placement
 read_extracted $out/eco_routed.spef
 
 # region: the new and changed cells and every cell on their nets
