@@ -100,7 +100,9 @@ Frozen, goals (72 cells added, 0 removed, 1 resized, 0 moved, 156 nets
 rerouted), electrical, DRC, LVS, antenna, equivalence, crossings, bench 17 of
 17 and hold (+0.0163 ns) passed. The setup miss is the endpoint that the r13
 trial already showed (run e4-1): the impulse freeze adds load to the
-``z_top_18`` words. The stage's repair acts only where its region reads below
-0 ns, and it read -0.000 ns, so no margin was repaired; the cause is the
-missing margin in flow/eco_finish.tcl, not fixed in this run. The record
-check had no row for the revision.
+``z_top_18`` words. The record check had no row for the revision.
+
+Correction: this record first gave the cause as a repair that acts only below
+0 ns. The stage's finish log shows that the repair ran from -0.017 ns, resized
+one cell and stopped at +0.005 ns, short of its 0.02 ns margin, and that
+rerouting took the rest; run e6-1 reads the cause and fixes it.

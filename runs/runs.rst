@@ -25,6 +25,7 @@ Runs
    e3-1 4f84f55  ECO benches on RTL    n/a       n/a       n/a      n/a        n/a    n/a
    e4-1 2a5c77d  ECO trial on r13      -0.151    -0.59     +0.021   n/a        n/a    1.091 mm2
    e5-1 81736b1  ECO 2 on r14, flow    +0.034    0         +0.016   n/a        n/a    n/a
+   e6-1 87f9a8b  ECO revision, margin  +0.024    0         +0.016   0          0      1.092 mm2
    ==== ======== ===================== ========= ========= ======== ========== ====== ============
 
 WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no

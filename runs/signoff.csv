@@ -13,6 +13,20 @@ damson_eq-base,setup_slack_ns,0.033623
 damson_eq-base,synth_cells,96536
 damson_eq-base,timed_endpoints,46657
 damson_eq-base,wire_length_um,4.39278e+06
+damson_eq-eco,bench_channel_msym_per_s,7.001
+damson_eq-eco,cell_area_um2,1.09249e+06
+damson_eq-eco,core_area_um2,4.7708e+06
+damson_eq-eco,die_area_um2,4.87457e+06
+damson_eq-eco,excepted_endpoints,16490
+damson_eq-eco,exceptions,36
+damson_eq-eco,hold_slack_ns,0.01627
+damson_eq-eco,max_delays_ns,40.142
+damson_eq-eco,period_ns,7.142
+damson_eq-eco,power_mw,161.368
+damson_eq-eco,setup_slack_ns,0.023713
+damson_eq-eco,synth_cells,96785
+damson_eq-eco,timed_endpoints,46729
+damson_eq-eco,wire_length_um,4.40846e+06
 damson_eq-eco2,bench_channel_msym_per_s,7.001
 damson_eq-eco2,cell_area_um2,1.09148e+06
 damson_eq-eco2,core_area_um2,4.7708e+06
