@@ -56,7 +56,10 @@ Each domain has an active-low reset port. A reset asserts asynchronously and
 is released through a two-stage synchronizer in every domain that it reaches.
 The three resets are independent. Each can be applied alone, and when several
 are applied their order of assertion and release is free. The minimum lengths
-below hold with all three clocks running. The behaviour of each reset is given
+below hold with all three clocks running. Each is four cycles of ``clk_apb``,
+the slowest clock that a reset reaches through a synchronizer, as the
+Damson-EQ specification, section Resets, derives; ``rst_core_n`` reaches the
+APB ends of the handshakes too, so it needs the same 80 ns. The behaviour of each reset is given
 in the Damson-EQ specification, section Resets, and the first accepted
 transfer in the Damson-EQ interface, section First accepted transfer after
 each reset.
@@ -72,7 +75,7 @@ each reset.
    * - ``rst_core_n``
      - core logic, both elastic buffers, both ends of the APB handshakes and
        the core's configuration copy
-     - 40 ns
+     - 80 ns
      - READY rises after a configuration transfer and a sweep of 256 core
        cycles (about 1.83 us)
    * - ``rst_fe_n``
@@ -352,11 +355,11 @@ grid whose straps cross the pins elsewhere, or at a wider pitch, needs the
 drop recomputed.
 
 The static drop is held within 3% of the supply on each rail, at the power of
-the workload run (160.5 mW at the typical corner, run r08). Drops of the block
+the workload run (161.3 mW at the typical corner, run r15). Drops of the block
 and of the chip's grid add, so the chip's own budget from its pads to these
 pins must leave the block its share.
 
-.. list-table:: Static drop, r08 layout, ``signoff run --only ir``
+.. list-table:: Static drop, base revision, run r15 (``make signoff``)
    :header-rows: 1
    :widths: 16 20 20 22 22
 
@@ -366,18 +369,20 @@ pins must leave the block its share.
      - worst point
      - feed points
    * - ``VDD``
-     - 1.47 mV (0.122%)
-     - 4.1%
-     - ``input18352`` (13.9, 664.8 um)
+     - 1.85 mV (0.154%)
+     - 5.1%
+     - ``hold23954`` (14.1, 657.4 um)
      - 294
    * - ``VSS``
-     - 1.33 mV (0.111%)
-     - 3.7%
-     - a lane 3 memory (1365.1, 1916.3 um)
+     - 2.29 mV (0.191%)
+     - 6.4%
+     - ``hold24168`` (14.1, 668.9 um)
      - 296
 
-Fed at every point of every TopMetal1 pin, the same layout dropped 1.42 mV
-(0.118%) on its worse rail, so the 200 um strap pitch adds little.
+Both ECO revisions read the same worse-rail drop, 0.191% (runs e5-1 and
+e6-1). On the r08 layout, fed at every point of every TopMetal1 pin, the drop
+was 1.42 mV (0.118%) on the worse rail against 1.47 mV at the strap
+crossings, so the 200 um strap pitch adds little.
 
 Clock tree
 ----------
@@ -401,25 +406,97 @@ channel and the north end of the spine, and use the plain tree.
      - status
    * - memory clock pins
      - about 0.7 ns ahead of the median register clock at the slow corner
-     - 0.70 to 0.91 ns on global-route parasitics (run r08)
+     - 0.68 to 0.87 ns ahead of the mean register arrival of ``clk_core``
+       (clock report, run r15)
    * - leaves
      - at most 8 sinks, the kit's fanout limit
-     - repaired on the routed database where a split left more (run r08)
+     - met: no fanout over 8 at sign-off (run r15)
    * - spare sinks
      - at most 6 of 8 sinks used on the leaves that feed the slicer,
        first-tap, adaptation-enable and APB status registers
-     - met on the leaves of those registers (run r04)
+     - met on the leaves of those registers (run r04); the ECOs' 12
+       flip-flops joined such leaves (runs e5-1 and e6-1)
    * - clock gates
      - ``sg13g2_slgcp_1``, test enable driven by ``scan_en``
      - in the RTL through ``eq_clock_gate``
    * - insertion delay and skew by clock
      - registers at ports within 0.5 ns of their mean arrival
-     - 0.343 ns at most (clock report, run r08)
+     - 0.197 ns at most (``clk_fe``, slow; clock report, run r15)
    * - clock slew at every tree pin
      - within Liberty's limits at every corner, and at the register clock
        pins 230, 150 and 150 ps at the slow, typical and fast corners
-     - 4 register clock pins of ``clk_fe`` over, 344.7 ps at slow and
-       256.8 ps at typical (clock report, run r08)
+     - met; register clock pins at most 134.3, 84.2 and 57.4 ps (clock
+       report, run r15)
+
+The clock report of the base revision's final layout, ``func`` mode (the
+``shift`` rows are equal), on the extracted wires of each corner (run r15).
+Insertion is the mean register arrival and skew the spread of all register
+arrivals; the chip balances its tree against the insertion at the corner that
+it times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - registers
+     - insertion
+     - skew
+     - port registers from the mean
+   * - slow
+     - ``clk_core``
+     - 7,033
+     - 3.052 ns
+     - 0.682 ns
+     - 0.175 ns
+   * - slow
+     - ``clk_fe``
+     - 207
+     - 1.930 ns
+     - 0.376 ns
+     - 0.197 ns
+   * - slow
+     - ``clk_apb``
+     - 318
+     - 1.060 ns
+     - 0.216 ns
+     - 0.060 ns
+   * - typical
+     - ``clk_core``
+     - 7,033
+     - 1.920 ns
+     - 0.450 ns
+     - 0.114 ns
+   * - typical
+     - ``clk_fe``
+     - 207
+     - 1.210 ns
+     - 0.248 ns
+     - 0.134 ns
+   * - typical
+     - ``clk_apb``
+     - 318
+     - 0.665 ns
+     - 0.137 ns
+     - 0.040 ns
+   * - fast
+     - ``clk_core``
+     - 7,033
+     - 1.289 ns
+     - 0.320 ns
+     - 0.088 ns
+   * - fast
+     - ``clk_fe``
+     - 207
+     - 0.812 ns
+     - 0.176 ns
+     - 0.101 ns
+   * - fast
+     - ``clk_apb``
+     - 318
+     - 0.440 ns
+     - 0.091 ns
+     - 0.028 ns
 
 The targets are derived in the Damson-EQ specification, section Clock tree
 targets. ``make check-clocks`` measures them on the extracted layout, one
@@ -462,7 +539,7 @@ no lockup latch is needed, and none ends on a synchronizer's first stage.
      - 318 in the base, 320 with either ECO
 
 The lengths are those that the placement stage and the ECO stages write to
-``scan_chains.txt`` beside each final layout (runs r14 and e5-1), and
+``scan_chains.txt`` beside each final layout (runs r14, e5-1, e6-1 and r15), and
 ``make check-scan`` shifts a pattern through every chain of each revision's
 final netlist. The chains are stitched in placement order after global placement. An ECO inserts each new flip-flop into a
 chain of its own clock, after the nearest flip-flop, so a chain grows by the

@@ -12,54 +12,58 @@ The block holds fourteen two-port 256 x 32 memories.
 
 ![routed layout](runs/layout.png)
 
-**The base revision is signed off: SIGNOFF PASS** (run r14, layout of commit
-ffb9d13: 29 checks passed; frozen, rebuilt, levels, faults and record not
-applicable). Four repair rounds on r13's routed database, each reading its own
-changes on placement estimates under the extraction, closed setup and the
-slew and load limits. The ECO revisions and release 1.0 are described below.
-Figures come from run r14 unless a row says otherwise.
+**Release 1.0** is the commit tagged `release-1.0`, the one that adds this
+statement. Its figures come from run r15: one `make signoff` from a clean
+checkout with an empty build folder, whose stage inputs are those of commit
+87f9a8b, rebuilt both revisions to GDS and signed them off in 11,263 s
+(3 h 8 min), and `signoff run --release` then judged each revision on that
+build at commit 03cd567, which adds only run records and the ECO revision's
+record row (the two ECO runs with edits of the integration notes not yet
+committed). The base revision is signed off: **SIGNOFF PASS**, in the
+`make signoff` run (29 passed) and with `--release` (30 passed, the locked
+limits and the record compared). ECO 2 alone (revision `eco2`) is signed off:
+**SIGNOFF PASS** in both runs. The ECO revision (`eco`, ECO 2 and ECO 1) passed
+every check of the `make signoff` run but the record, since its record row
+was committed after the clone's commit, and is signed off with `--release`:
+**SIGNOFF PASS** (31 passed, its record compared). The `eco2` and `eco`
+release runs passed 31 checks each.
 
-| target | specification | base revision | run |
-|---|---|---|---|
-| core clock setup, slow corner, `func` | 7.142 ns, slack >= 0 | +0.034 ns | r14 |
-| front-end and APB clock setup | 10 ns and 20 ns | met | r14 |
-| hold, every corner, both modes | slack >= 0 | met, +0.016 ns at worst (fast, `func`) | r14 |
-| scan shift, 25 MHz (`shift`) | 40 ns | met (+2.681 ns at slow); 8 chains flush | r14 |
-| port registers' skew to mean arrival | 0.5 ns | 0.209 ns at worst (clk_fe, slow) | r14 |
-| register clock-pin slew at typical | 150 ps | 84.1 ps | r14 |
-| slew, load and fanout limits | none over | none over at any corner | r14 |
-| antenna | no net over | none | r14 |
-| throughput per channel | >= 5.36 Msym/s | 7.001 Msym/s | r14 (bench) |
-| logic cells | planned 45,825 (requirement about 31,000; locked ceiling 62,000) | 46,366 | r14 |
-| die area | 4,870,000 to 4,880,000 um2 | 4,874,567 um2 (1939.2 x 2513.7 um) | r14 |
-| starting utilization | 46% | 46.26% (51.1% after the tree and repair) | r14 |
-| outline, height to width | 1.3 : 1 | 1.301 (1915.2 x 2491.0 um core) | r14 |
-| PLL keep-out 300 x 300 um | no cells, no routing, free in the abstract | clear | r14 |
-| signal layers | Metal2 to Metal5 | held | r14 |
-| static IR drop per rail | within 3% | 0.191% (2.29 mV) on the worse rail, fed where the chip's TopMetal2 straps cross the pins | r14 |
-| power, workload at typical | none | 161.3 mW | r14 |
-| DRC, LVS | clean | clean (kit deck, no waiver) | r14 |
-| coverage, mutants | 90% lines and branches | 98.9% and 97.6%; 28 of 30 mutants caught | r14 |
+| target | specification | base | eco2 | eco | run |
+|---|---|---|---|---|---|
+| sign-off, `make signoff` from a clean checkout | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | FAIL on record only, 29 passed | r15 |
+| sign-off, `signoff run --release` | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | r15 |
+| core clock setup, slow corner, `func` | 7.142 ns, slack >= 0 | +0.0418 ns | +0.0418 ns | +0.0418 ns | r15 |
+| front-end and APB clock setup | 10 ns and 20 ns | met | met | met | r15 |
+| hold, every corner, both modes | slack >= 0 | +0.0162 ns (fast, `func`) | +0.0162 ns | +0.0128 ns | r15 |
+| scan shift, 25 MHz (`shift`) | 40 ns | +2.681 ns at slow; 8 chains flush | +2.465 ns; flush | +2.467 ns; flush | r15 |
+| port registers' skew to mean arrival | 0.5 ns | 0.197 ns | 0.197 ns | 0.200 ns | r15 |
+| register clock-pin slew at typical | 150 ps | 84.2 ps | 84.2 ps | 84.2 ps | r15 |
+| slew, load and fanout limits | none over | none over at any corner | none over | none over | r15 |
+| antenna | no net over | none | none | none | r15 |
+| throughput per channel | >= 5.36 Msym/s | 7.001 Msym/s | 7.001 Msym/s | 7.001 Msym/s | r15 (bench) |
+| logic cells | planned 45,825 (requirement about 31,000; locked ceiling 62,000) | 46,366 | 46,537 | 46,483 | r15 |
+| die area | 4,870,000 to 4,880,000 um2 | 4,874,567 um2 (1939.2 x 2513.7 um) | same outline | same outline | r15 |
+| starting utilization | 46% | 46.26% (51.11% after the tree and repair) | 51.13% | 51.15% | r15 |
+| outline, height to width | 1.3 : 1 | 1.301 (1915.2 x 2491.0 um core) | held | held | r15 |
+| PLL keep-out 300 x 300 um | no cells, no routing, free in the abstract | clear | clear | clear | r15 |
+| signal layers | Metal2 to Metal5 | held | held | held | r15 |
+| static IR drop per rail | within 3% | 0.191% (2.29 mV), fed where the chip's TopMetal2 straps cross the pins | 0.191% | 0.191% | r15 |
+| power, workload at typical | none | 161.33 mW | 161.36 mW | 161.37 mW | r15 |
+| DRC, LVS | clean | clean (kit deck, no waiver) | clean | clean | r15 |
+| equivalence of netlist and RTL | proven | proven | proven, to the patched RTL | proven, to the patched RTL | r15 |
+| coverage | 90% of lines and branches | 98.9%, 97.6% | 98.9%, 97.7% | 98.9%, 97.7% | r15 |
+| mutants | caught or listed | 28 of 30 (93.3%); survivors listed in the test plan | 93.3% | 93.3% | r15 |
+| cells added by the ECO | at most 150 | n/a | 94 | 72 | r15 |
+| cells moved by the ECO | at most 300 | n/a | 0 | 0 | r15 |
 
-The ECO revision (ECO 2, the sticky subtraction bits, then ECO 1, the impulse
-freeze) exists as RTL and bench patches in eco/, as the scripted stages
-`make eco2` and `make eco` on the base revision's final layout, and with its
-own sign-off configurations. **ECO 2 alone (revision `eco2`) is signed off:
-SIGNOFF PASS** on its r14-based layout (run e5-1, commit 81736b1, 30 checks
-passed, its row written to runs/signoff.csv by that run); the first ECO 2
-layout had failed fanout and the clear bits' slack, both fixed. The ECO
-revision's layout (72 cells added, 1 resized, 0 moved) fails sign-off on setup
-by 0.077 ps on one endpoint, `u_comb.u_slicer.pe_stored_q[6]`, whose load the
-impulse freeze raises; the ECO stage repairs only below 0 ns and read
--0.000 ns there, so it needs a setup margin (open). The
-bench passes 17 of 17 on the base and on both patched copies.
-
-| target | specification | ECO 2 | ECO revision | run |
-|---|---|---|---|---|
-| cells added | at most 150 | 93 | 72 | e5-1 |
-| cells moved | at most 300 | 0 | 0 | e5-1 |
-| setup, hold at worst | slack >= 0 | +0.034 ns, +0.016 ns | -0.000077 ns (1 endpoint), +0.016 ns | e5-1 |
-| SIGNOFF PASS | as the base | PASS, 30 checks | FAIL: slack and record, 29 passed | e5-1 |
+The `eco2` column counts against the base layout and the `eco` column against
+the `eco2` layout, as each ECO's sign-off configuration freezes its start.
+Revision `eco2` carries ECO 2, the sticky subtraction bits; revision `eco`
+carries ECO 2 and, on top of it, ECO 1, the impulse freeze. Both are scripts
+on the base revision's routed database (`make eco2`, `make eco`), with their
+RTL and bench changes as patches in eco/; the integration notes, section
+Revisions, say how the revisions differ. The layout picture is the base
+revision's, run r15.
 
 ## Status
 
@@ -68,31 +72,36 @@ the RTL with the data-bank relay (commit 87cb9c2), the self-checking bench
 (17 runs; survivors of the mutant draw listed in the test plan), constraints
 by mode, the flow from synthesis to GDS with lane anchors, a clock-tree pass
 for far sinks and four repair rounds on correlated parasitics (the flow reads
-sign-off's slack to 2 ps, runs r09 and r14), and the base revision's sign-off:
-DRC, LVS, equivalence, crossings, antenna, clocks, slack, electrical, power
-and IR drop with chip feed points, the hand-off views and the abstract's
-keep-out check. The project's own scripts (scan flush, four-state reset check,
-clock report on the extracted wires of each corner, floorplan and abstract
-check, placement gate) pass on the r14 layout. signoff/pending is empty.
+sign-off's slack to 1 ps, runs r09 and r15), both functional ECOs as scripted
+stages with their own sign-off configurations, the sign-off of all three
+revisions, their hand-off views and abstract checks, and the project's own
+scripts (scan flush of each revision's netlist, four-state reset check, clock
+report on the extracted wires of each corner, floorplan and abstract check,
+placement gate), which pass on the r15 layouts. signoff/pending is empty.
 
-Open:
+Open, and known weaknesses:
 
-* the ECO revision: setup at slow misses by 0.077 ps on one endpoint (needs a
-  setup margin in the ECO stage's repair), and its record row;
-* release 1.0 is not made: `signoff run --release` gave SIGNOFF PASS on the
-  base revision (30 checks passed, the record compared; bench of commit
-  9b337ea, before the case-folder plusarg of 8c2d086, which the base bench
-  passes 17 of 17), and was not run on the ECO revisions, since the ECO
-  revision fails setup;
-* the two-revision `make signoff` recipe has not run end to end; its parts
-  (flow, base sign-off and own checks, ECO stages, each revision's sign-off,
-  scan flush and hand-off views) were run one by one for r14 and e5-1;
-* finding R3-2 of the design review (a flush against the pass decision's
-  setup window), not fixed, since the RTL is frozen;
-* a whole `make signoff` from an empty build folder was last timed on r13's
-  inputs (6,937 s, base revision only); the r14 layout was built by
-  restarting at the repair stage on r13's routed database, which an empty
-  build folder rebuilds stage for stage.
+* the ECO revision's sign-off in the timed `make signoff` run failed its
+  record check, because the clone's commit had no record row for it; a
+  clean-checkout run that passes all three revisions has not been made since
+  the row was committed;
+* the r15 layout differs from r14's from the first repair round on, on the
+  same routed database; the cause was not traced, and whether the repair
+  stages repeat exactly on eight threads was not tested (runs/r15);
+* finding R3-2 of the design review (a flush inside a decision edge's setup
+  window), not fixed, since the RTL is frozen;
+* the ID register reads the same in all three revisions, so firmware cannot
+  tell them apart;
+* mutant survivors 8, 24, 96 and 107 (and 113 in the ECO revisions' draws)
+  stay listed in the test plan; the ENABLE check cannot see a change that
+  acts one edge late;
+* the ECO stage's equivalence comparison of the patched cones stops at 20
+  rounds, close to what the ECO revision needs; the global routes stored with
+  a routed database do not reach every pin (RSZ-0074), so the ECO stages
+  repair setup without new buffers; the fourth repair round's setup pass
+  stopped on GRT-0703 and is skipped (runs/r14);
+* the floorplan check's wire check fails on a routed database, so it runs on
+  the placed one.
 
 There is one level, so there is no separate flat timing script: sign-off times
 the whole block flat.
@@ -120,9 +129,9 @@ copied).
 | `make check-scan`, `check-x`, `check-clocks`, `check_floorplan` | scan flush through every chain, four-state reset check, clock report, floorplan and scan targets |
 
 `build/` is a link to a folder under /var/cache and is not committed. A whole
-`make signoff` from an empty build folder took 6,937 s on eight threads for the
-base revision alone (run r13, timed end to end); it has not been timed with the
-ECO revisions.
+`make signoff` of both revisions from an empty build folder took 11,263 s
+(run r15, timed end to end, eight flow threads, sign-off on eight and then
+twice seven cores).
 
 ## Documents
 
