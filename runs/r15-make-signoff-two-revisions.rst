@@ -42,13 +42,29 @@ abstract's keep-out, the abstract check of all three revisions, and log_gate.
 This layout is not r14's. The routed database equals r14's byte for byte, but
 the first repair round's output already differs: the flow read setup at slow
 -0.006 ns after it, against -0.015 ns in r14, and the final layout reads
-+0.042 ns against r14's +0.034. The cause was not traced. r14's repair
-checkpoints were rehashed by hand after later edits of the repair script that
-every round runs (comments, and the fourth round's detection factor), so r14's first round may have run on a
-script that differs from the committed one in more than that; a repair that is
-not repeatable on eight threads would show the same, and repeatability was not
-tested. This run builds every stage from the committed scripts, and its
-figures supersede r14's for the release.
++0.042 ns against r14's +0.034. This run builds every stage from the committed
+scripts, and its figures supersede r14's for the release.
+
+Repeatability of the repair stage
+---------------------------------
+
+The first repair round ran once more by hand, on a copy of this run's routed
+database and extraction, with the same script and eight threads
+(``FLOW_OUT=<copy> FLOW_THREADS=8 openroad ... flow/repair.tcl``, 834 s). Its
+database differs from this run's, and so do its figures::
+
+   this run   setup slow clk_core wns -0.006 tns -0.007 failing 2
+   repeat     setup slow clk_core wns -0.016 tns -0.026 failing 2
+
+The two logs agree line for line through the repairs, the clock split, the
+skew buffers and the hold repair, and first differ in the number of global
+route guides after the incremental global route (498,729 against 498,711);
+detailed routing and everything after it then differ. The incremental global
+route does not repeat, although the thread count is pinned, so a repair round
+and every stage after it can give a slightly different layout from the same
+inputs. That also accounts for r15 against r14 without a change of script.
+Not tried: the incremental global route on one thread, which would need the
+rounds and the sign-off to be run again.
 
 Figures
 -------

@@ -85,9 +85,12 @@ Open, and known weaknesses:
   record check, because the clone's commit had no record row for it; a
   clean-checkout run that passes all three revisions has not been made since
   the row was committed;
-* the r15 layout differs from r14's from the first repair round on, on the
-  same routed database; the cause was not traced, and whether the repair
-  stages repeat exactly on eight threads was not tested (runs/r15);
+* the repair rounds do not repeat exactly: the incremental global route
+  inside a round gave different guides from the same database and script on
+  the same eight threads, so a round, and every stage after it, can give a
+  slightly different layout (first round -0.006 ns once and -0.016 ns once;
+  r14 and r15 differ the same way). A `make signoff` from a clean checkout can
+  therefore land a few picoseconds from r15's figures (runs/r15);
 * finding R3-2 of the design review (a flush inside a decision edge's setup
   window), not fixed, since the RTL is frozen;
 * the ID register reads the same in all three revisions, so firmware cannot
@@ -120,7 +123,7 @@ copied).
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after installing what is missing |
-| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (about 20 minutes) |
+| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (399 s for `bash .ci/run` in a fresh clone of commit f5883cb with an empty HOME) |
 | `make place`, `cts`, `route`, `repair` to `repair4`, `finish` | the flow into build/flow (or `FLOW=...`), one checkpoint a stage, each redone when its inputs' content changes |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and a standalone SDC per mode into build/handoff/base; `VARIANT=eco` or `eco2` takes an ECO's final layout from build/eco or build/eco2 |
 | `make signoff` | both revisions: every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks on the base, the ECO stages meanwhile, then each ECO revision's whole `signoff` run, scan flush and hand-off views |
