@@ -55,7 +55,9 @@ proc overloaded_nets {region} {
       if {[llength [$net getITerms]] - 1 > 8} { lappend nets $net }
     }
   }
-  lsort -unique $nets
+  # by name: sorted as handles they would follow memory addresses, which differ from run to run
+  set named [lmap net [lsort -unique $nets] { list [$net getName] $net }]
+  lmap item [lsort -index 0 $named] { lindex $item 1 }
 }
 
 # the farthest loads of such a net move to a buffer amid them, until the driver has 8

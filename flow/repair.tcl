@@ -110,6 +110,17 @@ proc find_iterm {name} {
   return $iterm
 }
 
+# pins in the order of their names: sorting the database handles themselves orders them by memory
+# address, which changed from run to run the buffers' names and order, and with them the layout
+# (a first round run twice on one routed database read -0.006 and -0.016 ns, runs/r15)
+proc sort_iterms {iterms} {
+  set named {}
+  foreach iterm [lsort -unique $iterms] {
+    lappend named [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+  }
+  lmap item [lsort -index 0 $named] { lindex $item 1 }
+}
+
 proc centre {iterms} {
   set xs {}
   set ys {}
@@ -141,12 +152,12 @@ proc repair_electrical_misses {} {
   }
   set count 0
   dict for {net_name loads} $loads_by_net {
-    set loads [lsort -unique $loads]
+    set loads [sort_iterms $loads]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta_load_pins $loads] -location [centre $loads] \
       -buffer_name ${::to}_electrical_$count -net_name ${::to}_electrical_net_$count
     incr count
   }
-  foreach driver [lsort -unique $drivers] {
+  foreach driver [sort_iterms $drivers] {
     lassign [$driver getAvgXY] found x0 y0
     set by_distance {}
     foreach iterm [[$driver getNet] getITerms] {

@@ -59,12 +59,26 @@ database differs from this run's, and so do its figures::
 The two logs agree line for line through the repairs, the clock split, the
 skew buffers and the hold repair, and first differ in the number of global
 route guides after the incremental global route (498,729 against 498,711);
-detailed routing and everything after it then differ. The incremental global
-route does not repeat, although the thread count is pinned, so a repair round
-and every stage after it can give a slightly different layout from the same
-inputs. That also accounts for r15 against r14 without a change of script.
-Not tried: the incremental global route on one thread, which would need the
-rounds and the sign-off to be run again.
+detailed routing and everything after it then differ.
+
+The cause lies before the global route. Two more runs of the round on the same
+copy, on three threads each and stopped after the wires of the changed nets
+were cleared, wrote every cell's name, place and master: the two listings
+differ in 9 lines, all buffers of the round's own electrical repair, whose
+names and places were exchanged (``repaired_electrical_14`` at the place of
+``repaired_electrical_15`` and back). ``repair_electrical_misses`` in
+flow/repair.tcl sorted the driver and load pins as database handles, whose
+text is a memory address, so the order in which the buffers were inserted and
+named changed from run to run. With the pins sorted by their names, two runs
+wrote the same listing byte for byte. The global route after such a listing
+was not compared on its own; the routing stage, which has no such sort, gave
+the same database in r14 and r15. The same sort of net handles stood in the
+ECO stage's fanout split (flow/eco_finish.tcl).
+
+Both scripts sort by name from the commit that adds this paragraph, after
+release 1.0. The release's
+layouts, r15's, were built before that change; a build of the later commit
+redoes the repair rounds and everything after them, and has not been run.
 
 Figures
 -------

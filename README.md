@@ -85,12 +85,14 @@ Open, and known weaknesses:
   record check, because the clone's commit had no record row for it; a
   clean-checkout run that passes all three revisions has not been made since
   the row was committed;
-* the repair rounds do not repeat exactly: the incremental global route
-  inside a round gave different guides from the same database and script on
-  the same eight threads, so a round, and every stage after it, can give a
-  slightly different layout (first round -0.006 ns once and -0.016 ns once;
-  r14 and r15 differ the same way). A `make signoff` from a clean checkout can
-  therefore land a few picoseconds from r15's figures (runs/r15);
+* the repair rounds of release 1.0 do not repeat exactly: the first round run
+  twice on one routed database read -0.006 ns and -0.016 ns, and r14 and r15
+  differ the same way. The cause was the electrical repair's pins sorted as
+  database handles, that is by memory address (runs/r15). Since commit
+  "Repair and ECO fanout split: pins and nets sorted by name", after the
+  release, flow/repair.tcl and the ECO stage's fanout split sort by name, and
+  two such runs gave the same placement; the layouts of that commit
+  have not been built or signed off, so a `make signoff` of it is open;
 * finding R3-2 of the design review (a flush inside a decision edge's setup
   window), not fixed, since the RTL is frozen;
 * the ID register reads the same in all three revisions, so firmware cannot
