@@ -664,6 +664,13 @@ another folder of final outputs. Every folder uses the same file names.
      - ``func.sdc``, ``shift.sdc``
      - the block's constraints by mode, standing alone
 
+The memories' Liberty set of the kit has no view at -40 °C. At the fast corner
+(1.32 V, -40 °C) the flow, sign-off and the fast Liberty view of the block
+take the memories' 1.32 V, -55 °C view, as sign-off chooses it too. Fast-corner
+figures of paths that start or end at a memory, such as the hold of the
+memory inputs (+0.0162 ns at ``u_eb0.u_ram.u_mem``, run r15), rest on that
+view and are estimates for -40 °C.
+
 Each Liberty view is written in a timing session of its own with only its
 corner loaded and its own SPEF read, because a session that holds several
 corners gives the fast view the slow delays. The views are timed on the
