@@ -75,10 +75,14 @@ was not compared on its own; the routing stage, which has no such sort, gave
 the same database in r14 and r15. The same sort of net handles stood in the
 ECO stage's fanout split (flow/eco_finish.tcl).
 
-Both scripts sort by name from the commit that adds this paragraph, after
-release 1.0. The release's
-layouts, r15's, were built before that change; a build of the later commit
-redoes the repair rounds and everything after them, and has not been run.
+Both scripts sort by name from commit 974a859, after release 1.0. The
+release's layouts, r15's, were built before that change. With that commit's
+repair script, the whole first round (detailed routing included) ran twice on
+a copy of r15's routed database on three threads each, and a clean-checkout
+``make signoff`` (run r16, begun at f5883cb and brought to 974a859 during its
+routing stage, before any repair stage) ran it on eight: all three wrote the
+same ``repaired.odb`` byte for byte, and read setup at slow -0.011 ns (2
+endpoints, -0.016 ns in all). The SPEF files differ only in their date line.
 
 Figures
 -------

@@ -91,8 +91,10 @@ Open, and known weaknesses:
   database handles, that is by memory address (runs/r15). Since commit
   "Repair and ECO fanout split: pins and nets sorted by name", after the
   release, flow/repair.tcl and the ECO stage's fanout split sort by name, and
-  two such runs gave the same placement; the layouts of that commit
-  have not been built or signed off, so a `make signoff` of it is open;
+  the first round then wrote the same database byte for byte in three runs,
+  on three and on eight threads; the layouts of that script are not signed
+  off yet (run r16, a clean-checkout `make signoff` of it, had not ended when
+  this was written);
 * finding R3-2 of the design review (a flush inside a decision edge's setup
   window), not fixed, since the RTL is frozen;
 * the ID register reads the same in all three revisions, so firmware cannot
