@@ -20,6 +20,7 @@ Runs
    r13  2d84a11  make signoff, clean   -0.151    -0.54     +0.021   0          0      1.089 mm2
    r14  ffb9d13  four repair rounds    +0.034    0         +0.016   0          0      1.091 mm2
    r15  87f9a8b  make signoff, both    +0.042    0         +0.016   0          0      1.091 mm2
+   r16  974a859  make signoff, sorted  +0.012    0         +0.016   0          0      1.091 mm2
    e2-1 dde1df9  ECO 2 synthesis       n/a       n/a       n/a      n/a        n/a    n/a
    e1-1 f51d4d0  ECO 1 synthesis       n/a       n/a       n/a      n/a        n/a    1.206 mm2
    e0-1 9044fb2  ECO trial, flow       -1.161    -51.7     +0.002   n/a        0      n/a
@@ -40,6 +41,6 @@ e0-1 and e4-1 (the flow's own extraction of the ECO layouts, on the r08 and
 r13 layouts; e4-1 gives the ECO revision, and its cell area is sign-off's). Rows e1-1
 and e2-1 are the ECO patches' synthesis on the RTL before the relay. The
 bench record of the interface timing and the races is v1-interface-timing-and-races
-(no layout). Row r15 is the base revision of the two-revision ``make signoff``
+(no layout). Rows r15 and r16 are the base revision of a two-revision ``make signoff``
 (its ECO revisions' figures are in its record); row e5-1 gives ECO 2 on r14 and
 row e6-1 the ECO revision on that ECO 2 layout.

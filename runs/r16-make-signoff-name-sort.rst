@@ -1,0 +1,48 @@
+Whole make signoff with the repair's name sort
+==============================================
+
+``make signoff`` ran in a fresh clone with an empty build folder, from
+06:53:18 UTC. The clone was at commit f5883cb (release 1.0) when it started;
+commit 974a859, which sorts the repair's pins and the ECO stage's nets by name,
+was pulled into it while the routing stage ran, before any repair stage, so
+every stage from the repair on ran 974a859's scripts. The stages before the
+repair have the same inputs in both commits. The clone lay beside the locked
+limits, so lock was compared.
+
+Stages of the base revision (eight threads, the tree four)::
+
+   synth: 44 s        floorplan: 5 s     pdn: 4 s          place: 146 s
+   cts: 224 s         route: 1272 s      repair: 825 s     repair2: 731 s
+   repair3: 501 s     repair4: 288 s     finish: 121 s
+
+The first round's database equals, byte for byte, those of two runs of the
+same round by hand on three threads (runs/r15, Repeatability of the repair
+stage).
+
+Base revision
+-------------
+
+::
+
+   SIGNOFF PASS damson_eq-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: setup_slack_ns=0.012337 hold_slack_ns=0.016204 power_mw=161.33 cell_area_um2=1.0906e+06
+            wire_length_um=4.3943e+06 timed_endpoints=46657
+
+The worst setup paths at slow in ``func`` (sign-off's setup.rpt)::
+
+   +0.0123  u_lane[3].u_unit.second_y -> u_lane[3].u_unit.acc_p_q[31]
+   +0.0186  u_lane[3].u_unit.second_y -> u_lane[3].u_unit.acc_y_q[31]
+   +0.0598  u_lane[2].u_unit.second_y -> u_lane[2].u_unit.acc_p_q[31]
+
+The same endpoint leads as in r14 and r15, now with 12 ps where r15 had 42;
+the flow's final timing read +0.012 ns too. Hold +0.0162 ns (fast,
+``func``), shift setup +2.679 ns, port skew 0.209 ns, register clock-pin slew
+84.2 ps at typical, power 161.33 mW, IR drop 0.191%, 62,492 placed cells,
+utilization 51.11%. scan_flush and xcheck passed on this layout.
+
+ECO revisions
+-------------
+
+The eco2 stage took 1,676 s. The eco stage, both ECO revisions' sign-off runs,
+their scan flush and views, and the run's end-to-end time had not ended when
+this record was written; they are not judged here.

@@ -92,9 +92,11 @@ Open, and known weaknesses:
   "Repair and ECO fanout split: pins and nets sorted by name", after the
   release, flow/repair.tcl and the ECO stage's fanout split sort by name, and
   the first round then wrote the same database byte for byte in three runs,
-  on three and on eight threads; the layouts of that script are not signed
-  off yet (run r16, a clean-checkout `make signoff` of it, had not ended when
-  this was written);
+  on three and on eight threads. Run r16, a clean-checkout `make signoff` of
+  that script, signed the base revision off (SIGNOFF PASS, 30 checks, lock
+  and record compared) with setup +0.0123 ns where r15 had +0.0418 ns on the
+  same endpoint; its ECO revisions had not ended when this was written, so
+  release 1.0 keeps r15's layouts;
 * finding R3-2 of the design review (a flush inside a decision edge's setup
   window), not fixed, since the RTL is frozen;
 * the ID register reads the same in all three revisions, so firmware cannot
