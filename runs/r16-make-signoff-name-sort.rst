@@ -43,6 +43,56 @@ utilization 51.11%. scan_flush and xcheck passed on this layout.
 ECO revisions
 -------------
 
-The eco2 stage took 1,676 s. The eco stage, both ECO revisions' sign-off runs,
-their scan flush and views, and the run's end-to-end time had not ended when
-this record was written; they are not judged here.
+The ECO stages ran beside the base sign-off (four threads): eco2 1,676 s
+(97 cells added, 22 removed, region setup +0.216 ns after), eco 1,323 s (72
+added, 8 pin swaps by the setup repair, region setup +0.073 ns after). Then
+both revisions' sign-off runs, side by side on seven cores each::
+
+   SIGNOFF PASS damson_eq-eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damson_eq-eco: 31 passed; not applicable: rebuilt, levels, faults
+   signoff: 0 of 14 failed
+
+The whole ``make signoff`` took 9,949 s (2 h 45 min 49 s) end to end and
+passed every part: the three sign-off runs, with lock and record compared
+(the rows of runs/signoff.csv from r14, e5-1 and e6-1), scan_flush on each
+revision's netlist, xcheck, clock_report, the floorplan check, the abstract
+check of each revision's hand-off LEF and log_gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - eco2
+     - eco
+   * - setup, slow, ``func``
+     - +0.0123 ns
+     - +0.0123 ns
+     - +0.0123 ns
+   * - setup, slow, ``shift``
+     - +2.679 ns
+     - +2.604 ns
+     - +2.606 ns
+   * - hold, worst corner (fast, ``func``)
+     - +0.0162 ns
+     - +0.0162 ns
+     - +0.0158 ns
+   * - port registers' skew
+     - 0.209 ns
+     - 0.209 ns
+     - 0.208 ns
+   * - power, workload, typical
+     - 161.33 mW
+     - 161.35 mW
+     - 161.37 mW
+   * - cells added, removed, resized, moved (sign-off's count)
+     - n/a
+     - 93, 22, 0, 0
+     - 72, 0, 0, 0
+   * - nets rerouted
+     - n/a
+     - 276
+     - 189
+
+In both ECO revisions the worst setup endpoint is the base's,
+``u_lane[3].u_unit.acc_p_q[31]``.

@@ -81,10 +81,9 @@ placement gate), which pass on the r15 layouts. signoff/pending is empty.
 
 Open, and known weaknesses:
 
-* the ECO revision's sign-off in the timed `make signoff` run failed its
-  record check, because the clone's commit had no record row for it; a
-  clean-checkout run that passes all three revisions has not been made since
-  the row was committed;
+* the ECO revision's sign-off in the timed r15 run failed its record check,
+  because the clone's commit had no record row for it; r16, with the row,
+  passed all three revisions;
 * the repair rounds of release 1.0 do not repeat exactly: the first round run
   twice on one routed database read -0.006 ns and -0.016 ns, and r14 and r15
   differ the same way. The cause was the electrical repair's pins sorted as
@@ -93,10 +92,10 @@ Open, and known weaknesses:
   release, flow/repair.tcl and the ECO stage's fanout split sort by name, and
   the first round then wrote the same database byte for byte in three runs,
   on three and on eight threads. Run r16, a clean-checkout `make signoff` of
-  that script, signed the base revision off (SIGNOFF PASS, 30 checks, lock
-  and record compared) with setup +0.0123 ns where r15 had +0.0418 ns on the
-  same endpoint; its ECO revisions had not ended when this was written, so
-  release 1.0 keeps r15's layouts;
+  that script, gave SIGNOFF PASS on all three revisions (30, 31 and 31 checks,
+  lock and record compared; 0 of 14 parts failed) in 9,949 s, with setup
+  +0.0123 ns where r15 had +0.0418 ns on the same endpoint; release 1.0 keeps
+  r15's layouts, and r16's are those of the later scripts;
 * finding R3-2 of the design review (a flush inside a decision edge's setup
   window), not fixed, since the RTL is frozen;
 * the ID register reads the same in all three revisions, so firmware cannot
