@@ -138,8 +138,8 @@ copied).
 
 `build/` is a link to a folder under /var/cache and is not committed. A whole
 `make signoff` of both revisions from an empty build folder took 11,263 s
-(run r15, timed end to end, eight flow threads, sign-off on eight and then
-twice seven cores).
+in run r15 and 9,949 s in run r16 (timed end to end, eight flow threads,
+sign-off on eight and then twice seven cores).
 
 ## Documents
 
