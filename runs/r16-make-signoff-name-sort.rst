@@ -96,3 +96,13 @@ check of each revision's hand-off LEF and log_gate.
 
 In both ECO revisions the worst setup endpoint is the base's,
 ``u_lane[3].u_unit.acc_p_q[31]``.
+
+Release runs
+------------
+
+``signoff run --release`` ran in the same clone (commit 974a859, clean work
+tree) on this build, five cores each, the three side by side::
+
+   SIGNOFF PASS damson_eq-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS damson_eq-eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damson_eq-eco: 31 passed; not applicable: rebuilt, levels, faults

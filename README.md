@@ -93,7 +93,8 @@ Open, and known weaknesses:
   the first round then wrote the same database byte for byte in three runs,
   on three and on eight threads. Run r16, a clean-checkout `make signoff` of
   that script, gave SIGNOFF PASS on all three revisions (30, 31 and 31 checks,
-  lock and record compared; 0 of 14 parts failed) in 9,949 s, with setup
+  lock and record compared; 0 of 14 parts failed) in 9,949 s, and
+  `signoff run --release` passed all three on its build, with setup
   +0.0123 ns where r15 had +0.0418 ns on the same endpoint; release 1.0 keeps
   r15's layouts, and r16's are those of the later scripts;
 * finding R3-2 of the design review (a flush inside a decision edge's setup
