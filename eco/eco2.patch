@@ -33,10 +33,20 @@ index c86dac9..8f82b6a 100644
  # held words are loaded only after their request is synchronized, so hold does not apply
  set_false_path -hold -from [get_clocks clk_apb] -to $core_capture
 diff --git a/rtl/eq_apb_regs.sv b/rtl/eq_apb_regs.sv
-index 5d67a9a..119b89f 100644
+index 5d67a9a..696830c 100644
 --- a/rtl/eq_apb_regs.sv
 +++ b/rtl/eq_apb_regs.sv
-@@ -87,10 +87,12 @@ module eq_apb_regs #(
+@@ -66,7 +66,8 @@ module eq_apb_regs #(
+   localparam logic [9:0] ADDR_WIN_RDATA_I = 10'h014;
+   localparam logic [9:0] ADDR_WIN_RDATA_Q = 10'h015;
+ 
+-  localparam logic [31:0] ID_VALUE     = 32'hDA5E_0100 | LANES;
++  // bits 15:8 give the revision: 1 base, 2 with ECO 2, 3 with ECO 2 and ECO 1
++  localparam logic [31:0] ID_VALUE     = 32'hDA5E_0200 | LANES;
+   localparam logic [31:0] CTRL_RESET   = 32'h0005_0000;
+   localparam logic [31:0] STEP_RESET   = 32'h0005_0F88;
+   localparam logic [31:0] DETECT_RESET = 32'h0000_1820;
+@@ -87,10 +88,12 @@ module eq_apb_regs #(
    logic [31:0] local_rdata;
    logic        core_hit;
    logic [1:0]  core_kind;
@@ -49,7 +59,7 @@ index 5d67a9a..119b89f 100644
    logic        config_write;
    logic [1:0]  clear_write;
  
-@@ -104,6 +106,7 @@ module eq_apb_regs #(
+@@ -104,6 +107,7 @@ module eq_apb_regs #(
    logic [31:0] win_rdata_q_reg;
    logic        waiting;
    logic [1:0]  access_kind;
@@ -57,7 +67,7 @@ index 5d67a9a..119b89f 100644
  
    logic        core_ready_apb;
    logic        access_req;
-@@ -113,6 +116,8 @@ module eq_apb_regs #(
+@@ -113,6 +117,8 @@ module eq_apb_regs #(
    logic        access_ack;
    logic [31:0] response_i;
    logic [31:0] response_q;
@@ -66,7 +76,7 @@ index 5d67a9a..119b89f 100644
  
    logic        config_dirty;
    logic        config_req;
-@@ -172,6 +177,7 @@ module eq_apb_regs #(
+@@ -172,6 +178,7 @@ module eq_apb_regs #(
      local_rdata = '0;
      core_hit    = 1'b0;
      core_kind   = KIND_STATUS;
@@ -74,7 +84,7 @@ index 5d67a9a..119b89f 100644
      win_reg_hit = 1'b0;
      case (word_addr)
        ADDR_ID: begin
-@@ -192,10 +198,10 @@ module eq_apb_regs #(
+@@ -192,10 +199,10 @@ module eq_apb_regs #(
          local_error = apb_pwrite;
        end
        ADDR_STATUS: begin
@@ -88,7 +98,7 @@ index 5d67a9a..119b89f 100644
        end
        ADDR_SYMBOLS: begin
          local_hit   = apb_pwrite;
-@@ -248,6 +254,7 @@ module eq_apb_regs #(
+@@ -248,6 +255,7 @@ module eq_apb_regs #(
    assign local_write  = access_start & local_hit & ~local_error & ~stall & apb_pwrite;
    assign config_write = local_write & (word_addr == ADDR_CTRL || word_addr == ADDR_STEP || word_addr == ADDR_DETECT);
    assign clear_write  = (local_write && word_addr == ADDR_OVERFLOW) ? apb_pwdata[1:0] : 2'b00;
@@ -96,7 +106,7 @@ index 5d67a9a..119b89f 100644
  
    // apb slave
    always_ff @(posedge clk_apb or negedge apb_rst_n) begin
-@@ -257,6 +264,7 @@ module eq_apb_regs #(
+@@ -257,6 +265,7 @@ module eq_apb_regs #(
        apb_prdata      <= '0;
        waiting         <= 1'b0;
        access_kind     <= KIND_STATUS;
@@ -104,7 +114,7 @@ index 5d67a9a..119b89f 100644
      end else begin
        if (apb_pready) begin
          apb_pready  <= 1'b0;
-@@ -271,8 +279,9 @@ module eq_apb_regs #(
+@@ -271,8 +280,9 @@ module eq_apb_regs #(
            apb_pslverr <= 1'b1;
            apb_prdata  <= '0;
          end else if (core_hit) begin
@@ -116,7 +126,7 @@ index 5d67a9a..119b89f 100644
          end else begin
            apb_pready  <= 1'b1;
            apb_pslverr <= 1'b0;
-@@ -291,6 +300,12 @@ module eq_apb_regs #(
+@@ -291,6 +301,12 @@ module eq_apb_regs #(
            waiting     <= 1'b0;
          end
        end
@@ -129,7 +139,7 @@ index 5d67a9a..119b89f 100644
      end
    end
  
-@@ -470,11 +485,23 @@ module eq_apb_regs #(
+@@ -470,11 +486,23 @@ module eq_apb_regs #(
        response_i <= {symbols1, symbols0};
        response_q <= '0;
      end else begin
@@ -155,9 +165,18 @@ index 5d67a9a..119b89f 100644
    assign config_busy = config_req ^ config_ack_apb;
  
 diff --git a/tb/damson_eq_tb.sv b/tb/damson_eq_tb.sv
-index 2239a57..8201a27 100644
+index 90d2848..ee017e0 100644
 --- a/tb/damson_eq_tb.sv
 +++ b/tb/damson_eq_tb.sv
+@@ -27,7 +27,7 @@ module damson_eq_tb;
+   localparam logic [11:0] ADDR_WIN_RDATA_I = 12'h050;
+   localparam logic [11:0] ADDR_WIN_RDATA_Q = 12'h054;
+ 
+-  localparam logic [31:0] RESET_ID = 32'hDA5E_0104;
++  localparam logic [31:0] RESET_ID = 32'hDA5E_0204;
+   localparam logic [31:0] RESET_CTRL = 32'h0005_0000;
+   localparam logic [31:0] RESET_STEP = 32'h0005_0F88;
+   localparam logic [31:0] RESET_DETECT = 32'h0000_1820;
 @@ -924,6 +924,19 @@ module damson_eq_tb;
      apb_poll(ADDR_READY, 32'h1, 32'h1, limit_us, "core ready");
    endtask
