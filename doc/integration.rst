@@ -595,9 +595,8 @@ revisions.
      - the ``eco2`` revision's final layout, into ``build/eco/``
 
 The revisions have the same ports, pins, outline, memory placement, power
-grid and clock tree. They differ in the registers below. The ID register
-reads the same in all three, so firmware cannot tell the revisions apart by
-ID.
+grid and clock tree. They differ in the registers below, and firmware tells
+them apart by bits 15:8 of the ID register.
 
 .. list-table::
    :header-rows: 1
@@ -607,6 +606,10 @@ ID.
      - ``base``
      - ``eco2``
      - ``eco``
+   * - ID
+     - 0xDA5E_0104, revision 1
+     - 0xDA5E_0204, revision 2
+     - 0xDA5E_0304, revision 3
    * - STATUS bits 3:2
      - reserved, read 0
      - sticky subtraction bit per channel

@@ -63,7 +63,9 @@ Registers
    ======= ============== ====== ======== ============ ===============================================
    offset  name           access domain   reset        fields
    ======= ============== ====== ======== ============ ===============================================
-   0x000   ID             RO     APB      0xDA5E_0104  constant; bits 7:0 give LANES and the version
+   0x000   ID             RO     APB      0xDA5E_0104  constant: [31:16] 0xDA5E, [15:8] revision
+                                                       (1 base, 2 ``eco2``, 3 ``eco``),
+                                                       [7:0] LANES; reset column: base
    0x004   CTRL           RW     APB      0x0005_0000  [1:0] ENABLE, [5:4] ADAPT, [9:8] PRED_ADAPT,
                                                        [19:16] MAIN_TAP
    0x008   STEP           RW     APB      0x0005_0F88  [3:0] FFE, [7:4] DFE, [11:8] PRED,

@@ -505,7 +505,10 @@ revision's layout is the base revision's routed database changed by
 script: it keeps the outline, pins, memory placement, power grid and clock
 tree of the base revision. Ports are the same in both revisions; ECO 2 takes
 the two STATUS bits that the base register map reserves. The base revision
-carries neither function.
+carries neither function. Bits 15:8 of the ID register give the revision, so
+that firmware can tell which functions a part carries: 1 in the base
+revision, 2 with ECO 2 alone (``eco2``) and 3 with ECO 2 and ECO 1
+(``eco``). Bits 31:16 (0xDA5E) and 7:0 (LANES, 4) are the same in all three.
 
 Sticky subtraction bits (ECO 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -565,8 +568,8 @@ starts after it returns the state after the clear. No synchronizer is added.
 The bits are reset with the core ends of the APB handshakes, so the minimum
 reset lengths in section Resets cover them. The ECO adds four flip-flops: the
 two bits on the ungated ``clk_core``, and the two held clear bits on the
-ungated ``clk_apb``, reset with the APB slave. The ID register reads the same
-in both revisions.
+ungated ``clk_apb``, reset with the APB slave. ECO 2 sets the ID register's
+revision field to 2 (0xDA5E_0204), a constant in the APB read multiplexer.
 
 Impulse freeze (ECO 1)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -617,7 +620,8 @@ skipped update leaves the word unchanged, as under Adaptation.
      - leave the freeze and its count as they are
 
 Decisions, soft values, residuals, the detect flag and its smoothed powers are
-computed as in the base revision. Only the tap updates differ.
+computed as in the base revision. Only the tap updates differ, and the ID
+register's revision field, which ECO 1 sets to 3 (0xDA5E_0304).
 
 Each channel has a four-bit count in the slicer. At edge 19 of the channel's
 pass it loads 8 on an impulse and otherwise counts down to zero, and the

@@ -126,7 +126,8 @@ interface.
        n+2, each request is served within 20 core cycles while the core is
        ready, and an access while it is not ready ends with ``apb_pslverr`` = 1
    * - regs
-     - Every register is read after reset, written and read back. The run
+     - Every register is read after reset, written and read back; the ID
+       read expects the revision's own value (0xDA5E_0104, 0204 or 0304). The run
        also covers unmapped addresses, writes to read-only registers, the
        reserved STATUS bits and a configuration write while a copy is in
        flight. Both channels then get a pair at one grid position after one
