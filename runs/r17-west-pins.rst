@@ -102,8 +102,49 @@ Net ``net24970`` (driver ``fanout24979``, two buffer inputs and six antenna
 diodes that the first round's antenna repair placed) has a route in the
 database, but sign-off's extraction of it has no resistor between the
 driver's node and the rest of the net, at all three corners. LVS passed.
-Neither this nor the Metal2 spacing fault at (1407.36, 2264.89) was
-analysed further.
+
+Causes of the open net and the spacing fault
+--------------------------------------------
+
+Both were read afterwards on r17's final database and GDS, without a new
+run; neither comes from the moved pins.
+
+The wire of ``net24970`` is connected. It is stored as 13 single-segment
+paths, 14 vias and 3 patches, and at (1567.20, 1552.74) the end of the
+driver's Metal2 segment meets the ends of three other Metal2 segments and the
+Via1 down to the diode ``ANTENNA_173``. The extracted SPEF is the same in
+sign-off's output and in the flow's own ``final_slow.spef`` but for its date:
+the driver ``fanout24979/X`` reaches node 6 through the Via1 and 1.68 um of
+Metal2 (20.8 ohm), node 6 has no other resistor, and the eight other pins
+hang from a second tree rooted at ``place15718/A`` whose node 62 lies at the
+same point as node 6. The zero-length link between nodes 6 and 62 is
+missing. Ordering the wire in memory with ``odb.orderWires``, the ordering
+that the extraction rests on, gives the same two trees and marks the net
+disconnected; the same shapes encoded with the driver's segment last give
+one tree. So the extraction misreads a legal wire where five shapes meet at
+one point. The split is in every flow extraction from the first repair round
+on (``repaired_slow.spef``), not in ``routed_slow.spef``, so the flow's
+repair rounds timed the net open for four rounds without noticing. A flow
+that lists unannotated nets after each extraction
+(``report_parasitic_annotation -report_unannotated``) and reroutes them would
+catch it.
+
+The Metal2 fault is a notch on signal net ``_063150_`` (driver
+``_142656_/X``) at pin A2 of ``_142660_`` (``sg13g2_a21o_1``): sign-off's
+marker and a KLayout space check of ``final.gds`` find the same edge pair,
+0.2099 um apart, from (1407.255, 2264.87) to (1407.46, 2264.915). The
+detailed router reaches the pin by a Via1 and a Via2 stacked at
+(1407.36, 2265.04 to 2265.06) and jogs its Metal2 5 nm off the vias'
+centre, to a column at x = 1407.355 whose edge lies at 1407.455, while the
+vias' Metal2 plates reach 1407.46 and 1407.465; that leaves a 5 to 10 nm
+step 45 nm above the corner where the wire turns. The wire is the same in
+``routed.odb`` and in every later database, so the routing stage drew it,
+and neither the router's reports (``route.log``: 0 violations; the repair
+rounds' DRC reports are empty) nor sign-off's routing check saw it. Trimming
+the Via2 plate to the column's width clears the marker in a KLayout trial;
+centring the jog alone does not. A Metal2 and Metal3 space check of the
+streamed layout inside the flow, with the flagged nets rerouted, would
+catch it before sign-off.
 
 What it leaves
 --------------
@@ -111,5 +152,7 @@ What it leaves
 The release layouts keep the pins of r15 and r16, and the integration notes
 give their sample input loads. A next attempt with the pins in the south
 channel must first give the window target decode strong drivers at
-placement, or let a repair round buffer those nets, and find why
-``net24970`` extracts open and where the Metal2 spacing fault comes from.
+placement, or let a repair round buffer those nets. For ``net24970`` and
+the Metal2 notch see the causes above: a flow that
+lists unannotated nets after each extraction and space-checks the streamed
+Metal2 and Metal3 would catch both before sign-off.
