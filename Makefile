@@ -169,8 +169,8 @@ handoff: handoff-slow handoff-typ handoff-fast handoff-lef
 
 # the whole sign-off of both revisions: every stage to GDS, the command's full run, the hand-off
 # views and the project's own checks on the base; the ECO stages build meanwhile, and then each
-# ECO revision gets its full run, the scan flush of its netlist and its views. Every check runs
-# even after one fails
+# ECO revision gets its full run, the scan flush of its netlist, its views and the floorplan check
+# of its final layout. Every check runs even after one fails
 REVISIONS := eco2 eco
 
 signoff: finish
@@ -182,7 +182,8 @@ signoff: finish
 	$(MAKE) --no-print-directory check-x || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(FLOW)/final.odb || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory handoff VARIANT=base || failed=$$((failed + 1)); \
-	HANDOFF_LEF=$(abspath build/handoff/base/damson_eq.lef) $(MAKE) --no-print-directory check_floorplan || failed=$$((failed + 1)); \
+	PLACED_DB=$(abspath $(FLOW)/final.odb) HANDOFF_LEF=$(abspath build/handoff/base/damson_eq.lef) \
+	  $(MAKE) --no-print-directory check_floorplan || failed=$$((failed + 1)); \
 	scripts/log_gate $(FLOW)/place.log || failed=$$((failed + 1)); \
 	wait $$stages || { tail -20 build/eco_stages.out; failed=$$((failed + 1)); }; \
 	cat build/eco_stages.out; \
@@ -196,8 +197,10 @@ signoff: finish
 	  tail -40 build/signoff_$$revision.out; \
 	  $(MAKE) --no-print-directory check-scan NETLIST=build/$$revision/final.v || failed=$$((failed + 1)); \
 	  $(MAKE) --no-print-directory handoff VARIANT=$$revision || failed=$$((failed + 1)); \
+	  PLACED_DB=$(abspath build/$$revision/final.odb) HANDOFF_LEF=$(abspath build/handoff/$$revision/damson_eq.lef) \
+	    $(MAKE) --no-print-directory check_floorplan || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of 14 failed"; \
+	echo "signoff: $$failed of 16 failed"; \
 	test $$failed -eq 0
 
 .PHONY: eco2 eco signoff-eco2 signoff-eco

@@ -17,6 +17,14 @@ A missing input fails each of them too.
    * - scripts/check_floorplan.tcl
      - ``dec_valid`` pin moved to the west edge
      - ``FAIL pins ... dec_valid west``
+   * - scripts/check_floorplan.tcl on a routed database
+     - a copy of r16's base ``final.odb`` with a new net whose Metal3 wire
+       runs from (200, 250) to (400, 250) um; a second copy whose new wire
+       runs round the keep-out from (100, 350) over (350, 350) to
+       (350, 100) um, whose bounding box covers the keep-out but whose
+       wire does not enter it
+     - ``FAIL keep-out ... planted_keepout_net wire``; the second passes
+       (``keep-out ... clear``), as it should
    * - scripts/scan_flush
      - one flip-flop skipped in chain 2 of a netlist copy
      - chain 2 seen 1,093 long against 1,094, a fork and two flip-flops on no

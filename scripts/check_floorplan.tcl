@@ -52,6 +52,36 @@ proc overlaps_keepout {box} {
   return [expr {[$box xMin] < $keepout && [$box yMin] < $keepout && [$box xMax] > 0 && [$box yMax] > 0}]
 }
 
+# a routed wire, read segment by segment from its encoding (the wire's bounding box is
+# not readable from Tcl, and a net that runs round the corner would overlap by its box alone):
+# each segment between two points of a path, and each lone point, widened by 1 um
+proc wire_in_keepout {wire} {
+  global keepout dbu
+  if {$wire eq "NULL"} { return 0 }
+  set margin $dbu
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
+      set previous {}
+      continue
+    }
+    if {$op != $::odb::dbWireDecoder_POINT && $op != $::odb::dbWireDecoder_POINT_EXT} continue
+    set point [lrange [$decoder getPoint] 0 1]
+    if {$previous eq {}} { set previous $point }
+    lassign $previous x1 y1
+    lassign $point x2 y2
+    set xmin [expr {min($x1, $x2) - $margin}]
+    set ymin [expr {min($y1, $y2) - $margin}]
+    set xmax [expr {max($x1, $x2) + $margin}]
+    set ymax [expr {max($y1, $y2) + $margin}]
+    if {$xmin < $keepout && $ymin < $keepout && $xmax > 0 && $ymax > 0} { return 1 }
+    set previous $point
+  }
+  return 0
+}
+
 # keep-out: no cell, row or wire; a placement blockage and an obstruction on every layer
 set intruders {}
 foreach inst [$block getInsts] {
@@ -66,11 +96,7 @@ foreach net [$block getNets] {
       if {[overlaps_keepout $box]} { lappend intruders "[$net getName] supply wire" }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "NULL" && [overlaps_keepout $box]} { lappend intruders "[$net getName] wire" }
-  }
+  if {[wire_in_keepout [$net getWire]]} { lappend intruders "[$net getName] wire" }
 }
 set covered 0
 foreach blockage [$block getBlockages] {
@@ -167,7 +193,7 @@ foreach bterm [$block getBTerms] {
 }
 result pins [expr {[llength $wrong] == 0}] "$count signal pins: [expr {[llength $wrong] ? [join [lrange $wrong 0 4] {, }] : {on their edges}}]"
 
-# scan chains, traced from scan_in through buffers and inverters
+# scan chains, traced from scan_in through buffers, inverters and hold delay cells
 proc clock_domain {net} {
   foreach bterm [$net getBTerms] { return [$bterm getName] }
   foreach iterm [$net getITerms] {
@@ -188,7 +214,7 @@ proc first_stage {inst domain} {
   }
   return 0
 }
-# the next link of a chain behind a net, through repair buffers and inverters: a flop, the port, or nothing
+# the next link of a chain behind a net, through repair buffers, inverters and hold delay cells: a flop, the port, or nothing
 proc next_link {net port_name} {
   set queue [list $net]
   set found {}
@@ -204,7 +230,7 @@ proc next_link {net port_name} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
         lappend found $inst
-      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv)_} $master]} {
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate\w*)_} $master]} {
         set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
         if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
       }
