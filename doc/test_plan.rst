@@ -314,7 +314,22 @@ frames and stopped at its frame limit.
 Mutant numbers follow the draw of the function run on the RTL with the relay
 stage (run r13); before it the same changes were drawn as 25 and 108, and
 mutant 93 (an inverted stall term, which no port shows because a core access
-completes only on its acknowledge or a core reset) is no longer drawn.
+completes only on its acknowledge or a core reset) is no longer drawn in the
+base revision.
+
+The ECO revisions draw from their patched RTL. In run r18, with the ID
+register's revision field in both patches, the survivors were 8, 24, 93 and
+107 in ``eco2`` and 8, 25 and 107 in ``eco`` (mutant 25 of the ``eco`` draw
+is mutant 24's change). Mutant 93 of the ``eco2`` draw inverts the term
+``core_hit | win_reg_hit`` of the APB end's stall, the change named above:
+the stall acts only at an access that starts while a core access is still
+outstanding with the core ready, and an access starts only after the last
+one completed on its acknowledge or ended with the core's reset. A probe in
+a scratch copy of the ECO revision's RTL, a ``$fatal`` at any ``clk_apb``
+edge with an access starting in that state, passed all 17 bench runs; the
+same probe on every access start failed them, so the probe was live. That
+shows only that the bench never reaches the state; no proof was run, and
+the mutant stays listed here.
 
 Mutants 100, 109 and 110 are caught by the regs and overflow runs since the
 interface states what a WIN_CMD read returns and when a configuration copy and

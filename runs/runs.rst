@@ -22,6 +22,7 @@ Runs
    r15  87f9a8b  make signoff, both    +0.042    0         +0.016   0          0      1.091 mm2
    r16  974a859  make signoff, sorted  +0.012    0         +0.016   0          0      1.091 mm2
    r17  369293a  sample pins moved     -0.030    -0.03     +0.024   0          1      1.087 mm2
+   r18  9457cab  ECO revisions, ID     +0.012    0         +0.016   0          0      1.093 mm2
    e2-1 dde1df9  ECO 2 synthesis       n/a       n/a       n/a      n/a        n/a    n/a
    e1-1 f51d4d0  ECO 1 synthesis       n/a       n/a       n/a      n/a        n/a    1.206 mm2
    e0-1 9044fb2  ECO trial, flow       -1.161    -51.7     +0.002   n/a        0      n/a
@@ -45,4 +46,7 @@ bench record of the interface timing and the races is v1-interface-timing-and-ra
 (no layout). Rows r15 and r16 are the base revision of a two-revision ``make signoff``
 (its ECO revisions' figures are in its record); row e5-1 gives ECO 2 on r14 and
 row e6-1 the ECO revision on that ECO 2 layout. Row r17 is the base revision of a
-``make signoff`` stopped after its sign-off, on a side commit that was not merged.
+``make signoff`` stopped after its sign-off, on a side commit that was not merged. Row r18 is
+the ECO revision (``eco``) of the ECO stages and sign-off runs of both ECO
+revisions with the ID register's revision field, on r16's base layout; its
+record gives ``eco2`` too.

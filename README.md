@@ -65,6 +65,26 @@ RTL and bench changes as patches in eco/; the integration notes, section
 Revisions, say how the revisions differ. The layout picture is the base
 revision's, run r15.
 
+**After release 1.0**, commit 9457cab gave the ID register a revision field:
+bits 15:8 read 1 in the base revision (its frozen RTL unchanged), 2 in
+`eco2` and 3 in `eco`, so that firmware can tell the revisions apart. Only
+the ECO patches changed. Run r18 rebuilt both ECO revisions with them on
+run r16's base layout and signed both off (runs/r18):
+
+| target | specification | eco2 | eco | run |
+|---|---|---|---|---|
+| sign-off, whole run, lock and record compared | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks | r18 |
+| core clock setup, slow corner, `func` | slack >= 0 | +0.0123 ns | +0.0123 ns | r18 |
+| hold, every corner, both modes | slack >= 0 | +0.0162 ns | +0.0162 ns | r18 |
+| cells added by the ECO | at most 150 | 121 | 118 | r18 |
+| cells moved by the ECO | at most 300 | 0 | 0 | r18 |
+| coverage, lines and branches | 90% | 98.94%, 97.66% | 98.95%, 97.69% | r18 |
+| mutants, all and control draws | caught or listed | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | r18 |
+| ID register | revision in bits 15:8 | 0xDA5E_0204 | 0xDA5E_0304 | r18 (bench) |
+
+Each ECO now carries the whole fan-in cone of the changed read-data bits,
+so the cells added rose from 94 and 72 (r15) to 121 and 118.
+
 ## Status
 
 Closed: specification, interface and integration notes, the reference model,
@@ -111,8 +131,6 @@ Open, and known weaknesses:
   so it was stopped and not merged (runs/r17);
 * finding R3-2 of the design review (a flush inside a decision edge's setup
   window), not fixed, since the RTL is frozen;
-* the ID register reads the same in all three revisions, so firmware cannot
-  tell them apart;
 * mutant survivors 8, 24, 96 and 107 stay listed in the test plan. Mutant
   113 of the ECO revisions' release draw (the DFE step taken at every core
   edge) is caught by the regs run's step check since commit 63f33a1, in the
@@ -125,8 +143,20 @@ Open, and known weaknesses:
   a routed database do not reach every pin (RSZ-0074), so the ECO stages
   repair setup without new buffers; the fourth repair round's setup pass
   stopped on GRT-0703 and is skipped (runs/r14);
-* the floorplan check's wire check fails on a routed database, so it runs on
-  the placed one.
+* the floorplan check crashed on a routed database (a wire's bounding box is
+  not readable from Tcl), so until commit 21a6288 it ran on the placed one.
+  It now reads each wire segment by segment and traces scan chains through
+  hold delay cells, and `make signoff` runs it on each revision's final
+  layout; it passed on r16's base and r18's `eco2` and `eco` layouts, run
+  by hand, but no whole `make signoff` has run it yet;
+* the flow does not list nets that its extraction leaves open, nor check
+  Metal2 and Metal3 spacing before sign-off. Run r17 had one of each (a
+  connected wire extracted open where five shapes meet, and a notch that the
+  detailed router drew at a stacked via and did not report), and only
+  sign-off found them (runs/r17);
+* mutant 93 of the `eco2` draw in r18 (the APB end's stall term inverted)
+  survives; a probe shows that no bench run reaches the state in which it
+  acts, and it is listed in the test plan.
 
 There is one level, so there is no separate flat timing script: sign-off times
 the whole block flat.
@@ -148,7 +178,7 @@ copied).
 | `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (405 s for `bash .ci/run` in a fresh clone of commit 9bd231e with an empty HOME) |
 | `make place`, `cts`, `route`, `repair` to `repair4`, `finish` | the flow into build/flow (or `FLOW=...`), one checkpoint a stage, each redone when its inputs' content changes |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and a standalone SDC per mode into build/handoff/base; `VARIANT=eco` or `eco2` takes an ECO's final layout from build/eco or build/eco2 |
-| `make signoff` | both revisions: every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks on the base, the ECO stages meanwhile, then each ECO revision's whole `signoff` run, scan flush and hand-off views |
+| `make signoff` | both revisions: every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks on the base, the ECO stages meanwhile, then each ECO revision's whole `signoff` run, scan flush, hand-off views and floorplan check of its final layout |
 | `make eco2`, `make eco` | the ECO revisions on the closed database: eco/eco2.patch into build/eco2, then eco/eco1.patch on top into build/eco, each with the finish stage's outputs and eco_report.txt |
 | `make signoff-eco2`, `signoff-eco` | `signoff run signoff/damson_eq.toml -D variant=eco2 -D design=build/eco2/design.json`, and the same for eco |
 | `make check-scan`, `check-x`, `check-clocks`, `check_floorplan` | scan flush through every chain, four-state reset check, clock report, floorplan and scan targets |
