@@ -328,8 +328,10 @@ one completed on its acknowledge or ended with the core's reset. A probe in
 a scratch copy of the ECO revision's RTL, a ``$fatal`` at any ``clk_apb``
 edge with an access starting in that state, passed all 17 bench runs; the
 same probe on every access start failed them, so the probe was live. That
-shows only that the bench never reaches the state; no proof was run, and
-the mutant stays listed here.
+shows only that the bench never reaches the state. The release run of
+``eco2`` at commit 9982e9c (run r18) then proved the mutant equivalent with
+the sign-off command's own proof; the whole run before it had left it a
+survivor.
 
 Mutants 100, 109 and 110 are caught by the regs and overflow runs since the
 interface states what a WIN_CMD read returns and when a configuration copy and

@@ -97,3 +97,22 @@ output 0.618 to 2.099 ns fast and 1.494 to 5.130 ns slow in ``eco2``). The
 floorplan check of commit 21a6288, run by hand on each final layout with
 its abstract, passed every item. The run took 7,024 s end to end; it ended
 with ``r18: 0 failed``.
+
+Release runs
+------------
+
+After the record and documents were committed (commit 9982e9c), ``signoff
+run --release`` judged all three revisions in the same clone, pulled to that
+commit, on r16's base layout and r18's ECO layouts, side by side on five
+cores each, in 1,123 s::
+
+   SIGNOFF PASS damson_eq-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS damson_eq-eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damson_eq-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Lock and record were compared in each. The release draws left survivors 8,
+24, 96 and 107 (base), 8, 24 and 107 (``eco2``) and 8, 25 and 107
+(``eco``); mutant 113 was caught by the regs run in both ECO draws. Mutant
+93 of the ``eco2`` draw, a survivor of the whole run above, was proved
+equivalent by the release run's own proof, and set aside in the ``eco``
+draw.

@@ -69,7 +69,9 @@ revision's, run r15.
 bits 15:8 read 1 in the base revision (its frozen RTL unchanged), 2 in
 `eco2` and 3 in `eco`, so that firmware can tell the revisions apart. Only
 the ECO patches changed. Run r18 rebuilt both ECO revisions with them on
-run r16's base layout and signed both off (runs/r18):
+run r16's base layout and signed both off (runs/r18). At commit 9982e9c,
+`signoff run --release` passed all three revisions on those layouts (30, 31
+and 31 checks, lock and record compared):
 
 | target | specification | eco2 | eco | run |
 |---|---|---|---|---|
@@ -154,9 +156,9 @@ Open, and known weaknesses:
   connected wire extracted open where five shapes meet, and a notch that the
   detailed router drew at a stacked via and did not report), and only
   sign-off found them (runs/r17);
-* mutant 93 of the `eco2` draw in r18 (the APB end's stall term inverted)
-  survives; a probe shows that no bench run reaches the state in which it
-  acts, and it is listed in the test plan.
+* mutant 93 of the `eco2` draw in r18's whole run (the APB end's stall term
+  inverted) survived; a probe shows that no bench run reaches the state in
+  which it acts, and the release run then proved it equivalent (test plan).
 
 There is one level, so there is no separate flat timing script: sign-off times
 the whole block flat.
