@@ -177,7 +177,7 @@ copied).
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after installing what is missing |
-| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (405 s for `bash .ci/run` in a fresh clone of commit 9bd231e with an empty HOME) |
+| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (491 s for `bash .ci/run` in a fresh clone of commit d4b0665 with an empty HOME) |
 | `make place`, `cts`, `route`, `repair` to `repair4`, `finish` | the flow into build/flow (or `FLOW=...`), one checkpoint a stage, each redone when its inputs' content changes |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and a standalone SDC per mode into build/handoff/base; `VARIANT=eco` or `eco2` takes an ECO's final layout from build/eco or build/eco2 |
 | `make signoff` | both revisions: every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks on the base, the ECO stages meanwhile, then each ECO revision's whole `signoff` run, scan flush, hand-off views and floorplan check of its final layout |
