@@ -64,6 +64,23 @@ proc read_extracted {spef} {
     exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $spef > $scaled
     read_spef -corner $corner $scaled
   }
+  check_annotation $spef
+}
+
+# an extraction that leaves a driver joined to only part of its loads has read a routed net as
+# open (run r17: a connected wire where five shapes meet), and every later timing of that net is
+# wrong: stop the stage. Drivers with no parasitics at all are unused outputs and tie nets
+proc check_annotation {spef} {
+  sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+    error "extraction check: no count of partially annotated drivers for $spef"
+  }
+  if {$partial > 0} {
+    set start [string first "partially unannotated drivers" $report]
+    puts [string range $report [string last "Found" $report $start] end]
+    error "extraction check: $partial drivers of $spef reach only part of their loads (open in the extraction)"
+  }
+  puts "extraction check: every extracted driver of [file tail $spef] reaches all its loads"
 }
 
 # worst and total negative slack per clock: setup at the slow corner, hold at both

@@ -25,6 +25,15 @@ A missing input fails each of them too.
        wire does not enter it
      - ``FAIL keep-out ... planted_keepout_net wire``; the second passes
        (``keep-out ... clear``), as it should
+   * - extraction check (``check_annotation`` in flow/corners.tcl, run by
+       every stage that reads an extraction)
+     - run r17's ``final.odb`` with a copy of its ``final.spef``, in which
+       the extraction split ``net24970`` (a real fault, not planted)
+     - ``Found 1 partially unannotated drivers``, ``fanout24979/X`` and its
+       eight loads, and ``Error: ... extraction check: 1 drivers of ...
+       reach only part of their loads``; r16's ``final.spef`` and the
+       extractions of every r16 repair round and of both r18 ECO stages
+       passed (0 partially annotated drivers)
    * - scripts/scan_flush
      - one flip-flop skipped in chain 2 of a netlist copy
      - chain 2 seen 1,093 long against 1,094, a fork and two flip-flops on no

@@ -151,11 +151,13 @@ Open, and known weaknesses:
   hold delay cells, and `make signoff` runs it on each revision's final
   layout; it passed on r16's base and r18's `eco2` and `eco` layouts, run
   by hand, but no whole `make signoff` has run it yet;
-* the flow does not list nets that its extraction leaves open, nor check
-  Metal2 and Metal3 spacing before sign-off. Run r17 had one of each (a
-  connected wire extracted open where five shapes meet, and a notch that the
-  detailed router drew at a stacked via and did not report), and only
-  sign-off found them (runs/r17);
+* run r17 had a connected wire that the extraction read as open (where
+  five shapes meet) and a Metal2 notch that the detailed router drew at a
+  stacked via and did not report, and only sign-off found them (runs/r17).
+  Since commit "Extraction check", every stage that reads an extraction
+  stops on a driver that reaches only part of its loads (it stops on r17's
+  layout and passes on r16's and r18's); the flow still has no Metal2 or
+  Metal3 space check of its own before sign-off;
 * mutant 93 of the `eco2` draw in r18's whole run (the APB end's stall term
   inverted) survived; a probe shows that no bench run reaches the state in
   which it acts, and the release run then proved it equivalent (test plan).
