@@ -102,7 +102,8 @@ scripts (scan flush of each revision's netlist, four-state reset check, clock
 report on the extracted wires of each corner, floorplan and abstract check,
 placement gate), which pass on the r15 layouts. The hand-off's abstract and
 timing view checks in their present form (commit 543e3bd) passed on the r15
-and r16 layouts of all three revisions. signoff/pending is empty.
+and r16 layouts of all three revisions and on r18's ECO layouts.
+signoff/pending is empty.
 
 Open, and known weaknesses:
 
