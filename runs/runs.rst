@@ -23,6 +23,7 @@ Runs
    r16  974a859  make signoff, sorted  +0.012    0         +0.016   0          0      1.091 mm2
    r17  369293a  sample pins moved     -0.030    -0.03     +0.024   0          1      1.087 mm2
    r18  9457cab  ECO revisions, ID     +0.012    0         +0.016   0          0      1.093 mm2
+   r19  85b9d9a  make signoff, checks  +0.025    0         +0.021   0          0      1.091 mm2
    e2-1 dde1df9  ECO 2 synthesis       n/a       n/a       n/a      n/a        n/a    n/a
    e1-1 f51d4d0  ECO 1 synthesis       n/a       n/a       n/a      n/a        n/a    1.206 mm2
    e0-1 9044fb2  ECO trial, flow       -1.161    -51.7     +0.002   n/a        0      n/a
@@ -49,4 +50,5 @@ row e6-1 the ECO revision on that ECO 2 layout. Row r17 is the base revision of 
 ``make signoff`` stopped after its sign-off, on a side commit that was not merged. Row r18 is
 the ECO revision (``eco``) of the ECO stages and sign-off runs of both ECO
 revisions with the ID register's revision field, on r16's base layout; its
-record gives ``eco2`` too.
+record gives ``eco2`` too. Row r19 is the base revision of a clean-checkout
+``make signoff`` whose layout did not repeat r16's.

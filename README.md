@@ -132,6 +132,15 @@ Open, and known weaknesses:
   to 0.20 pF, but its base revision failed sign-off (setup -0.030 ns on the
   tap window's read path, one net extracted open, one Metal2 spacing fault),
   so it was stopped and not merged (runs/r17);
+* a clean-checkout `make signoff` does not repeat its layout exactly. Run
+  r19 (commit 85b9d9a) wrote the same files as r16 up to placement, but the
+  tree stage's closing mirroring step mirrored one instance fewer, and the
+  layouts differ from there. Its base revision passed every check of
+  sign-off but the record (29 passed: setup +0.0248 ns, hold +0.0212 ns),
+  which compares the count of endpoints under exceptions exactly (16,450
+  against r16's 16,458), so `make signoff` gave SIGNOFF FAIL on record
+  alone; runs/signoff.csv keeps the r16 figures that the release runs
+  compare (runs/r19);
 * finding R3-2 of the design review (a flush inside a decision edge's setup
   window), not fixed, since the RTL is frozen;
 * mutant survivors 8, 24, 96 and 107 stay listed in the test plan. Mutant
