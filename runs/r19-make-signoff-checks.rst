@@ -65,3 +65,23 @@ The project's checks on this layout passed: scan_flush (1,173 x 5, 1,168,
 register clock-pin slew 87.9 ps at typical against 150), the hand-off views
 with the abstract and view checks, the floorplan check on the final layout
 with the abstract, and log_gate.
+
+ECO revisions
+-------------
+
+The ECO stages ran beside the base sign-off (four threads): eco2 2,245 s
+(133 cells added, 41 removed by the stage's count; region setup +0.258 ns
+after), eco 1,741 s (121 added, 12 removed; region setup +0.036 ns after).
+Both revisions' sign-off runs, side by side on seven cores each::
+
+   SIGNOFF FAIL damson_eq-eco2 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+         fail excepted_endpoints: 16466, recorded as 16474 (within 0.02)
+   SIGNOFF FAIL damson_eq-eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+         fail excepted_endpoints: 16482, recorded as 16490 (within 0.02)
+
+Each failed the record alone, by the base layout's 8 endpoints. Setup
++0.0248 ns (eco2) and +0.0246 ns (eco), hold +0.0193 ns in both; cells added
+122 and 118 of 150 and cells moved 0 of 300 (sign-off's goals). The scan
+flush, hand-off views and floorplan checks of the two ECO revisions were
+still running when this record was written, and their results are not part
+of it.

@@ -139,7 +139,9 @@ Open, and known weaknesses:
   sign-off but the record (29 passed: setup +0.0248 ns, hold +0.0212 ns),
   which compares the count of endpoints under exceptions exactly (16,450
   against r16's 16,458), so `make signoff` gave SIGNOFF FAIL on record
-  alone; runs/signoff.csv keeps the r16 figures that the release runs
+  alone. Its ECO revisions likewise passed 30 checks each and failed only
+  the record, by the same 8 endpoints (cells added 122 and 118, moved 0).
+  runs/signoff.csv keeps the r16 and r18 figures that the release runs
   compare (runs/r19);
 * finding R3-2 of the design review (a flush inside a decision edge's setup
   window), not fixed, since the RTL is frozen;
@@ -189,7 +191,7 @@ copied).
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after installing what is missing |
-| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (491 s for `bash .ci/run` in a fresh clone of commit d4b0665 with an empty HOME) |
+| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (383 s for `bash .ci/run` in a fresh clone of commit ad0e9ba with an empty HOME) |
 | `make place`, `cts`, `route`, `repair` to `repair4`, `finish` | the flow into build/flow (or `FLOW=...`), one checkpoint a stage, each redone when its inputs' content changes |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and a standalone SDC per mode into build/handoff/base; `VARIANT=eco` or `eco2` takes an ECO's final layout from build/eco or build/eco2 |
 | `make signoff` | both revisions: every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks on the base, the ECO stages meanwhile, then each ECO revision's whole `signoff` run, scan flush, hand-off views and floorplan check of its final layout |
