@@ -81,7 +81,9 @@ Both revisions' sign-off runs, side by side on seven cores each::
 
 Each failed the record alone, by the base layout's 8 endpoints. Setup
 +0.0248 ns (eco2) and +0.0246 ns (eco), hold +0.0193 ns in both; cells added
-122 and 118 of 150 and cells moved 0 of 300 (sign-off's goals). The scan
-flush, hand-off views and floorplan checks of the two ECO revisions were
-still running when this record was written, and their results are not part
-of it.
+122 and 118 of 150 and cells moved 0 of 300 (sign-off's goals). Then the
+scan flush, the hand-off views (abstract and view checks) and the floorplan
+check of each ECO revision's final layout passed. The whole ``make
+signoff`` took 11,417 s end to end and ended with ``signoff: 3 of 16
+failed``: the three sign-off runs, each on its record alone; the 13 own
+checks and hand-off parts passed.

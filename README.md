@@ -140,7 +140,9 @@ Open, and known weaknesses:
   which compares the count of endpoints under exceptions exactly (16,450
   against r16's 16,458), so `make signoff` gave SIGNOFF FAIL on record
   alone. Its ECO revisions likewise passed 30 checks each and failed only
-  the record, by the same 8 endpoints (cells added 122 and 118, moved 0).
+  the record, by the same 8 endpoints (cells added 122 and 118, moved 0);
+  the 13 other parts of the run passed, the floorplan check of every final
+  layout included, in 11,417 s.
   runs/signoff.csv keeps the r16 and r18 figures that the release runs
   compare (runs/r19);
 * finding R3-2 of the design review (a flush inside a decision edge's setup
@@ -162,7 +164,7 @@ Open, and known weaknesses:
   It now reads each wire segment by segment and traces scan chains through
   hold delay cells, and `make signoff` runs it on each revision's final
   layout; it passed on r16's base and r18's `eco2` and `eco` layouts, run
-  by hand, but no whole `make signoff` has run it yet;
+  by hand, and on all three final layouts of run r19's `make signoff`;
 * run r17 had a connected wire that the extraction read as open (where
   five shapes meet) and a Metal2 notch that the detailed router drew at a
   stacked via and did not report, and only sign-off found them (runs/r17).
