@@ -54,10 +54,13 @@ set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 set reset_ports [get_ports {rst_core_n rst_fe_n rst_apb_n}]
+# register clear pins only: antenna diodes that routing puts on a reset net would be endpoints of a
+# -from exception, and its coverage would change with the layout
+set reset_pins [all_registers -async_pins]
 # asynchronous reset inputs: each reaches only the clear pins of its reset synchronizers, which release it a clock later
-set_max_delay 3.0 -ignore_clock_latency -from $reset_ports
+set_max_delay 3.0 -ignore_clock_latency -from $reset_ports -to $reset_pins
 # asynchronous reset inputs have no hold relation to any clock
-set_false_path -hold -from $reset_ports
+set_false_path -hold -from $reset_ports -to $reset_pins
 
 # synchronizers
 # the data pins only, so the scan path into a first stage keeps its hold check

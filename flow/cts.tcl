@@ -16,6 +16,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a root buffer beside each clock pin, so that the pin loads one cell input and the tree starts there
+set core [$block getCoreArea]
+foreach name {clk_core clk_fe clk_apb} {
+  set bterm [$block findBTerm $name]
+  set port_net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10 * $dbu)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10 * $dbu)}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_root_$name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set tree_net [odb::dbNet_create $block ${name}_root]
+  $tree_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $tree_net
+}
+
 # channel trunks on clk_core. A clock net with sinks on both sides of a strip detours through the spine,
 # which the tree builder times as a straight wire. So each net keeps its sinks in one channel or the spine,
 # and sinks elsewhere hang on a buffer at the spine's edge beside their channel
@@ -104,16 +125,38 @@ proc split_by_channel {net home source_y master} {
 
 # gates first, while their clock pins are still on clk_core
 set channel_trunks 0
-set root [[$block findBTerm clk_core] getNet]
+set root [$block findNet clk_core_root]
 foreach iterm [$root getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   lassign [center $iterm] x y
   split_by_channel [[$inst findITerm GCLK] getNet] [channel $x $y] $y sg13g2_buf_8
 }
-set port [lindex [[$block findBTerm clk_core] getBPins] 0]
-split_by_channel $root [channel [[$port getBBox] xMin] [[$port getBBox] yMin]] [[$port getBBox] yMin] sg13g2_buf_16
+lassign [center [[$block findInst clock_root_clk_core] findITerm X]] x y
+split_by_channel $root [channel $x $y] $y sg13g2_buf_16
 puts "channel trunks $channel_trunks"
+
+# a clock gate drives only a buffer beside it, which drives the gated tree: alone, the gate's weak
+# output reached 692 ps of slew at the slow corner on the trunk and root buffers (run r16)
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads [lsearch -all -inline -not -exact [$gated getITerms] [$inst findITerm GCLK]]
+  set index [incr gate_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] gate_drive_$index]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block gate_drive_net_$index]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $net
+}
+puts "gate buffers $gate_buffers"
 detailed_placement
 
 # clock tree: leaves of 8 sinks at most, the kit's fanout limit
@@ -177,7 +220,7 @@ foreach clock {clk_core clk_fe} {
 proc tap_points {clock} {
   set block [ord::get_db_block]
   set found {}
-  set nets [list [[$block findBTerm $clock] getNet]]
+  set nets [list [$block findNet ${clock}_root]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -212,7 +255,7 @@ proc hang_memory {inst pins clock target estimate} {
   }
   lassign $best cost tap x y predicted
   set index [incr ::memory_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] memory_clock_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] memory_clock_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [$tap getNet]
@@ -255,6 +298,7 @@ estimate_parasitics -placement
 # through 250 fF, 256.8 ps at typical, in sign-off run r08)
 set far_limit [expr {300 * $dbu}]
 set far_buffers 0
+set far_sources {}
 set added {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -279,6 +323,18 @@ foreach net [$block getNets] {
     set index [incr far_buffers]
     set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+    # a wire of over 500 um gets a relay halfway, or its slew passes the register pins' bound
+    set feed $net
+    if {abs($x - $x0) + abs($y - $y0) > 500 * $dbu} {
+      set relay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] far_relay_$index]
+      $relay setLocation [expr {($x + $x0) / 2}] [expr {($y + $y0) / 2}]
+      $relay setPlacementStatus PLACED
+      dict set added [$relay getName] 1
+      set feed [odb::dbNet_create $block far_relay_net_$index]
+      $feed setSigType CLOCK
+      [$relay findITerm A] connect $net
+      [$relay findITerm X] connect $feed
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] far_sink_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -290,11 +346,18 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $branch
     }
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm X] connect $branch
+    dict set far_sources [[$source getInst] getName] [$source getInst]
   }
 }
 puts "far sinks: $far_buffers buffers"
+
+# the tree buffers that feed far buffers drive a long wire, so they take the largest size
+set buffer_16 [[ord::get_db] findMaster sg13g2_buf_16]
+dict for {name inst} $far_sources {
+  if {[$inst getMaster] ne $buffer_16} { $inst swapMaster $buffer_16 }
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -427,8 +490,9 @@ set start [clock seconds]
 repair_timing -hold -hold_margin 0.08 -max_utilization 70 -verbose
 puts "hold repair [expr {[clock seconds] - $start}] s"
 
+# no optimize_mirroring, here or at placement: with equal inputs its result followed the size of the
+# process's environment, so a checkout in another folder built another layout (runs/r20)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 write_db $out/cts.odb

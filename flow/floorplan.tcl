@@ -129,7 +129,6 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
 cut_rows -halo_width_x 10 -halo_width_y 20
 
 # pins
-set west {fe_* clk_fe rst_fe_n}
 set east {dec_*}
 set north {apb_* clk_core rst_core_n clk_apb rst_apb_n}
 set south {test_mode scan_en scan_in* scan_out*}
@@ -142,8 +141,19 @@ proc ports {patterns} {
   }
   return $names
 }
-set west_low [expr {$keepout + 10}]
-set_io_pin_constraint -pin_names [ports $west] -region left:$west_low-[expr {$west_low + 300}]
+# the west pins face the rows between the keep-out and the first buffer strip, where their input
+# buffers and the write side of the elastic buffers sit; higher up the strips block Metal1 to Metal4
+# at the core edge, and the nets ran round a strip's east end (runs/r17)
+set west_pins {}
+foreach pattern {clk_fe rst_fe_n fe_valid* fe_i0* fe_q0* fe_i1* fe_q1*} {
+  lappend west_pins {*}[lsort -dictionary [ports $pattern]]
+}
+set west_pitch 0.42
+set west_track [expr {round(($keepout + $pin_clearance / 2) / $west_pitch) - [llength $west_pins] / 2}]
+foreach name $west_pins {
+  place_pin -pin_name $name -layer Metal3 -location [list 0.36 [expr {$west_track * $west_pitch}]] -pin_size {0.72 0.2}
+  incr west_track
+}
 # the decision pins face the data channel, where their registers sit
 set_io_pin_constraint -pin_names [ports $east] -region right:[expr {$b_channel_y + 20}]-[expr {$b_channel_y + $data_channel - 20}]
 set_io_pin_constraint -pin_names [ports $north] -region top:[expr {$spine_left + 20}]-[expr {$spine_right - 20}]

@@ -8,6 +8,46 @@ set ::env(MAX_ROUTING_LAYER) Metal5
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# an input buffer for each west input, fixed beside its pin in the rows next to the keep-out, so each
+# sample input loads one cell input and a few tens of microns of wire. The port net and the buffer stay
+# as they are, or hold repair would delay on the port net
+set block [ord::get_db_block]
+set buffer_width [[[ord::get_db] findMaster sg13g2_buf_4] getWidth]
+set edge_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] == [[$block getCoreArea] xMin]} { lappend edge_rows [list [$box yMin] [$box xMin]] }
+}
+set west_inputs {}
+foreach bterm [$block getBTerms] {
+  if {[string match fe_* [$bterm getName]] || [$bterm getName] eq "rst_fe_n"} {
+    lappend west_inputs [list [[[lindex [$bterm getBPins] 0] getBBox] yMin] $bterm]
+  }
+}
+set next_x {}
+set port_buffers {}
+foreach item [lsort -integer -index 0 $west_inputs] {
+  lassign $item pin_y bterm
+  set best {}
+  foreach row $edge_rows {
+    lassign $row y x
+    if {[dict exists $next_x $y]} { set x [dict get $next_x $y] }
+    set cost [expr {abs($y - $pin_y) + $x}]
+    if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $x $y] }
+  }
+  lassign $best cost x y
+  set name [$bterm getName]
+  set base [string map {[ _ ] ""} $name]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -buffer_name ${base}_input -net_name ${base}_input
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+  [$bterm getNet] setDoNotTouch 1
+  dict set next_x $y [expr {$x + $buffer_width}]
+  lappend port_buffers $buffer
+}
+
 # lane guidance, then global placement
 source $root/flow/guide.tcl
 # lane regions stay off: at placement they cost 0.7 ns of setup, and compact ones stop
@@ -76,6 +116,12 @@ foreach name {test_mode scan_en} {
   }
 }
 
+# every west input still loads its own buffer alone
+foreach buffer $port_buffers {
+  set net [[$buffer findITerm A] getNet]
+  if {[llength [$net getITerms]] != 1} { error "[$net getName] loads [llength [$net getITerms]] pins" }
+}
+
 # repair
 repair_tie_fanout -separation 10 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 10 sg13g2_tiehi/L_HI
@@ -93,7 +139,6 @@ puts "repair timing [expr {[clock seconds] - $start}] s"
 # legal placement
 set start [clock seconds]
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 puts "detailed placement [expr {[clock seconds] - $start}] s"
 write_db $out/place.odb
