@@ -38,7 +38,9 @@ foreach item [lsort -integer -index 0 $west_inputs] {
   lassign $best cost x y
   set name [$bterm getName]
   set base [string map {[ _ ] ""} $name]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -buffer_name ${base}_input -net_name ${base}_input
+  # the net's name differs from the buffer's: the extraction reads a node of a net named like an
+  # instance as that instance's pin, and leaves the net open
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -buffer_name ${base}_input -net_name ${base}_buffered
   set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
   $buffer setLocation $x $y
   $buffer setPlacementStatus FIRM
