@@ -494,6 +494,22 @@ them, so later runs and both ECO revisions keep the same outline.
    * - die
      - 1,939.20 x 2,513.70 um (4.875 mm²)
 
+Port loads
+----------
+
+Each west input (``fe_valid``, ``fe_i0``, ``fe_q0``, ``fe_i1``, ``fe_q1`` and
+``rst_fe_n``) drives one ``sg13g2_buf_4`` fixed beside its pin, and each
+clock input one ``sg13g2_buf_16`` beside its pin that roots its tree. A west
+input or a clock input must present at most 50 fF at the slow corner.
+
+The bound follows from the front end's driver and the 4.0 ns input delay.
+Sign-off drives every input from an ``sg13g2_buf_4``, and the front end's
+output delay is stated at its pin into a small load. At the slow corner that
+driver's rising delay grows by 1.27 ps per fF (0.108 ns at 1 fF and 0.226 ns
+at 94 fF, at 19 ps input slew), so 50 fF adds 62 ps, 1.6% of the 4.0 ns, and
+the slew at the pin stays at about 100 ps. Larger loads would have to be
+carried in the front end's budget.
+
 ECO revisions
 -------------
 

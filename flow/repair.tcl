@@ -182,6 +182,39 @@ proc repair_electrical_misses {} {
 
 puts "electrical misses buffered [repair_electrical_misses]"
 
+# a weak driver on a failing or nearly failing setup path, over 350 ps of slew on its extracted
+# wire, hands its loads to a buffer beside it. Sizing cannot mend an sg13g2_nand3_1 on a long
+# wire, and the setup passes place no buffers (run r21: a tap window read path at -1.64 ns after
+# routing, -0.99 ns after a round of sizing)
+proc weak_drivers {} {
+  set found {}
+  foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.35} continue
+      set iterm [find_iterm [get_full_name $pin]]
+      if {[[$iterm getNet] getSigType] eq "CLOCK" || [[[$iterm getInst] getMaster] isBlock]} continue
+      lappend found $iterm
+    }
+  }
+  return [sort_iterms $found]
+}
+
+proc buffer_weak_drivers {} {
+  set count 0
+  foreach driver [weak_drivers] {
+    set loads [sort_iterms [lsearch -all -inline -not -exact [[$driver getNet] getITerms] $driver]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_load_pins $loads] -location [centre [list $driver]] \
+      -buffer_name ${::to}_drive_$count -net_name ${::to}_drive_net_$count
+    incr count
+  }
+  return $count
+}
+
+if {$detect == 1.0} {
+  puts "weak drivers buffered [buffer_weak_drivers]"
+}
+
 # slew, load and timing
 # small margins over sign-off's limits, which the flow's scaled extraction reads to a picosecond
 # (r09): each change reroutes its nets round the others, and the wider margins of r11 (15% slew

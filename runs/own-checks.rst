@@ -78,6 +78,13 @@ A missing input fails each of them too.
        at typical and slow`` (``apb_prdata[0]`` from ``clk_apb``: fast 1.6381,
        typical 1.0039, slow 1.6373 ns), ``172 of 172 arcs``, and ``cannot
        read``
+   * - scripts/check_views (port loads)
+     - r19's base views, a real fault, not planted: the sample inputs
+       beside lane 0's coefficient strip, the clock pins without a root
+       buffer beside them
+     - ``FAIL views: 25 west and clock inputs present over 50 fF at the slow
+       corner`` (``fe_i0[10]``: 470.5 fF, ``fe_i0[11]``: 448.7 fF and the
+       rest)
 
 On the current design (runs at commit 73acc4c and later): log_gate and
 check_floorplan pass on the placed database in CI; xcheck passes on the RTL
