@@ -297,8 +297,10 @@ Pins
        over the spine
      - 85
    * - west
-     - ``fe_valid``, ``fe_i0``, ``fe_q0``, ``fe_i1``, ``fe_q1``, ``clk_fe``,
-       ``rst_fe_n``, directly above the keep-out
+     - ``clk_fe``, ``rst_fe_n``, ``fe_valid``, ``fe_i0``, ``fe_q0``,
+       ``fe_i1``, ``fe_q1``, south to north and each bus from bit 0, one
+       Metal3 track (0.42 um) apart from 309.12 to 330.54 um, in the band
+       between the keep-out and the elastic buffer strip
      - 52
    * - east
      - ``dec_*``, facing the east column's B channel (20 um inside each of its
@@ -396,6 +398,15 @@ crossings, so the 200 um strap pitch adds little.
 
 Clock tree
 ----------
+
+Each clock pin drives one ``sg13g2_buf_16`` beside it, the root of its tree,
+and each clock gate drives one ``sg13g2_buf_8`` beside its output, which drives
+the gated tree. Without that buffer, a gate's ``sg13g2_slgcp_1`` output
+reached 692 ps of slew at the slow corner (run r16). After the tree is built,
+sinks over 300 um from their tree buffer get a buffer beside them, fed through
+a relay halfway where the wire is over 500 um long, and the tree buffers that
+feed them take the largest size. A memory's clock pins hang on an
+``sg13g2_buf_16`` beside a tree buffer.
 
 The strips block Metal1 to Metal4 and Metal5 runs east to west, so a clock
 net with sinks on both sides of a strip pair must detour through the spine.

@@ -16,7 +16,7 @@ set buffer_width [[[ord::get_db] findMaster sg13g2_buf_4] getWidth]
 set edge_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] == [[$block getCoreArea] xMin]} { lappend edge_rows [list [$box yMin] [$box xMin]] }
+  if {[$box xMin] == [[$block getCoreArea] xMin]} { lappend edge_rows [list [$box yMin] [$box xMin] [$row getOrient]] }
 }
 set west_inputs {}
 foreach bterm [$block getBTerms] {
@@ -30,20 +30,25 @@ foreach item [lsort -integer -index 0 $west_inputs] {
   lassign $item pin_y bterm
   set best {}
   foreach row $edge_rows {
-    lassign $row y x
+    lassign $row y x orient
     if {[dict exists $next_x $y]} { set x [dict get $next_x $y] }
     set cost [expr {abs($y - $pin_y) + $x}]
-    if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $x $y] }
+    if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $x $y $orient] }
   }
-  lassign $best cost x y
+  lassign $best cost x y orient
   set name [$bterm getName]
   set base [string map {[ _ ] ""} $name]
   # the net's name differs from the buffer's: the extraction reads a node of a net named like an
   # instance as that instance's pin, and leaves the net open
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -buffer_name ${base}_input -net_name ${base}_buffered
   set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  # a fixed cell keeps the orientation that it is given, and the row's decides where its rails lie.
+  # global_connect passes over cells marked do-not-touch, so the supplies are joined here
+  $buffer setOrient $orient
   $buffer setLocation $x $y
   $buffer setPlacementStatus FIRM
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
   $buffer setDoNotTouch 1
   [$bterm getNet] setDoNotTouch 1
   dict set next_x $y [expr {$x + $buffer_width}]
