@@ -50,13 +50,14 @@ arrivals.
    figure                             slow     typical  fast
    ================================== ======== ======== ========
    slew at a register clock pin       230 ps   150 ps   150 ps
-   slew at any other pin of the tree  Liberty  Liberty  Liberty
+   slew at a buffer or gate pin       230 ps   150 ps   150 ps
+   slew at a memory clock pin         Liberty  Liberty  Liberty
    port register from the mean        0.5 ns   0.5 ns   0.5 ns
    ================================== ======== ======== ========
 
-The other pins of a tree are the buffer, inverter and clock-gate pins and the
-memory clock pins, each held to its Liberty ``max_transition`` at that corner
-(476 ps at a memory clock pin at the typical corner). A clock-path
+The buffer, inverter and clock-gate pins of a tree, inputs and outputs, take
+the register pins' bound, and the memory clock pins are held to their Liberty
+``max_transition`` at that corner (476 ps at the typical corner). A clock-path
 ``set_max_transition`` in the constraints of a mode, where one is set, binds
 every pin of the trees in that mode as well. A port register is one
 that captures from a data input or launches to an output, and its clock

@@ -78,6 +78,13 @@ A missing input fails each of them too.
        at typical and slow`` (``apb_prdata[0]`` from ``clk_apb``: fast 1.6381,
        typical 1.0039, slow 1.6373 ns), ``172 of 172 arcs``, and ``cannot
        read``
+   * - scripts/clock_report.tcl (buffer and gate pins held to the
+       register pins' bound)
+     - r16's base layout and extraction, a real fault, not planted: clock
+       gates driving the tree from their own outputs
+     - ``FAIL clock_report: 16 clock rows miss a slew or skew limit``, with
+       818 pins over (``channel_trunk_4/A`` 692.3 ps against 230 ps at the
+       slow corner)
    * - scripts/check_views (port loads)
      - r19's base views, a real fault, not planted: the sample inputs
        beside lane 0's coefficient strip, the clock pins without a root

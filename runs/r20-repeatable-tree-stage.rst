@@ -64,7 +64,7 @@ global placement, timing repair, the tree, legalization and the tree
 stage's own edits, gave identical databases above. The later stages
 (routing, repair rounds, finish and both ECO stages) were compared by
 running them twice from the same inputs, in two checkouts at different
-paths and with different environments: see run r21.
+paths and with different environments: see runs r21 to r23.
 
 Excepted endpoints
 ------------------

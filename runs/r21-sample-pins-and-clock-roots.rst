@@ -69,5 +69,6 @@ What was not checked
 
 The stopped runs ran no sign-off. The flow's figures above are its own
 timing on its scaled extraction, which matched sign-off's to about a
-picosecond in earlier runs (r09, r15); the figures of the layout that these
-changes lead to are in run r22.
+picosecond in earlier runs (r09, r15). The layout that these changes lead to
+was signed off in run r22, which found the fixed input buffers against their
+rows, and closed in run r23.

@@ -7,7 +7,8 @@ set corner_list {slow typ fast}
 set mode_list {func shift}
 set time_limit 900
 
-# slew bound at register clock pins, and the port registers' distance from the mean arrival
+# slew bound at every pin of the trees but the memories' clock pins, and the port registers'
+# distance from the mean arrival
 set pin_bounds {slow 0.230 typ 0.150 fast 0.150}
 set port_skew_limit 0.5
 
@@ -246,7 +247,7 @@ foreach mode $mode_list {
       }
       set limit $liberty
       if {$sdc_limit($mode) ne ""} { set limit [expr {min($limit, $sdc_limit($mode))}] }
-      if {$kind eq "register"} { set limit [expr {min($limit, $bound)}] }
+      if {$kind in {register tree driver}} { set limit [expr {min($limit, $bound)}] }
       dict lappend table $clock [list $kind $pin $slew $limit [expr {($early + $late) / 2}] $at_port]
       if {$slew > $limit} {
         lappend overs [list $mode $corner $clock $kind $pin [format %.1f [expr {$slew * 1000}]] [format %.0f [expr {$limit * 1000}]]]
@@ -324,7 +325,7 @@ puts "mem lead: mean register latency less the memory clock latency"
 foreach mode $mode_list {
   puts "$mode.sdc clock-path max_transition: [expr {$sdc_limit($mode) eq "" ? "none" : "$sdc_limit($mode) ns"}]"
 }
-puts "limits: Liberty's max_transition and the SDC's clock-path limit at every pin, and at register clock pins the bound of the corner"
+puts "limits: Liberty's max_transition and the SDC's clock-path limit at every pin, and at register, buffer and gate pins of the trees the bound of the corner"
 puts "parasitics: ${prefix}_{[join $corner_list ,]}.spef; run time [expr {[clock seconds] - $start}] s"
 if {$failures} { fail "$failures clock rows miss a slew or skew limit or have no register" }
 puts "PASS clock_report"
