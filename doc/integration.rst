@@ -137,14 +137,15 @@ output port. Neither stream has backpressure. The Liberty view carries the
 block's clock insertion delay in its port arcs.
 
 The Liberty views also give each input's load. APB, scan and test inputs
-present under 8 fF, and the clock pins 0.10 to 0.15 pF. The sample inputs sit
-beside the west end of lane 0's coefficient strip, which blocks Metal1 to
-Metal4 from the core edge on, so many of their nets run round the strip's
-east end to reach their input buffers. At the slow corner 22 of the 50 sample
-inputs present 0.1 to 0.45 pF (``fe_i0[11]``, 0.448 pF), against a median of
-44 fF (base revision, runs r15 and r16). Sign-off drives every input from an
-``sg13g2_buf_4`` and meets the 4.0 ns input budget with these loads, so the
-chip's drivers of the sample inputs must be at least that strong.
+present under 8 fF. Each west input drives one ``sg13g2_buf_4`` fixed beside
+its pin and each clock pin one ``sg13g2_buf_16``, so that every west and
+clock input stays within the specification's 50 fF (section Port loads). On
+the slow-corner extraction of the base revision's final layout (run r23,
+pins included) the sample inputs present 14.9 fF in the median and 25.5 fF at
+most (``fe_q1[9]``), ``rst_fe_n`` 8.3 fF, and ``clk_core``, ``clk_fe`` and
+``clk_apb`` 19.2, 33.0 and 20.6 fF. Sign-off drives every input from an
+``sg13g2_buf_4``. Release 1.0 (runs r15 and r16) had its sample pins beside
+lane 0's coefficient strip, where they presented up to 0.45 pF.
 
 Floorplan
 ---------
@@ -427,11 +428,11 @@ channel and the north end of the spine, and use the plain tree.
      - status
    * - memory clock pins
      - about 0.7 ns ahead of the median register clock at the slow corner
-     - 0.68 to 0.87 ns ahead of the mean register arrival of ``clk_core``
-       (clock report, run r15)
+     - 0.60 to 0.89 ns ahead of the mean register arrival of ``clk_core``
+       (clock report, run r23)
    * - leaves
      - at most 8 sinks, the kit's fanout limit
-     - met: no fanout over 8 at sign-off (run r15)
+     - met: no fanout over 8 at sign-off (run r23)
    * - spare sinks
      - at most 6 of 8 sinks used on the leaves that feed the slicer,
        first-tap, adaptation-enable and APB status registers
@@ -442,18 +443,21 @@ channel and the north end of the spine, and use the plain tree.
      - in the RTL through ``eq_clock_gate``
    * - insertion delay and skew by clock
      - registers at ports within 0.5 ns of their mean arrival
-     - 0.197 ns at most (``clk_fe``, slow; clock report, run r15)
+     - 0.175 ns at most (``clk_fe``, slow; clock report, run r23)
    * - clock slew at every tree pin
-     - within Liberty's limits at every corner, and at the register clock
-       pins 230, 150 and 150 ps at the slow, typical and fast corners
-     - met; register clock pins at most 134.3, 84.2 and 57.4 ps (clock
-       report, run r15)
+     - within Liberty's limits at every corner, and at the register, buffer
+       and gate pins 230, 150 and 150 ps at the slow, typical and fast
+       corners
+     - met; register clock pins at most 115.7, 73.8 and 48.4 ps, buffer and
+       gate pins 172.7, 121.2 and 94.8 ps (clock report, run r23)
 
 The clock report of the base revision's final layout, ``func`` mode (the
-``shift`` rows are equal), on the extracted wires of each corner (run r15).
+``shift`` rows are equal), on the extracted wires of each corner (run r23).
 Insertion is the mean register arrival and skew the spread of all register
 arrivals; the chip balances its tree against the insertion at the corner that
-it times.
+it times. Every buffer and gate pin of the trees stays within the register
+pins' bound (172.7, 121.2 and 94.8 ps at most at the slow, typical and fast
+corners), and the memory clock pins reach 211.8 ps at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -467,57 +471,57 @@ it times.
    * - slow
      - ``clk_core``
      - 7,033
-     - 3.052 ns
-     - 0.682 ns
+     - 2.580 ns
+     - 0.607 ns
+     - 0.164 ns
+   * - slow
+     - ``clk_fe``
+     - 207
+     - 2.029 ns
+     - 0.332 ns
      - 0.175 ns
    * - slow
-     - ``clk_fe``
-     - 207
-     - 1.930 ns
-     - 0.376 ns
-     - 0.197 ns
-   * - slow
      - ``clk_apb``
      - 318
-     - 1.060 ns
-     - 0.216 ns
-     - 0.060 ns
+     - 1.098 ns
+     - 0.220 ns
+     - 0.058 ns
    * - typical
      - ``clk_core``
      - 7,033
-     - 1.920 ns
-     - 0.450 ns
-     - 0.114 ns
+     - 1.639 ns
+     - 0.375 ns
+     - 0.107 ns
    * - typical
      - ``clk_fe``
      - 207
-     - 1.210 ns
-     - 0.248 ns
-     - 0.134 ns
-   * - typical
-     - ``clk_apb``
-     - 318
-     - 0.665 ns
-     - 0.137 ns
-     - 0.040 ns
-   * - fast
-     - ``clk_core``
-     - 7,033
      - 1.289 ns
-     - 0.320 ns
-     - 0.088 ns
+     - 0.217 ns
+     - 0.109 ns
+   * - typical
+     - ``clk_apb``
+     - 318
+     - 0.698 ns
+     - 0.138 ns
+     - 0.042 ns
+   * - fast
+     - ``clk_core``
+     - 7,033
+     - 1.120 ns
+     - 0.253 ns
+     - 0.068 ns
    * - fast
      - ``clk_fe``
      - 207
-     - 0.812 ns
-     - 0.176 ns
-     - 0.101 ns
+     - 0.880 ns
+     - 0.158 ns
+     - 0.079 ns
    * - fast
      - ``clk_apb``
      - 318
-     - 0.440 ns
-     - 0.091 ns
-     - 0.028 ns
+     - 0.477 ns
+     - 0.089 ns
+     - 0.030 ns
 
 The targets are derived in the Damson-EQ specification, section Clock tree
 targets. ``make check-clocks`` measures them on the extracted layout, one

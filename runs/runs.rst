@@ -24,6 +24,10 @@ Runs
    r17  369293a  sample pins moved     -0.030    -0.03     +0.024   0          1      1.087 mm2
    r18  9457cab  ECO revisions, ID     +0.012    0         +0.016   0          0      1.093 mm2
    r19  85b9d9a  make signoff, checks  +0.025    0         +0.021   0          0      1.091 mm2
+   r20  99b5bcb  tree stage, repeats   -0.204    -0.90     +0.071   n/a        n/a    n/a
+   r21  77884d8  repair round 1        -0.992    -13.6     -0.127   0          n/a    n/a
+   r22  8d8fc88  make signoff, stopped +0.103    0         +0.011   0          n/a    n/a
+   r23  2a469ff  make signoff, pins    +0.073    0         +0.024   0          0      1.076 mm2
    e2-1 dde1df9  ECO 2 synthesis       n/a       n/a       n/a      n/a        n/a    n/a
    e1-1 f51d4d0  ECO 1 synthesis       n/a       n/a       n/a      n/a        n/a    1.206 mm2
    e0-1 9044fb2  ECO trial, flow       -1.161    -51.7     +0.002   n/a        0      n/a
@@ -51,4 +55,9 @@ row e6-1 the ECO revision on that ECO 2 layout. Row r17 is the base revision of 
 the ECO revision (``eco``) of the ECO stages and sign-off runs of both ECO
 revisions with the ID register's revision field, on r16's base layout; its
 record gives ``eco2`` too. Row r19 is the base revision of a clean-checkout
-``make signoff`` whose layout did not repeat r16's.
+``make signoff`` whose layout did not repeat r16's. Row r20 is the tree stage
+run again on r19's placement (flow estimates after the tree, no layout). Rows
+r21 and r22 are the flow's own figures of two stopped runs of the moved pins
+and clock roots: r21 after its first repair round, r22 after its last, before
+sign-off found the fixed input buffers against their rows. Row r23 is the base
+revision of the first clean-checkout ``make signoff`` of the repeatable flow.

@@ -1,0 +1,141 @@
+Whole make signoff of the repeatable flow
+=========================================
+
+``make signoff`` ran in a fresh clone of commit 2a469ff with an empty build
+folder, from 02:57:01 UTC, on eight cores (AMD EPYC, family 25 model 1, 15
+cores under KVM). A second build of the same commit ran stage by stage in the
+working checkout, at another path and with another environment, on the other
+seven cores, with the same pinned thread counts.
+
+Stages of the base revision (eight threads, the tree four)::
+
+   synth: 33 s        floorplan: 4 s     pdn: 4 s          place: 131 s
+   cts: 181 s         route: 1274 s      repair: 1047 s    repair2: 536 s
+   repair3: 311 s     repair4: 293 s     finish: 116 s
+
+The build repeats
+-----------------
+
+Every base stage wrote the same files in both builds:
+
+.. table::
+
+   ====================================== =========================================================
+   files                                  compared
+   ====================================== =========================================================
+   ``synth.v``, ``floorplan.odb``,        SHA-256, equal
+   ``pdn.odb``, ``place.odb``,
+   ``cts_tree.odb``, ``cts.odb``,
+   ``routed.odb``, ``repaired.odb`` to
+   ``repaired4.odb``, ``final.odb``,
+   ``final.def``, ``final.v``
+   ``routed.spef``, ``repaired.spef`` to  equal but for the ``*DATE`` line
+   ``repaired4.spef``, ``final.spef``,
+   ``final_slow.spef``, ``final_typ.spef``,
+   ``final_fast.spef``
+   ``final.gds``                          equal record for record (8,161,232 records) but for the
+                                          dates in the library header and the 237 structure headers;
+                                          KLayout's layout comparison finds no difference
+   ====================================== =========================================================
+
+Runs r21 and r22 had shown the same for commits 77884d8 (through routing
+and the first repair round) and 8d8fc88 (every base stage). The ECO stages
+ran only in the clean build, so their repeatability was not compared in
+this run.
+
+Base revision
+-------------
+
+Sign-off passed every check but the record, which compares with runs/signoff.csv
+and so fails on any new layout until its row is recorded::
+
+   FAIL  record       15 of 16 items passed, 0 s
+   figures: bench_channel_msym_per_s=7.001 synth_cells=96536 die_area_um2=4.8746e+06 core_area_um2=4.7708e+06
+     cell_area_um2=1.0761e+06 wire_length_um=4.3525e+06 power_mw=158.96 period_ns=7.142 setup_slack_ns=0.073184
+     hold_slack_ns=0.024374 timed_endpoints=46650 exceptions=36 excepted_endpoints=16444 max_delays_ns=40.142
+   SIGNOFF FAIL damson_eq-base (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The record row was then written by ``signoff run --record`` on the second
+build's layout, whose files equal the clean build's above; that run passed
+the 29 other checks again (``SIGNOFF PASS damson_eq-base: 29 passed``). The
+excepted endpoints are 16,444, as run r20 derived for the new reset
+exceptions. The scan flush (chains of 1,173 x 5, 1,168, 207 and 318
+flip-flops) and the four-state reset check passed.
+
+Worst setup path, ``func`` at the slow corner (sign-off)::
+
+   Startpoint: u_lane[2].u_unit.second_y$_DFF_PN0_
+   Endpoint: u_lane[2].u_unit.acc_y_q[27]$_DFFE_PN0P_
+   u_lane[2].u_unit.u_gate_second.u_cell/GCLK (sg13g2_slgcp_1)   13.3 fF  slew 0.101  1.710
+   gate_drive_87/X (sg13g2_buf_8)                                80.1 fF  slew 0.083  1.892
+   u_lane[2].u_unit.second_y$_DFF_PN0_/CLK                                            2.880
+   u_lane[2].u_unit.acc_y_q[27]$_DFFE_PN0P_/D                                         9.090
+   0.0732   slack (MET)
+
+.. table::
+
+   ======================================= =============== ===============
+   figure (base, sign-off)                 r16             r23
+   ======================================= =============== ===============
+   setup, slow, ``func``                   +0.0123 ns      +0.0732 ns
+   hold, worst corner and mode             +0.0163 ns      +0.0244 ns
+   cell area                               1.0907 mm²      1.0761 mm²
+   wire length                             4,392,780 um    4,352,510 um
+   power, workload at typical              161.33 mW       158.96 mW
+   excepted endpoints                      16,458          16,444
+   ======================================= =============== ===============
+
+So dropping ``optimize_mirroring`` cost nothing measurable: the new layout
+has 0.9% less wire than r16's, with different pins and clock roots, so the
+1.6% that the mirroring saved in r16 is not separated out here.
+
+Sample inputs and clock roots
+-----------------------------
+
+Loads on the flow's slow-corner extraction of the final layout (pins
+included), against r16:
+
+.. table::
+
+   ============================ ============== ==============
+   figure                       r16            r23
+   ============================ ============== ==============
+   sample inputs, largest       448 fF         25.5 fF
+   sample inputs, median        44 fF          14.9 fF
+   ``rst_fe_n``                 n/a            8.3 fF
+   ``clk_core``                 0.10 to 0.15   19.2 fF
+   ``clk_fe``                   pF             33.0 fF
+   ``clk_apb``                                 20.6 fF
+   ============================ ============== ==============
+
+The clock report of the final layout (``func``, slow corner; ``shift`` is
+equal), before and after the root and gate buffers:
+
+.. table::
+
+   =========== ============ ============ ============ ============ ============ ============
+   clock       insertion    insertion    skew         skew         worst tree   worst tree
+               r16          r23          r16          r23          pin r16      pin r23
+   =========== ============ ============ ============ ============ ============ ============
+   clk_core    3.052 ns     2.580 ns     0.682 ns     0.607 ns     692.3 ps     172.7 ps
+   clk_fe      1.931 ns     2.029 ns     0.393 ns     0.332 ns     299.3 ps     123.6 ps
+   clk_apb     1.060 ns     1.098 ns     0.216 ns     0.220 ns     240.4 ps     116.3 ps
+   =========== ============ ============ ============ ============ ============ ============
+
+r16's worst tree pin was ``channel_trunk_4/A``, the input of a trunk buffer
+309 um from the clock gate ``u_lane[3].u_unit.u_gate_capture_coef`` that drove
+it from its own ``sg13g2_slgcp_1`` output. In r23 it is
+``clkbuf_4_10__f_gate_drive_net_6/A`` at 172.7 ps, and every buffer and gate
+pin of the trees lies within the register pins' 230 ps at the slow corner
+(clock report with the tightened bound, run on the working build's final
+layout, which equals the clean build's). The worst memory clock pin is
+``u_eb1.u_ram.u_mem/B_CLK`` at 211.8 ps. The register clock pins reach at most
+115.7 ps (slow) and 73.8 ps (typical).
+
+What was not finished
+---------------------
+
+The ECO stages and the sign-off runs of ``eco2`` and ``eco`` were still
+running when this record was written. The ``eco2`` stage had finished
+(2,151 s: 128 cells added, 41 removed, 0 moved). Their results, their record
+rows and the second clean-checkout ``make signoff`` are the next work.

@@ -12,21 +12,27 @@ The block holds fourteen two-port 256 x 32 memories.
 
 ![routed layout](runs/layout.png)
 
-**Release 1.0** is the commit tagged `release-1.0`, the one that adds this
-statement. Its figures come from run r15: one `make signoff` from a clean
-checkout with an empty build folder, whose stage inputs are those of commit
-87f9a8b, rebuilt both revisions to GDS and signed them off in 11,263 s
-(3 h 8 min), and `signoff run --release` then judged each revision on that
-build at commit 03cd567, which adds only run records and the ECO revision's
-record row (the two ECO runs with edits of the integration notes not yet
-committed). The base revision is signed off: **SIGNOFF PASS**, in the
-`make signoff` run (29 passed) and with `--release` (30 passed, the locked
-limits and the record compared). ECO 2 alone (revision `eco2`) is signed off:
-**SIGNOFF PASS** in both runs. The ECO revision (`eco`, ECO 2 and ECO 1) passed
-every check of the `make signoff` run but the record, since its record row
-was committed after the clone's commit, and is signed off with `--release`:
-**SIGNOFF PASS** (31 passed, its record compared). The `eco2` and `eco`
-release runs passed 31 checks each.
+## Releases
+
+Git tags do not travel with the main branch, so releases are named by commit.
+
+| release | commit | runs | state |
+|---|---|---|---|
+| 1.0 | f5883cb | r15 (`make signoff`), `signoff run --release` at 03cd567 | signed off, figures below |
+| 1.1 | not yet made | r23 (first clean `make signoff` of the repeatable flow) | open: see "Towards release 1.1" |
+
+**Release 1.0** is commit f5883cb. Its figures come from run r15: one
+`make signoff` from a clean checkout with an empty build folder, whose stage
+inputs are those of commit 87f9a8b, rebuilt both revisions to GDS and signed
+them off in 11,263 s (3 h 8 min), and `signoff run --release` then judged each
+revision on that build at commit 03cd567, which adds only run records and the
+ECO revision's record row. The base revision is signed off: **SIGNOFF PASS**,
+in the `make signoff` run (29 passed) and with `--release` (30 passed, the
+locked limits and the record compared). ECO 2 alone (revision `eco2`) is
+signed off: **SIGNOFF PASS** in both runs. The ECO revision (`eco`, ECO 2 and
+ECO 1) passed every check of the `make signoff` run but the record, since its
+record row was committed after the clone's commit, and is signed off with
+`--release`: **SIGNOFF PASS** (31 passed, its record compared).
 
 | target | specification | base | eco2 | eco | run |
 |---|---|---|---|---|---|
@@ -87,6 +93,54 @@ and 31 checks, lock and record compared):
 Each ECO now carries the whole fan-in cone of the changed read-data bits,
 so the cells added rose from 94 and 72 (r15) to 121 and 118.
 
+## Towards release 1.1
+
+Release 1.1 will be the first release of a build that repeats itself: two
+clean-checkout `make signoff` runs of one commit must give the same layouts
+and SIGNOFF PASS on all three revisions. What changed since release 1.0:
+
+* **Flow, repeatable.** The tree stage's closing `optimize_mirroring` gave
+  different layouts from equal inputs, following the size of the process's
+  environment (run r20), so it is left out of the placement and tree stages.
+  The reset exceptions end on register clear pins, so antenna diodes on a
+  reset net no longer change what they cover (16,458 endpoints in r16, 16,450
+  in r19, 16,444 now on any layout of the base netlist). The repair rounds
+  give weak drivers on failing paths a buffer beside them.
+* **Sample pins.** The 52 west pins stand in the band between the keep-out
+  and the elastic buffer strip, in the interface's order, and each west input
+  drives one `sg13g2_buf_4` fixed beside its pin. The specification bounds a
+  west or clock input's load at 50 fF (section Port loads), and the hand-off
+  view check fails a slow view that breaks it.
+* **Clock roots.** Each clock pin drives one `sg13g2_buf_16` root beside it,
+  each clock gate one buffer beside its output, and far sinks get a relay.
+  The clock report now holds every buffer and gate pin of the trees to the
+  register pins' slew bound.
+* **ID field** (after release 1.0, above): the ECO patches set the revision
+  in the ID register.
+
+Run r23, a clean-checkout `make signoff` of commit 2a469ff, and a second
+build of the same commit in another folder wrote the same databases, DEF,
+netlist and SPEF at every base stage (the SPEF but for its date line, the GDS
+but for the dates in its headers). Its base revision passed every sign-off
+check but the record (29 passed), whose row did not exist yet; the row was
+then written with `signoff run --record` from the same layout, which passed
+the 29 checks again. The ECO revisions of r23 had not finished when these
+figures were committed.
+
+| target | specification | base, r23 | r16 | run |
+|---|---|---|---|---|
+| sign-off, `make signoff` from a clean checkout | SIGNOFF PASS | FAIL on record only, 29 passed; PASS with the row recorded | PASS | r23 |
+| core clock setup, slow corner, `func` | slack >= 0 | +0.0732 ns | +0.0123 ns | r23 |
+| hold, every corner, both modes | slack >= 0 | +0.0244 ns | +0.0163 ns | r23 |
+| sample input load, slow corner | at most 50 fF | 25.5 fF largest, 14.9 fF median (flow extraction) | 448 fF | r23 |
+| clock input load, slow corner | at most 50 fF | 19.2, 33.0, 20.6 fF (`clk_core`, `clk_fe`, `clk_apb`) | 0.10 to 0.15 pF | r23 |
+| clock slew at buffer and gate pins, slow | 230 ps | 172.7 ps | 692.3 ps | r23 |
+| clock slew at register pins, slow and typical | 230 and 150 ps | 115.7 and 73.8 ps | 134.3 and 84.2 ps | r23 |
+| `clk_core` insertion and skew, slow | reported | 2.580 ns, 0.607 ns | 3.052 ns, 0.682 ns | r23 |
+| cell area | none | 1.0761 mm2 | 1.0907 mm2 | r23 |
+| power, workload at typical | none | 158.96 mW | 161.33 mW | r23 |
+| cells added and moved by ECO 2 | 150 and 300 | 128 and 0 (stage only, not signed off) | 121 and 0 (r18) | r23 |
+
 ## Status
 
 Closed: specification, interface and integration notes, the reference model,
@@ -125,26 +179,25 @@ Open, and known weaknesses:
   r15's layouts, and r16's are those of the later scripts. At commit
   2f67e84, with the regs run's step check, `signoff run --release` passed all
   three revisions again on r16's layouts (30, 31 and 31 checks);
-* the sample inputs of every revision present up to 0.45 pF (22 of 50 over
-  0.1 pF, integration notes, Port timing), since the pins stand beside a
-  memory strip and their nets run round its east end. Run r17 moved the pins
-  into the channel above the keep-out, which cut the largest sample net load
-  to 0.20 pF, but its base revision failed sign-off (setup -0.030 ns on the
-  tap window's read path, one net extracted open, one Metal2 spacing fault),
-  so it was stopped and not merged (runs/r17);
-* a clean-checkout `make signoff` does not repeat its layout exactly. Run
-  r19 (commit 85b9d9a) wrote the same files as r16 up to placement, but the
-  tree stage's closing mirroring step mirrored one instance fewer, and the
-  layouts differ from there. Its base revision passed every check of
-  sign-off but the record (29 passed: setup +0.0248 ns, hold +0.0212 ns),
-  which compares the count of endpoints under exceptions exactly (16,450
-  against r16's 16,458), so `make signoff` gave SIGNOFF FAIL on record
-  alone. Its ECO revisions likewise passed 30 checks each and failed only
-  the record, by the same 8 endpoints (cells added 122 and 118, moved 0);
-  the 13 other parts of the run passed, the floorplan check of every final
-  layout included, in 11,417 s.
-  runs/signoff.csv keeps the r16 and r18 figures that the release runs
-  compare (runs/r19);
+* the sample inputs presented up to 0.45 pF and the clock pins 0.10 to
+  0.15 pF in release 1.0, and r17's first pin move failed sign-off. Since
+  commit 2a469ff they present at most 25.5 fF and 33.0 fF (run r23); release
+  1.0 keeps its pins;
+* a clean-checkout `make signoff` of release 1.0's scripts does not repeat
+  its layout exactly: the tree stage's mirroring step follows the process's
+  memory layout (run r20), which is why runs r16 and r19 differ (their base
+  revisions failed only the record, by 8 excepted endpoints, runs/r19). The
+  step is left out since commit dae2615, and every base stage of r23
+  repeated;
+* the ECO revisions on r23's base layout: the `eco2` stage added 128 cells
+  and moved none, but neither ECO revision's sign-off had finished when this
+  was committed, and their record rows are still r18's. The second
+  clean-checkout `make signoff`, which must repeat r23's layouts and pass all
+  three revisions with lock and record compared, has not been run, so
+  release 1.1 is not made;
+* the ECO stages' repeatability was not compared: r23's second build ran the
+  base stages only. The GDS of two builds differs in the dates of its
+  headers, so it is compared record by record;
 * finding R3-2 of the design review (a flush inside a decision edge's setup
   window), not fixed, since the RTL is frozen;
 * mutant survivors 8, 24, 96 and 107 stay listed in the test plan. Mutant
@@ -201,7 +254,7 @@ copied).
 | `make signoff-eco2`, `signoff-eco` | `signoff run signoff/damson_eq.toml -D variant=eco2 -D design=build/eco2/design.json`, and the same for eco |
 | `make check-scan`, `check-x`, `check-clocks`, `check_floorplan` | scan flush through every chain, four-state reset check, clock report, floorplan and scan targets |
 
-`build/` is a link to a folder under /var/cache and is not committed. A whole
+`build/` is a link to a cache folder outside the checkout and is not committed. A whole
 `make signoff` of both revisions from an empty build folder took 11,263 s
 in run r15 and 9,949 s in run r16 (timed end to end, eight flow threads,
 sign-off on eight and then twice seven cores).
