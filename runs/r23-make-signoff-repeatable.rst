@@ -132,6 +132,23 @@ layout, which equals the clean build's). The worst memory clock pin is
 ``u_eb1.u_ram.u_mem/B_CLK`` at 211.8 ps. The register clock pins reach at most
 115.7 ps (slow) and 73.8 ps (typical).
 
+The hand-off views and their checks passed (``PASS views: 172 arcs ...
+west and clock inputs at most 33.0 fF (clk_fe)``, and the abstract), and so
+did the clock report. The floorplan check of the final layout failed::
+
+   FAIL keep-out       300 x 300 um at the south-west corner: fe_q1_3_buffered43 wire, u_eb0.wr_gray\[3\] wire
+
+Neither wire enters the keep-out. The check widens each wire segment's
+centre line by 1 um, and both run along its edge: ``fe_q1_3_buffered43`` on
+Metal3 at y = 300.72 um from x = 72 to 1,070 um (the net from a west input
+buffer to the second elastic buffer), and ``u_eb0.wr_gray[3]`` on Metal4 at
+x = 300.48 um from y = 299.04 to 309.12 um with Metal3 east from there, so
+their metal edges lie 0.62 and 0.38 um outside the keep-out. The router
+keeps only its spacing rule from the keep-out's obstructions. With the west
+pins now beside the keep-out, the check and the layout disagree about the
+margin; either the obstructions must stand 1 um wider than the keep-out or
+the check must measure the metal's edge. Neither was done in this run.
+
 What was not finished
 ---------------------
 

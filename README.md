@@ -124,7 +124,9 @@ netlist and SPEF at every base stage (the SPEF but for its date line, the GDS
 but for the dates in its headers). Its base revision passed every sign-off
 check but the record (29 passed), whose row did not exist yet; the row was
 then written with `signoff run --record` from the same layout, which passed
-the 29 checks again. The ECO revisions of r23 had not finished when these
+the 29 checks again. The hand-off views, the scan flush and the clock report
+passed; the project's floorplan check failed on the final layout, by its own
+1 um margin round the keep-out (see Status). The ECO revisions of r23 had not finished when these
 figures were committed.
 
 | target | specification | base, r23 | r16 | run |
@@ -157,7 +159,7 @@ report on the extracted wires of each corner, floorplan and abstract check,
 placement gate), which pass on the r15 layouts. The hand-off's abstract and
 timing view checks in their present form (commit 543e3bd) passed on the r15
 and r16 layouts of all three revisions and on r18's ECO layouts.
-signoff/pending is empty.
+signoff/pending lists one own check: the floorplan check's keep-out item on r23's final layout (see below).
 
 Open, and known weaknesses:
 
@@ -195,6 +197,11 @@ Open, and known weaknesses:
   clean-checkout `make signoff`, which must repeat r23's layouts and pass all
   three revisions with lock and record compared, has not been run, so
   release 1.1 is not made;
+* the floorplan check of r23's final layout fails its keep-out item: two
+  wires run along the keep-out's edge, their metal 0.62 and 0.38 um outside
+  it, within the check's 1 um widening of each wire (runs/r23). The next run
+  must either stand the obstructions 1 um wider than the keep-out or measure
+  the metal's edge;
 * the ECO stages' repeatability was not compared: r23's second build ran the
   base stages only. The GDS of two builds differs in the dates of its
   headers, so it is compared record by record;
@@ -246,7 +253,7 @@ copied).
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after installing what is missing |
-| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (383 s for `bash .ci/run` in a fresh clone of commit ad0e9ba with an empty HOME) |
+| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (432 s for `bash .ci/run` in a fresh clone of commit 38dee66 with an empty HOME) |
 | `make place`, `cts`, `route`, `repair` to `repair4`, `finish` | the flow into build/flow (or `FLOW=...`), one checkpoint a stage, each redone when its inputs' content changes |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and a standalone SDC per mode into build/handoff/base; `VARIANT=eco` or `eco2` takes an ECO's final layout from build/eco or build/eco2 |
 | `make signoff` | both revisions: every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks on the base, the ECO stages meanwhile, then each ECO revision's whole `signoff` run, scan flush, hand-off views and floorplan check of its final layout |
