@@ -17,14 +17,19 @@ A missing input fails each of them too.
    * - scripts/check_floorplan.tcl
      - ``dec_valid`` pin moved to the west edge
      - ``FAIL pins ... dec_valid west``
-   * - scripts/check_floorplan.tcl on a routed database
-     - a copy of r16's base ``final.odb`` with a new net whose Metal3 wire
-       runs from (200, 250) to (400, 250) um; a second copy whose new wire
-       runs round the keep-out from (100, 350) over (350, 350) to
-       (350, 100) um, whose bounding box covers the keep-out but whose
-       wire does not enter it
-     - ``FAIL keep-out ... planted_keepout_net wire``; the second passes
-       (``keep-out ... clear``), as it should
+   * - scripts/check_floorplan.tcl on a routed database (wires read
+       shape by shape as drawn, since run r24's commit)
+     - three copies of run r23's base ``final.odb``, each with one new
+       Metal3 net: a wire from (200, 250) to (400, 250) um; a wire centred
+       on y = 300.05 um from x = 250 to 400 um, whose 0.2 um metal reaches
+       0.05 um into the keep-out; a wire round the keep-out from
+       (100, 350) over (350, 350) to (350, 100) um, whose bounding box
+       covers the keep-out but whose metal does not enter it
+     - ``FAIL keep-out ... planted_keepout_net wire`` and
+       ``FAIL keep-out ... probe_edge wire``; the third passes
+       (``keep-out ... clear``), as it should. The unchanged r23 layout
+       passes (its two wires along the edge have their metal 0.62 and
+       0.38 um outside)
    * - extraction check (``check_annotation`` in flow/corners.tcl, run by
        every stage that reads an extraction)
      - run r17's ``final.odb`` with a copy of its ``final.spef``, in which

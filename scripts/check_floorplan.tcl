@@ -52,32 +52,20 @@ proc overlaps_keepout {box} {
   return [expr {[$box xMin] < $keepout && [$box yMin] < $keepout && [$box xMax] > 0 && [$box yMax] > 0}]
 }
 
-# a routed wire, read segment by segment from its encoding (the wire's bounding box is
-# not readable from Tcl, and a net that runs round the corner would overlap by its box alone):
-# each segment between two points of a path, and each lone point, widened by 1 um
+# a routed wire, read shape by shape as drawn: each segment with its width and end
+# extensions and each via with its enclosures (a net that runs round the corner would
+# overlap by its bounding box alone); a shape that reaches into the keep-out by any
+# amount is an intruder, and one that only abuts its edge is not
 proc wire_in_keepout {wire} {
-  global keepout dbu
   if {$wire eq "NULL"} { return 0 }
-  set margin $dbu
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous {}
-  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
-      set previous {}
-      continue
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      if {[overlaps_keepout [$path_shape cget -shape]]} { return 1 }
     }
-    if {$op != $::odb::dbWireDecoder_POINT && $op != $::odb::dbWireDecoder_POINT_EXT} continue
-    set point [lrange [$decoder getPoint] 0 1]
-    if {$previous eq {}} { set previous $point }
-    lassign $previous x1 y1
-    lassign $point x2 y2
-    set xmin [expr {min($x1, $x2) - $margin}]
-    set ymin [expr {min($y1, $y2) - $margin}]
-    set xmax [expr {max($x1, $x2) + $margin}]
-    set ymax [expr {max($y1, $y2) + $margin}]
-    if {$xmin < $keepout && $ymin < $keepout && $xmax > 0 && $ymax > 0} { return 1 }
-    set previous $point
   }
   return 0
 }
