@@ -149,10 +149,45 @@ pins now beside the keep-out, the check and the layout disagree about the
 margin; either the obstructions must stand 1 um wider than the keep-out or
 the check must measure the metal's edge. Neither was done in this run.
 
-What was not finished
----------------------
+The keep-out item was then changed to read each wire shape by shape as
+drawn (commit 17b39af): on this layout it passes, and it fails on copies with
+a wire through the keep-out and with a wire whose metal reaches 0.05 um into
+it (runs/own-checks.rst).
 
-The ECO stages and the sign-off runs of ``eco2`` and ``eco`` were still
-running when this record was written. The ``eco2`` stage had finished
-(2,151 s: 128 cells added, 41 removed, 0 moved). Their results, their record
-rows and the second clean-checkout ``make signoff`` are the next work.
+ECO revisions
+-------------
+
+The session that ran this ``make signoff`` stopped while the ``eco`` stage
+was running, and the stop ended it and both ECO sign-off runs. The ``eco2``
+stage had finished (2,151 s: 128 cells added, 41 removed, 0 moved by its own
+count). The ECO part was then resumed in the same clone and build folder:
+``make eco ECO_THREADS=4`` found every base stage and ``eco2`` up to date by
+their inputs' content and ran only the ``eco`` stage (2,218 s: 121 cells
+added, 12 removed, 3 resized, 2 moved by its own count). Each revision's
+record row was written by ``signoff run --record`` on this build's layouts,
+the base row again as well; the base row equals the one written from the
+second build::
+
+   SIGNOFF PASS damson_eq-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS damson_eq-eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS damson_eq-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. table::
+
+   ====================================== ============ ============ ============
+   figure (sign-off)                      base         eco2         eco
+   ====================================== ============ ============ ============
+   setup slack, slow ``func``             +0.0732 ns   +0.0732 ns   +0.0378 ns
+   hold slack, worst corner and mode      +0.0244 ns   +0.0246 ns   +0.0278 ns
+   cells added, removed, resized, moved   n/a          120, 41,     119, 12,
+                                                       0, 0         3, 2
+   excepted endpoints                     16,444       16,460       16,476
+   power, workload at typical             158.96 mW    158.98 mW    159.00 mW
+   coverage, lines and branches           98.94%,      98.94%,      98.95%,
+                                          97.62%       97.66%       97.69%
+   ====================================== ============ ============ ============
+
+The ``eco`` revision's setup slack is the ECO's own: the stage's repair held
+its region at +0.038 ns. The floorplan check passed on both ECO layouts. The
+second clean-checkout ``make signoff``, of the commit that holds these rows,
+is run r24.

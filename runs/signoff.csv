@@ -14,30 +14,30 @@ damson_eq-base,synth_cells,96536
 damson_eq-base,timed_endpoints,46650
 damson_eq-base,wire_length_um,4.35251e+06
 damson_eq-eco,bench_channel_msym_per_s,7.001
-damson_eq-eco,cell_area_um2,1.09249e+06
+damson_eq-eco,cell_area_um2,1.07832e+06
 damson_eq-eco,core_area_um2,4.7708e+06
 damson_eq-eco,die_area_um2,4.87457e+06
-damson_eq-eco,excepted_endpoints,16490
+damson_eq-eco,excepted_endpoints,16476
 damson_eq-eco,exceptions,36
-damson_eq-eco,hold_slack_ns,0.01627
+damson_eq-eco,hold_slack_ns,0.027812
 damson_eq-eco,max_delays_ns,40.142
 damson_eq-eco,period_ns,7.142
-damson_eq-eco,power_mw,161.368
-damson_eq-eco,setup_slack_ns,0.023713
-damson_eq-eco,synth_cells,96785
-damson_eq-eco,timed_endpoints,46729
-damson_eq-eco,wire_length_um,4.40846e+06
+damson_eq-eco,power_mw,158.996
+damson_eq-eco,setup_slack_ns,0.037777
+damson_eq-eco,synth_cells,97036
+damson_eq-eco,timed_endpoints,46722
+damson_eq-eco,wire_length_um,4.37679e+06
 damson_eq-eco2,bench_channel_msym_per_s,7.001
-damson_eq-eco2,cell_area_um2,1.09148e+06
+damson_eq-eco2,cell_area_um2,1.07697e+06
 damson_eq-eco2,core_area_um2,4.7708e+06
 damson_eq-eco2,die_area_um2,4.87457e+06
-damson_eq-eco2,excepted_endpoints,16474
+damson_eq-eco2,excepted_endpoints,16460
 damson_eq-eco2,exceptions,36
-damson_eq-eco2,hold_slack_ns,0.01627
+damson_eq-eco2,hold_slack_ns,0.024592
 damson_eq-eco2,max_delays_ns,40.142
 damson_eq-eco2,period_ns,7.142
-damson_eq-eco2,power_mw,161.353
-damson_eq-eco2,setup_slack_ns,0.033622
-damson_eq-eco2,synth_cells,96883
-damson_eq-eco2,timed_endpoints,46681
-damson_eq-eco2,wire_length_um,4.4011e+06
+damson_eq-eco2,power_mw,158.98
+damson_eq-eco2,setup_slack_ns,0.073183
+damson_eq-eco2,synth_cells,96895
+damson_eq-eco2,timed_endpoints,46674
+damson_eq-eco2,wire_length_um,4.36536e+06
