@@ -368,11 +368,11 @@ grid whose straps cross the pins elsewhere, or at a wider pitch, needs the
 drop recomputed.
 
 The static drop is held within 3% of the supply on each rail, at the power of
-the workload run (161.3 mW at the typical corner, run r15). Drops of the block
+the workload run (158.96 mW at the typical corner, run r24). Drops of the block
 and of the chip's grid add, so the chip's own budget from its pads to these
 pins must leave the block its share.
 
-.. list-table:: Static drop, base revision, run r15 (``make signoff``)
+.. list-table:: Static drop, base revision, run r24 (``make signoff``)
    :header-rows: 1
    :widths: 16 20 20 22 22
 
@@ -382,19 +382,20 @@ pins must leave the block its share.
      - worst point
      - feed points
    * - ``VDD``
-     - 1.85 mV (0.154%)
-     - 5.1%
-     - ``hold23954`` (14.1, 657.4 um)
+     - 1.34 mV (0.111%)
+     - 3.7%
+     - ``delaybuf_21_clk_core`` (1206.5, 1814.9 um)
      - 294
    * - ``VSS``
-     - 2.29 mV (0.191%)
-     - 6.4%
-     - ``hold24168`` (14.1, 668.9 um)
+     - 1.11 mV (0.093%)
+     - 3.1%
+     - ``delaybuf_233_clk_core`` (1207.9, 1289.4 um)
      - 296
 
-Both ECO revisions read the same worse-rail drop, 0.191% (runs e5-1 and
-e6-1). On the r08 layout, fed at every point of every TopMetal1 pin, the drop
-was 1.42 mV (0.118%) on the worse rail against 1.47 mV at the strap
+Both ECO revisions read the same worse-rail drop, 0.111% (run r24). Release
+1.0 read 2.29 mV (0.191%) on ``VSS`` at a hold buffer near the west edge
+(run r15). On the r08 layout, fed at every point of every TopMetal1 pin, the
+drop was 1.42 mV (0.118%) on the worse rail against 1.47 mV at the strap
 crossings, so the 200 um strap pitch adds little.
 
 Clock tree
@@ -703,9 +704,10 @@ Each Liberty view is written in a timing session of its own with only its
 corner loaded and its own SPEF read, because a session that holds several
 corners gives the fast view the slow delays. ``make handoff`` then requires
 every clock-to-output and clock-tree arc to be faster at the fast corner than
-at typical, and at typical than at slow. On the base views of run r16 the
-clock-to-output delays were 0.615 to 2.098 ns at the fast corner and 1.487 to
-5.127 ns at the slow one. A fast view written from one session with the slow
+at typical, and at typical than at slow. On the base views of run r24 the
+clock-to-output delays are 0.725 to 1.915 ns at the fast corner and 1.761 to
+4.717 ns at the slow one (run r16, release 1.0's pins: 0.615 to 2.098 ns and
+1.487 to 5.127 ns). A fast view written from one session with the slow
 and fast corners loaded failed this check on 160 of its 172 arcs (for
 example 1.64 ns from ``clk_apb`` to ``apb_prdata[0]``, where the slow view
 has 1.64 ns and the typical one 1.00 ns). The views are timed on the
@@ -742,7 +744,7 @@ centrelines at the layer's width, so it is an estimate. Cut areas are not
 given. The unread inputs ``apb_paddr[1:0]`` have no gate. ``make handoff``
 fails where a read input has no gate area or an output no diffusion area.
 
-.. list-table:: Antenna figures of the base abstract (run r16)
+.. list-table:: Antenna figures of the base abstract (run r24)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -751,10 +753,10 @@ fails where a read input has no gate area or an output no diffusion area.
      - range
    * - gate area
      - 111 inputs
-     - 0.109 to 2.902 um2 (``clk_apb``)
+     - 0.109 to 1.451 um2 (``clk_fe``)
    * - diffusion area
-     - 80 outputs and 8 inputs with a diode
-     - 1.414 to 8.062 um2
+     - 80 outputs; no input has a diode
+     - 1.414 um2 each
    * - wire inside the block, all layers
      - 191
-     - 2.4 to 354 um2 (``fe_i0[11]``)
+     - 2.4 to 16.8 um2 (``fe_q1[11]``)

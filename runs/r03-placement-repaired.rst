@@ -20,13 +20,13 @@ took 8 s and resized or buffered a handful of cells.
 
 .. table::
 
-   ========== ==================== ==================== ===================
-   clock      first placement      RTL fixes            RTL fixes, repair
-   ========== ==================== ==================== ===================
-   clk_core   -1.090 / -111.9 (360) -0.420 / -7.98 (40) -0.020 / -0.04 (2)
-   clk_fe     0.000                0.000                0.000
-   clk_apb    0.000                0.000                0.000
-   ========== ==================== ==================== ===================
+   ========== ====================== ====================== ====================
+   clock      first placement        RTL fixes              RTL fixes, repair
+   ========== ====================== ====================== ====================
+   clk_core   -1.090 / -111.9 (360)  -0.420 / -7.98 (40)    -0.020 / -0.04 (2)
+   clk_fe     0.000                  0.000                  0.000
+   clk_apb    0.000                  0.000                  0.000
+   ========== ====================== ====================== ====================
 
 Figures are WNS / TNS in ns (failing endpoints) at the slow corner with
 placement parasitics and ideal clocks. The logic count is 45,874 cells with

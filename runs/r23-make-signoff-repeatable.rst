@@ -18,25 +18,18 @@ The build repeats
 
 Every base stage wrote the same files in both builds:
 
-.. table::
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
 
-   ====================================== =========================================================
-   files                                  compared
-   ====================================== =========================================================
-   ``synth.v``, ``floorplan.odb``,        SHA-256, equal
-   ``pdn.odb``, ``place.odb``,
-   ``cts_tree.odb``, ``cts.odb``,
-   ``routed.odb``, ``repaired.odb`` to
-   ``repaired4.odb``, ``final.odb``,
-   ``final.def``, ``final.v``
-   ``routed.spef``, ``repaired.spef`` to  equal but for the ``*DATE`` line
-   ``repaired4.spef``, ``final.spef``,
-   ``final_slow.spef``, ``final_typ.spef``,
-   ``final_fast.spef``
-   ``final.gds``                          equal record for record (8,161,232 records) but for the
-                                          dates in the library header and the 237 structure headers;
-                                          KLayout's layout comparison finds no difference
-   ====================================== =========================================================
+   * - files
+     - compared
+   * - ``synth.v``, ``floorplan.odb``, ``pdn.odb``, ``place.odb``, ``cts_tree.odb``, ``cts.odb``, ``routed.odb``, ``repaired.odb`` to ``repaired4.odb``, ``final.odb``, ``final.def``, ``final.v``
+     - SHA-256, equal
+   * - ``routed.spef``, ``repaired.spef`` to ``repaired4.spef``, ``final.spef``, ``final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
+     - equal but for the ``*DATE`` line
+   * - ``final.gds``
+     - equal record for record (8,161,232 records) but for the dates in the library header and the 237 structure headers; KLayout's layout comparison finds no difference
 
 Runs r21 and r22 had shown the same for commits 77884d8 (through routing
 and the first repair round) and 8d8fc88 (every base stage). The ECO stages
@@ -157,8 +150,8 @@ it (runs/own-checks.rst).
 ECO revisions
 -------------
 
-The session that ran this ``make signoff`` stopped while the ``eco`` stage
-was running, and the stop ended it and both ECO sign-off runs. The ``eco2``
+A stop of the machine ended this ``make signoff`` while the ``eco`` stage
+was running, before either ECO sign-off run had started. The ``eco2``
 stage had finished (2,151 s: 128 cells added, 41 removed, 0 moved by its own
 count). The ECO part was then resumed in the same clone and build folder:
 ``make eco ECO_THREADS=4`` found every base stage and ``eco2`` up to date by

@@ -28,6 +28,7 @@ Runs
    r21  77884d8  repair round 1        -0.992    -13.6     -0.127   0          n/a    n/a
    r22  8d8fc88  make signoff, stopped +0.103    0         +0.011   0          n/a    n/a
    r23  2a469ff  make signoff, pins    +0.073    0         +0.024   0          0      1.076 mm2
+   r24  5a30ecd  make signoff, repeats +0.073    0         +0.024   0          0      1.076 mm2
    e2-1 dde1df9  ECO 2 synthesis       n/a       n/a       n/a      n/a        n/a    n/a
    e1-1 f51d4d0  ECO 1 synthesis       n/a       n/a       n/a      n/a        n/a    1.206 mm2
    e0-1 9044fb2  ECO trial, flow       -1.161    -51.7     +0.002   n/a        0      n/a
@@ -35,6 +36,8 @@ Runs
    e4-1 2a5c77d  ECO trial on r13      -0.151    -0.59     +0.021   n/a        n/a    1.091 mm2
    e5-1 81736b1  ECO 2 on r14, flow    +0.034    0         +0.016   n/a        n/a    n/a
    e6-1 87f9a8b  ECO revision, margin  +0.024    0         +0.016   0          0      1.092 mm2
+   e7-1 2a469ff  ECO 2 on r23          +0.073    0         +0.025   n/a        0      1.077 mm2
+   e8-1 2a469ff  ECO revision on r23   +0.038    0         +0.028   n/a        0      1.078 mm2
    ==== ======== ===================== ========= ========= ======== ========== ====== ============
 
 WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no
@@ -60,4 +63,9 @@ run again on r19's placement (flow estimates after the tree, no layout). Rows
 r21 and r22 are the flow's own figures of two stopped runs of the moved pins
 and clock roots: r21 after its first repair round, r22 after its last, before
 sign-off found the fixed input buffers against their rows. Row r23 is the base
-revision of the first clean-checkout ``make signoff`` of the repeatable flow.
+revision of the first clean-checkout ``make signoff`` of the repeatable flow. Rows
+e7-1 and e8-1 are r23's ECO revisions (``eco2`` and ``eco``), whose stage
+``eco`` ran when r23's ECO part was resumed after a stop; their record rows
+come from these layouts. Row r24 is the base revision of the second
+clean-checkout ``make signoff``, of commit 5a30ecd, whose layouts of all
+three revisions equal r23's (runs/r24).

@@ -19,7 +19,94 @@ Git tags do not travel with the main branch, so releases are named by commit.
 | release | commit | runs | state |
 |---|---|---|---|
 | 1.0 | f5883cb | r15 (`make signoff`), `signoff run --release` at 03cd567 | signed off, figures below |
-| 1.1 | not yet made | r23 (first clean `make signoff` of the repeatable flow) | open: see "Towards release 1.1" |
+| 1.1 | 5a30ecd | r23 and r24 (two clean `make signoff` runs, the same layouts), `signoff run --release` at 5a30ecd on r24's build | signed off, figures below |
+
+**Release 1.1** is commit 5a30ecd, the first release whose clean rebuild
+repeats its layouts. Its figures come from run r24, a clean-checkout
+`make signoff` of 5a30ecd with an empty build folder, which took 11,173 s (3 h 6 min).
+- Every stage of the base revision and both ECO stages wrote the same files
+  as run r23 (runs/r24): databases, DEF and netlists byte for byte; SPEF but
+  for its date line; GDS but for the dates in its headers.
+- Run r23 was the first clean-checkout `make signoff`, of commit 2a469ff,
+  whose flow files, constraints, RTL and patches equal 5a30ecd's (only the
+  floorplan check, the clock report, documents and run records differ). Its ECO part
+  was ended by a stop and resumed in its build folder. The record rows of all
+  three revisions in runs/signoff.csv were written from its layouts with
+  `signoff run --record`.
+- r24 gave **SIGNOFF PASS** on all three revisions, lock and record compared:
+  base 30 checks, `eco2` 31, `eco` 31. The project's own checks passed on
+  each: scan flush, hand-off views and abstract, floorplan check; on the base
+  also the four-state reset check, the clock report and the placement gate.
+- `signoff run --release` at 5a30ecd gave **SIGNOFF PASS** on all three revisions on
+  r24's build (30, 31 and 31 checks). It also
+  gave **SIGNOFF PASS** on r23's build (30, 31 and 31 checks).
+
+| target | specification | base | eco2 | eco | run |
+|---|---|---|---|---|---|
+| sign-off, `make signoff` from a clean checkout | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | r24 |
+| sign-off, `signoff run --release` | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | r24 |
+| layouts equal to the first clean run's | equal | equal, every stage | equal | equal | r23, r24 |
+| core clock setup, slow corner, `func` | 7.142 ns, slack >= 0 | +0.0732 ns | +0.0732 ns | +0.0378 ns (a reset recovery check) | r24 |
+| hold, every corner, both modes | slack >= 0 | +0.0244 ns (fast, `func`) | +0.0246 ns | +0.0278 ns | r24 |
+| scan shift, 25 MHz (`shift`) | 40 ns | +3.252 ns at slow; 8 chains flush | +2.901 ns; flush | +2.887 ns; flush | r24 |
+| port registers' skew to mean arrival | 0.5 ns | 0.175 ns | 0.177 ns | 0.179 ns | r24 |
+| `clk_core` insertion and skew, slow | reported | 2.580 ns, 0.607 ns | 2.581 ns, 0.607 ns | 2.586 ns, 0.607 ns | r24 |
+| register clock-pin slew at typical | 150 ps | 73.8 ps | 73.8 ps | 73.8 ps | r24 |
+| clock slew at tree buffer and gate pins, slow | 230 ps | 172.7 ps (clock report) | 172.7 ps (clock report, by hand) | 172.7 ps (clock report, by hand) | r24 |
+| sample input load, slow corner | at most 50 fF | 25.5 fF largest (`fe_q1[9]`), 14.9 fF median (flow extraction) | west and clock inputs at most 33.0 fF (views check) | at most 33.1 fF (views check) | r24 |
+| clock input load, slow corner | at most 50 fF | 19.2, 33.0, 20.6 fF (`clk_core`, `clk_fe`, `clk_apb`) | see above | see above | r24 |
+| slew, load and fanout limits | none over | none over at any corner | none over | none over | r24 |
+| antenna | no net over | none | none | none | r24 |
+| throughput per channel | >= 5.36 Msym/s | 7.001 Msym/s | 7.001 Msym/s | 7.001 Msym/s | r24 (bench) |
+| logic cells | planned 45,825 (requirement about 31,000; locked ceiling 62,000) | 46,366 | 46,543 | 46,608 | r24 |
+| die area | 4,870,000 to 4,880,000 um2 | 4,874,567 um2 (1939.2 x 2513.7 um) | same outline | same outline | r24 |
+| starting utilization | 46% | 46.26% (50.81% final) | 50.82% | 50.85% | r24 |
+| PLL keep-out 300 x 300 um | no cells, no routing, free in the abstract | clear | clear | clear | r24 |
+| static IR drop per rail | within 3% | 0.111% (1.34 mV, `VDD`) | 0.111% | 0.111% | r24 |
+| power, workload at typical | none | 158.96 mW | 158.98 mW | 159.00 mW | r24 |
+| DRC, LVS | clean | clean (kit deck, no waiver) | clean | clean | r24 |
+| equivalence of netlist and RTL | proven | proven | proven, to the patched RTL | proven, to the patched RTL | r24 |
+| coverage, lines and branches | 90% | 98.94%, 97.62% | 98.94%, 97.66% | 98.95%, 97.69% | r24 |
+| mutants, all and control draws | caught or listed | 28 of 30, 18 of 20; survivors listed in the test plan | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | r24 |
+| cells added by the ECO | at most 150 | n/a | 120 | 119 | r24 |
+| cells moved by the ECO | at most 300 | n/a | 0 | 2 | r24 |
+
+The `eco2` column counts against the base layout and the `eco` column against
+the `eco2` layout. The `eco` revision's worst setup path is the reset's recovery check at
+`u_comb.coefficient_b_i[6]`; why ECO 1 lowered it from the base's figure
+was not traced. Compared with
+release 1.0 (run r15), setup slack rose from +0.0418 to +0.0732 ns, power fell
+from 161.33 to 158.96 mW, and the sample inputs' largest load fell from
+0.448 pF to 25.5 fF.
+
+What changed since release 1.0:
+
+* **Flow, repeatable.** The tree stage's closing `optimize_mirroring` gave
+  different layouts from equal inputs, following the size of the process's
+  environment (run r20), so it is left out of the placement and tree stages.
+  The reset exceptions end on register clear pins, so antenna diodes on a
+  reset net no longer change what they cover (16,458 endpoints in r16, 16,450
+  in r19, 16,444 now on any layout of the base netlist). The repair rounds
+  give weak drivers on failing paths a buffer beside them.
+* **Sample pins.** The 52 west pins stand in the band between the keep-out
+  and the elastic buffer strip (y = 309.12 to 330.54 um), in the interface's
+  order, and each west input drives one `sg13g2_buf_4` fixed beside its pin.
+  The specification bounds a west or clock input's load at 50 fF (section
+  Port loads), and the hand-off view check fails a slow view that breaks it.
+* **Clock roots.** Each clock pin drives one `sg13g2_buf_16` root beside it,
+  each clock gate one buffer beside its output, and far sinks get a relay.
+  The clock report holds every buffer and gate pin of the trees to the
+  register pins' slew bound; the worst tree pin fell from 692.3 ps (r16,
+  `channel_trunk_4/A`) to 172.7 ps, and `clk_core` insertion from 3.052 to
+  2.580 ns.
+* **Floorplan check.** The keep-out item reads routed wires shape by shape
+  as drawn, where it widened their centre lines by 1 um (commit 17b39af).
+* **ID field** (below): the ECO patches set the revision in the ID register.
+* The interface is unchanged; the integration notes give the new pin
+  positions, port loads, clock figures, drop and antenna figures.
+
+The layout picture is the base revision's, run r23, whose layout r24
+repeated.
 
 **Release 1.0** is commit f5883cb. Its figures come from run r15: one
 `make signoff` from a clean checkout with an empty build folder, whose stage
@@ -68,8 +155,7 @@ Revision `eco2` carries ECO 2, the sticky subtraction bits; revision `eco`
 carries ECO 2 and, on top of it, ECO 1, the impulse freeze. Both are scripts
 on the base revision's routed database (`make eco2`, `make eco`), with their
 RTL and bench changes as patches in eco/; the integration notes, section
-Revisions, say how the revisions differ. The layout picture is the base
-revision's, run r15.
+Revisions, say how the revisions differ.
 
 **After release 1.0**, commit 9457cab gave the ID register a revision field:
 bits 15:8 read 1 in the base revision (its frozen RTL unchanged), 2 in
@@ -93,118 +179,41 @@ and 31 checks, lock and record compared):
 Each ECO now carries the whole fan-in cone of the changed read-data bits,
 so the cells added rose from 94 and 72 (r15) to 121 and 118.
 
-## Towards release 1.1
-
-Release 1.1 will be the first release of a build that repeats itself: two
-clean-checkout `make signoff` runs of one commit must give the same layouts
-and SIGNOFF PASS on all three revisions. What changed since release 1.0:
-
-* **Flow, repeatable.** The tree stage's closing `optimize_mirroring` gave
-  different layouts from equal inputs, following the size of the process's
-  environment (run r20), so it is left out of the placement and tree stages.
-  The reset exceptions end on register clear pins, so antenna diodes on a
-  reset net no longer change what they cover (16,458 endpoints in r16, 16,450
-  in r19, 16,444 now on any layout of the base netlist). The repair rounds
-  give weak drivers on failing paths a buffer beside them.
-* **Sample pins.** The 52 west pins stand in the band between the keep-out
-  and the elastic buffer strip, in the interface's order, and each west input
-  drives one `sg13g2_buf_4` fixed beside its pin. The specification bounds a
-  west or clock input's load at 50 fF (section Port loads), and the hand-off
-  view check fails a slow view that breaks it.
-* **Clock roots.** Each clock pin drives one `sg13g2_buf_16` root beside it,
-  each clock gate one buffer beside its output, and far sinks get a relay.
-  The clock report now holds every buffer and gate pin of the trees to the
-  register pins' slew bound.
-* **ID field** (after release 1.0, above): the ECO patches set the revision
-  in the ID register.
-
-Run r23, a clean-checkout `make signoff` of commit 2a469ff, and a second
-build of the same commit in another folder wrote the same databases, DEF,
-netlist and SPEF at every base stage (the SPEF but for its date line, the GDS
-but for the dates in its headers). Its base revision passed every sign-off
-check but the record (29 passed), whose row did not exist yet; the row was
-then written with `signoff run --record` from the same layout, which passed
-the 29 checks again. The hand-off views, the scan flush and the clock report
-passed; the project's floorplan check failed on the final layout, by its own
-1 um margin round the keep-out (see Status). The ECO revisions of r23 had not finished when these
-figures were committed.
-
-| target | specification | base, r23 | r16 | run |
-|---|---|---|---|---|
-| sign-off, `make signoff` from a clean checkout | SIGNOFF PASS | FAIL on record only, 29 passed; PASS with the row recorded | PASS | r23 |
-| core clock setup, slow corner, `func` | slack >= 0 | +0.0732 ns | +0.0123 ns | r23 |
-| hold, every corner, both modes | slack >= 0 | +0.0244 ns | +0.0163 ns | r23 |
-| sample input load, slow corner | at most 50 fF | 25.5 fF largest, 14.9 fF median (flow extraction) | 448 fF | r23 |
-| clock input load, slow corner | at most 50 fF | 19.2, 33.0, 20.6 fF (`clk_core`, `clk_fe`, `clk_apb`) | 0.10 to 0.15 pF | r23 |
-| clock slew at buffer and gate pins, slow | 230 ps | 172.7 ps | 692.3 ps | r23 |
-| clock slew at register pins, slow and typical | 230 and 150 ps | 115.7 and 73.8 ps | 134.3 and 84.2 ps | r23 |
-| `clk_core` insertion and skew, slow | reported | 2.580 ns, 0.607 ns | 3.052 ns, 0.682 ns | r23 |
-| cell area | none | 1.0761 mm2 | 1.0907 mm2 | r23 |
-| power, workload at typical | none | 158.96 mW | 161.33 mW | r23 |
-| cells added and moved by ECO 2 | 150 and 300 | 128 and 0 (stage only, not signed off) | 121 and 0 (r18) | r23 |
-
 ## Status
 
 Closed: specification, interface and integration notes, the reference model,
 the RTL with the data-bank relay (commit 87cb9c2), the self-checking bench
 (17 runs; survivors of the mutant draw listed in the test plan), constraints
-by mode, the flow from synthesis to GDS with lane anchors, a clock-tree pass
-for far sinks and four repair rounds on correlated parasitics (the flow reads
-sign-off's slack to 1 ps, runs r09 and r15), both functional ECOs as scripted
-stages with their own sign-off configurations, the sign-off of all three
-revisions, their hand-off views (the abstract with antenna areas on every
-signal pin) with the abstract and timing view checks, and the project's own
-scripts (scan flush of each revision's netlist, four-state reset check, clock
-report on the extracted wires of each corner, floorplan and abstract check,
-placement gate), which pass on the r15 layouts. The hand-off's abstract and
-timing view checks in their present form (commit 543e3bd) passed on the r15
-and r16 layouts of all three revisions and on r18's ECO layouts.
-signoff/pending lists one own check: the floorplan check's keep-out item on r23's final layout (see below).
+by mode, the flow from synthesis to GDS with lane anchors, west input buffers
+and clock root buffers beside their pins, four repair rounds on correlated
+parasitics, both functional ECOs as scripted stages with their own sign-off
+configurations, the sign-off of all three revisions (release 1.1, run r24,
+two clean `make signoff` runs giving the same layouts), their hand-off views
+(the abstract with antenna areas on every signal pin) with the abstract and
+timing view checks, and the project's own scripts (scan flush of each
+revision's netlist, four-state reset check, clock report on the extracted
+wires of each corner, floorplan and abstract check, placement gate), which
+passed in run r24. signoff/pending is empty.
 
 Open, and known weaknesses:
 
-* the ECO revision's sign-off in the timed r15 run failed its record check,
-  because the clone's commit had no record row for it; r16, with the row,
-  passed all three revisions;
-* the repair rounds of release 1.0 do not repeat exactly: the first round run
-  twice on one routed database read -0.006 ns and -0.016 ns, and r14 and r15
-  differ the same way. The cause was the electrical repair's pins sorted as
-  database handles, that is by memory address (runs/r15). Since commit
-  "Repair and ECO fanout split: pins and nets sorted by name", after the
-  release, flow/repair.tcl and the ECO stage's fanout split sort by name, and
-  the first round then wrote the same database byte for byte in three runs,
-  on three and on eight threads. Run r16, a clean-checkout `make signoff` of
-  that script, gave SIGNOFF PASS on all three revisions (30, 31 and 31 checks,
-  lock and record compared; 0 of 14 parts failed) in 9,949 s, and
-  `signoff run --release` passed all three on its build, with setup
-  +0.0123 ns where r15 had +0.0418 ns on the same endpoint; release 1.0 keeps
-  r15's layouts, and r16's are those of the later scripts. At commit
-  2f67e84, with the regs run's step check, `signoff run --release` passed all
-  three revisions again on r16's layouts (30, 31 and 31 checks);
-* the sample inputs presented up to 0.45 pF and the clock pins 0.10 to
-  0.15 pF in release 1.0, and r17's first pin move failed sign-off. Since
-  commit 2a469ff they present at most 25.5 fF and 33.0 fF (run r23); release
-  1.0 keeps its pins;
-* a clean-checkout `make signoff` of release 1.0's scripts does not repeat
-  its layout exactly: the tree stage's mirroring step follows the process's
-  memory layout (run r20), which is why runs r16 and r19 differ (their base
-  revisions failed only the record, by 8 excepted endpoints, runs/r19). The
-  step is left out since commit dae2615, and every base stage of r23
-  repeated;
-* the ECO revisions on r23's base layout: the `eco2` stage added 128 cells
-  and moved none, but neither ECO revision's sign-off had finished when this
-  was committed, and their record rows are still r18's. The second
-  clean-checkout `make signoff`, which must repeat r23's layouts and pass all
-  three revisions with lock and record compared, has not been run, so
-  release 1.1 is not made;
-* the floorplan check of r23's final layout fails its keep-out item: two
-  wires run along the keep-out's edge, their metal 0.62 and 0.38 um outside
-  it, within the check's 1 um widening of each wire (runs/r23). The next run
-  must either stand the obstructions 1 um wider than the keep-out or measure
-  the metal's edge;
-* the ECO stages' repeatability was not compared: r23's second build ran the
-  base stages only. The GDS of two builds differs in the dates of its
-  headers, so it is compared record by record;
+* release 1.0's layouts (r15) cannot be rebuilt exactly: the tree stage's
+  mirroring step followed the process's memory layout (run r20), which is why
+  runs r16 and r19 differ (their base revisions failed only the record, by 8
+  excepted endpoints, runs/r19), and the repair rounds then sorted pins by
+  memory address (runs/r15). Both are fixed since (commits dae2615 and
+  "Repair and ECO fanout split: pins and nets sorted by name"); release 1.0
+  keeps its pins and its layouts;
+* the GDS of two builds differs in the dates of its library and structure
+  headers and the written SDC in the date of its first comment, so those
+  files are compared record by record and line by line; every other output
+  is compared byte for byte (runs/r24);
+* `make signoff` runs the clock report on the base revision's final layout
+  only; run by hand on r24's ECO layouts, it passed on both (worst tree pin
+  172.7 ps at the slow corner);
+* the `eco` revision's worst setup path (+0.0378 ns) is the reset's
+  recovery check at `u_comb.coefficient_b_i[6]`, against +0.0732 ns in the
+  base and `eco2`; why ECO 1 lowered it was not traced;
 * finding R3-2 of the design review (a flush inside a decision edge's setup
   window), not fixed, since the RTL is frozen;
 * mutant survivors 8, 24, 96 and 107 stay listed in the test plan. Mutant
@@ -219,12 +228,11 @@ Open, and known weaknesses:
   a routed database do not reach every pin (RSZ-0074), so the ECO stages
   repair setup without new buffers; the fourth repair round's setup pass
   stopped on GRT-0703 and is skipped (runs/r14);
-* the floorplan check crashed on a routed database (a wire's bounding box is
-  not readable from Tcl), so until commit 21a6288 it ran on the placed one.
-  It now reads each wire segment by segment and traces scan chains through
-  hold delay cells, and `make signoff` runs it on each revision's final
-  layout; it passed on r16's base and r18's `eco2` and `eco` layouts, run
-  by hand, and on all three final layouts of run r19's `make signoff`;
+* the floorplan check reads routed wires shape by shape since commit
+  17b39af; it had widened each segment's centre line by 1 um, and so failed
+  r23's final layout on two wires whose metal stands 0.62 and 0.38 um outside
+  the keep-out. The router keeps only its spacing rule from the keep-out's
+  obstructions;
 * run r17 had a connected wire that the extraction read as open (where
   five shapes meet) and a Metal2 notch that the detailed router drew at a
   stacked via and did not report, and only sign-off found them (runs/r17).
@@ -253,7 +261,7 @@ copied).
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after installing what is missing |
-| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (432 s for `bash .ci/run` in a fresh clone of commit 38dee66 with an empty HOME) |
+| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (548 s for `bash .ci/run` in a fresh clone of commit 5a30ecd with an empty HOME, pinned to seven cores beside another run; 432 s at commit 38dee66 alone) |
 | `make place`, `cts`, `route`, `repair` to `repair4`, `finish` | the flow into build/flow (or `FLOW=...`), one checkpoint a stage, each redone when its inputs' content changes |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and a standalone SDC per mode into build/handoff/base; `VARIANT=eco` or `eco2` takes an ECO's final layout from build/eco or build/eco2 |
 | `make signoff` | both revisions: every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks on the base, the ECO stages meanwhile, then each ECO revision's whole `signoff` run, scan flush, hand-off views and floorplan check of its final layout |
@@ -263,8 +271,8 @@ copied).
 
 `build/` is a link to a cache folder outside the checkout and is not committed. A whole
 `make signoff` of both revisions from an empty build folder took 11,263 s
-in run r15 and 9,949 s in run r16 (timed end to end, eight flow threads,
-sign-off on eight and then twice seven cores).
+in run r15, 9,949 s in run r16 and 11,173 s in run r24 (timed end to end,
+eight flow threads, sign-off on eight and then twice seven cores).
 
 ## Documents
 
