@@ -47,6 +47,7 @@ repeats its layouts. Its figures come from run r24, a clean-checkout
 | sign-off, `signoff run --release` | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | r24 |
 | layouts equal to the first clean run's | equal | equal, every stage | equal | equal | r23, r24 |
 | core clock setup, slow corner, `func` | 7.142 ns, slack >= 0 | +0.0732 ns | +0.0732 ns | +0.0378 ns (a reset recovery check) | r24 |
+| front-end and APB clock setup | 10 ns and 20 ns | met | met | met | r24 |
 | hold, every corner, both modes | slack >= 0 | +0.0244 ns (fast, `func`) | +0.0246 ns | +0.0278 ns | r24 |
 | scan shift, 25 MHz (`shift`) | 40 ns | +3.252 ns at slow; 8 chains flush | +2.901 ns; flush | +2.887 ns; flush | r24 |
 | port registers' skew to mean arrival | 0.5 ns | 0.175 ns | 0.177 ns | 0.179 ns | r24 |
@@ -61,7 +62,9 @@ repeats its layouts. Its figures come from run r24, a clean-checkout
 | logic cells | planned 45,825 (requirement about 31,000; locked ceiling 62,000) | 46,366 | 46,543 | 46,608 | r24 |
 | die area | 4,870,000 to 4,880,000 um2 | 4,874,567 um2 (1939.2 x 2513.7 um) | same outline | same outline | r24 |
 | starting utilization | 46% | 46.26% (50.81% final) | 50.82% | 50.85% | r24 |
+| outline, height to width | 1.3 : 1 | 1.301 (1915.2 x 2491.0 um core) | held | held | r24 |
 | PLL keep-out 300 x 300 um | no cells, no routing, free in the abstract | clear | clear | clear | r24 |
+| signal layers | Metal2 to Metal5 | held (floorplan check) | held | held | r24 |
 | static IR drop per rail | within 3% | 0.111% (1.34 mV, `VDD`) | 0.111% | 0.111% | r24 |
 | power, workload at typical | none | 158.96 mW | 158.98 mW | 159.00 mW | r24 |
 | DRC, LVS | clean | clean (kit deck, no waiver) | clean | clean | r24 |
@@ -261,7 +264,7 @@ copied).
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after installing what is missing |
-| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (548 s for `bash .ci/run` in a fresh clone of commit 5a30ecd with an empty HOME, pinned to seven cores beside another run; 432 s at commit 38dee66 alone) |
+| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (421 s for `bash .ci/run` in a fresh clone of commit ba1ace2 with an empty HOME; 548 s at commit 5a30ecd, pinned to seven cores beside another run) |
 | `make place`, `cts`, `route`, `repair` to `repair4`, `finish` | the flow into build/flow (or `FLOW=...`), one checkpoint a stage, each redone when its inputs' content changes |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and a standalone SDC per mode into build/handoff/base; `VARIANT=eco` or `eco2` takes an ECO's final layout from build/eco or build/eco2 |
 | `make signoff` | both revisions: every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks on the base, the ECO stages meanwhile, then each ECO revision's whole `signoff` run, scan flush, hand-off views and floorplan check of its final layout |
