@@ -118,13 +118,20 @@ interface.
      - Lane taps and the combiner's first taps are read and written through
        the tap window while both channels stream, then with one channel idle
        and requests placed in every cycle after a pass ends, and once while
-       the core is not ready.
+       the core is not ready. Channel 0 then adapts (CTRL 0x0000_0131, STEP
+       0x0005_0CC0, DETECT 0x0000_FF00) on one pair at a time, and a
+       WIN_CMD write to the DFE first tap, the predictor first tap and
+       lane 0's DFE tap 1 begins its access phase in each core cycle from 14
+       before to 24 after the start of the pair's pass.
      - APB tap window, Adaptation
      - Registers, Where requests meet
      - read words equal the model's stored coefficients, a written lane tap is
        read by the next pass and a written first tap takes effect from symbol
        n+2, each request is served within 20 core cycles while the core is
-       ready, and an access while it is not ready ends with ``apb_pslverr`` = 1
+       ready, and an access while it is not ready ends with ``apb_pslverr`` = 1.
+       Once the channel is idle, a tap written from cycle -3 of the pass on
+       reads exactly the written word, and one written earlier reads it or
+       the word with one update of the pass added
    * - regs
      - Every register is read after reset, written and read back; the ID
        read expects the revision's own value (0xDA5E_0104, 0204 or 0304). The run
@@ -196,6 +203,18 @@ and the 5th in the same grid interval, so the synchronizer's extra edge does
 not change which interval takes the new steps. A step that changed within a
 pass would give the taps of that pass's later slots the new shift one pass
 early, and the sum would not match them.
+
+The first-tap sweep of the window run places each write by the clock edges
+that it predicts and takes the cycle from the pass's decision afterwards. A
+write whose access phase begins in cycle -3 reaches the APB slave's registers
+at the next ``clk_apb`` edge, after edge -1, which loads the address of the
+window slot at edge 0. It therefore waits for the slot at edge 20, after the
+pass's first-tap updates at edges 22 and 23 in the order that the interface
+gives. An earlier write can take the slot at edge 0, and the pass then reads
+it and adds its update, which is one step's multiple of the operand within
+the operand's range. The pair's second sample is taken 1 or 2 cycles after a
+grid position, since the edges of ``clk_fe`` and ``clk_core`` repeat their
+relation every 50 ns and one phase alone misses some cycles.
 
 ECO revision
 ------------

@@ -810,6 +810,12 @@ module damson_eq_tb;
   longint apb_rise_fe_edge;
   longint apb_end_core_edge;
   longint apb_end_fe_edge;
+  // core edge count at the clk_apb edge that begins the access phase
+  longint apb_access_core_edge;
+  realtime last_apb_time;
+
+  always @(posedge clk_apb)
+    last_apb_time = $realtime;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             input bit wait_edge, output logic [31:0] read_data, output bit error,
@@ -823,6 +829,7 @@ module damson_eq_tb;
     apb_pwdata <= write ? data : random_next();
     @(posedge clk_apb);
     apb_penable <= 1'b1;
+    apb_access_core_edge = core_edges;
     waits = 0;
     read_data = '0;
     error = 1'b0;
@@ -2091,6 +2098,7 @@ module damson_eq_tb;
     check_image(0, "window read after symbol 999");
     load_image({case_dir, "/ch1_coef_1000.hex"});
     check_image(1, "window read after symbol 999");
+    check_first_tap_order();
   endtask
 
   // window accesses on the streaming channel itself, whose taps are constant with adaptation off
@@ -2612,6 +2620,214 @@ module damson_eq_tb;
     end
     note($sformatf("step timing: copies in cycles %0d, %0d, %0d and %0d of passes of channels 0, 1, 0 and 1; %0d passes per channel, every tap as the steps in force give",
                    offsets[0], offsets[1], offsets[2], offsets[3], STEP_PAIRS));
+  endtask
+
+  // window write order against a pass of the same channel
+  localparam int SWEEP_FIRST = -14;
+  localparam int SWEEP_LAST = 24;
+  localparam int SWEEP_PHASE = 2;
+  localparam logic [31:0] SWEEP_WORD_I = 32'h0100_0000;
+  localparam logic [31:0] SWEEP_WORD_Q = 32'h0020_0000;
+
+  longint sweep_reference;
+  longint sweep_latency;
+  int sweep_moved;
+
+  // index of the last core edge at a future time, or -1 within 0.3 ns of an edge
+  function automatic longint core_edge_at(realtime moment);
+    real ahead;
+    real fraction;
+    ahead = moment - last_core_time;
+    fraction = ahead - core_period * $floor(ahead / core_period);
+    if (fraction < 0.3 || fraction > core_period - 0.3)
+      return -1;
+    return core_edges + longint'($floor(ahead / core_period));
+  endfunction
+
+  // a word change that one update with step shift k can make: a multiple of the granule, within the bound
+  function automatic bit one_update(longint delta_i, longint delta_q, longint granule, longint bound);
+    if (delta_i == 0 && delta_q == 0)
+      return 1'b0;
+    if (delta_i % granule != 0 || delta_q % granule != 0)
+      return 1'b0;
+    return delta_i <= bound && delta_i >= -bound && delta_q <= bound && delta_q >= -bound;
+  endfunction
+
+  // One pair on channel 0, its second sample taken 1 or 2 cycles after a grid position (2 alone
+  // without a write), and a WIN_CMD write whose access phase begins in cycle `offset` of the pass
+  // (the clk_apb edge that raises apb_penable falls in that core cycle). Both phases are needed,
+  // because clk_fe and clk_core edges repeat their relation every 50 ns. The tap is read once the
+  // channel is idle.
+  task automatic sweep_trial(input logic [11:0] window_address, input int offset, input bit with_write,
+                             output longint capture, output longint predicted, output longint decided,
+                             output longint measured, output logic [31:0] word_i, output logic [31:0] word_q);
+    realtime now;
+    realtime pair_time;
+    realtime access_time;
+    longint start;
+    int phase;
+    bit placed;
+    int seen;
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    placed = 1'b0;
+    now = $realtime;
+    for (int j = 1; j < 400 && !placed; j++) begin
+      pair_time = last_fe_time + 10.0 * j;
+      capture = core_edge_at(pair_time + 30.0);
+      phase = int'((capture - sweep_reference) % PASS_CYCLES);
+      if (phase == SWEEP_PHASE - 1 && !with_write)
+        phase = -1;
+      if (pair_time > now + 0.5 && capture >= 0 && (phase == SWEEP_PHASE || phase == SWEEP_PHASE - 1)) begin
+        predicted = capture + sweep_latency + SWEEP_PHASE - phase;
+        start = predicted + 2;
+        if (!with_write)
+          placed = 1'b1;
+        for (int k = 1; k < 200 && !placed; k++) begin
+          access_time = last_apb_time + APB_PERIOD * k;
+          if (access_time - APB_PERIOD > now + 0.5 && core_edge_at(access_time) == start + offset)
+            placed = 1'b1;
+        end
+      end
+    end
+    if (!placed) begin
+      fail($sformatf("first-tap order: no clock edges place a write in cycle %0d of a pass", offset));
+      return;
+    end
+    seen = decisions_seen[0];
+    fork
+      begin
+        #(pair_time + 0.1 - $realtime);
+        queue0.push_back({12'(64), 12'(32)});
+        queue0.push_back({12'(80), 12'(32)});
+        burst[0] += 2;
+      end
+      begin
+        if (with_write) begin
+          #(access_time - APB_PERIOD + 0.1 - $realtime);
+          apb_access(1'b1, ADDR_WIN_CMD, 32'h2, 1'b0, unused, error, waits);
+          measured = apb_access_core_edge;
+          if (error)
+            fail("first-tap order: WIN_CMD write ended with apb_pslverr");
+        end
+      end
+    join
+    while (decisions_seen[0] == seen) begin
+      @(posedge clk_core);
+      if (core_edges > capture + 400)
+        fail($sformatf("first-tap order: no decision for the pair taken at core edge %0d", capture));
+    end
+    decided = decision_edge[0] - DECISION_EDGES;
+    if (with_write)
+      measured -= decided + 2;
+    repeat (2 * PASS_CYCLES) @(posedge clk_core);
+    if (decisions_seen[0] != seen + 1)
+      fail($sformatf("first-tap order: %0d decisions for one pair", decisions_seen[0] - seen));
+    window_read(window_address, word_i, word_q);
+  endtask
+
+  // The interface orders a window write after the pass that its request meets. A write whose access
+  // phase begins in cycle -3 or later reaches the APB slave after edge -1, which loads the address of
+  // the slot at edge 0, and the slot at edge 10 is refused, so the pass writes back first and the word
+  // stays W. An earlier write can take the slot at edge 0, and the pass then adds one update to W.
+  task automatic check_first_tap_order();
+    logic [11:0] addresses [3];
+    string names [3];
+    longint granules [3];
+    longint bounds [3];
+    bit covered [SWEEP_LAST - SWEEP_FIRST + 1];
+    longint capture;
+    longint predicted;
+    longint decided;
+    longint measured;
+    logic [31:0] word_i;
+    logic [31:0] word_q;
+    longint delta_i;
+    longint delta_q;
+    bit written;
+    int kept;
+    int updated;
+    int wrong;
+    int wrong_total;
+    int latest_update;
+    int trials;
+    int seen;
+    addresses = '{12'h070, 12'h071, 12'h005};
+    names = '{"DFE first tap", "predictor first tap", "lane 0 DFE tap 1"};
+    // step shift 12 on d << 6 (two odd decisions) or on an 11-bit residual, in I and Q
+    granules = '{longint'(1) <<< 19, longint'(1) <<< 12, longint'(1) <<< 19};
+    bounds = '{longint'(1920) <<< 12, longint'(2048) <<< 12, longint'(1920) <<< 12};
+    monitor_mode[0] = MONITOR_OFF;
+    monitor_mode[1] = MONITOR_OFF;
+    clear_source(0);
+    clear_source(1);
+    write_config(32'h0000_0131, 32'h0005_0CC0, 32'h0000_FF00);
+    #1000.0;
+
+    // the grid from one pass, then the latency from the pair to its decision at the sweep's phase
+    seen = decisions_seen[0];
+    queue0.push_back({12'(64), 12'(32)});
+    queue0.push_back({12'(80), 12'(32)});
+    burst[0] += 2;
+    while (decisions_seen[0] == seen)
+      @(posedge clk_core);
+    sweep_reference = decision_edge[0] - DECISION_EDGES;
+    sweep_latency = 0;
+    repeat (4 * PASS_CYCLES) @(posedge clk_core);
+    sweep_trial(12'h070, 0, 1'b0, capture, predicted, decided, measured, word_i, word_q);
+    sweep_latency = decided - capture;
+    sweep_moved = 0;
+
+    wrong_total = 0;
+    foreach (addresses[slot]) begin
+      kept = 0;
+      updated = 0;
+      wrong = 0;
+      trials = 0;
+      latest_update = SWEEP_FIRST - 1;
+      foreach (covered[k])
+        covered[k] = 1'b0;
+      apb_write(ADDR_WIN_WDATA_I, SWEEP_WORD_I);
+      apb_write(ADDR_WIN_WDATA_Q, SWEEP_WORD_Q);
+      apb_write(ADDR_WIN_ADDR, {20'h0, addresses[slot]});
+      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+        for (int tries = 0; tries < 4 && !covered[offset - SWEEP_FIRST]; tries++) begin
+          sweep_trial(addresses[slot], offset, 1'b1, capture, predicted, decided, measured, word_i, word_q);
+          trials++;
+          if (decided != predicted)
+            sweep_moved++;
+          delta_i = longint'($signed(word_i)) - longint'($signed(SWEEP_WORD_I));
+          delta_q = longint'($signed(word_q)) - longint'($signed(SWEEP_WORD_Q));
+          written = delta_i == 0 && delta_q == 0;
+          if (!written && !(measured <= -4 && one_update(delta_i, delta_q, granules[slot], bounds[slot]))) begin
+            wrong++;
+            if (wrong <= 3)
+              note($sformatf("first-tap order: %s (%03h) written in cycle %0d of a pass reads %08h %08h, W is %08h %08h",
+                             names[slot], addresses[slot], measured, word_i, word_q, SWEEP_WORD_I, SWEEP_WORD_Q));
+          end else if (written) begin
+            kept++;
+          end else begin
+            updated++;
+            latest_update = (int'(measured) > latest_update) ? int'(measured) : latest_update;
+          end
+          if (measured >= SWEEP_FIRST && measured <= SWEEP_LAST)
+            covered[measured - SWEEP_FIRST] = 1'b1;
+        end
+        if (!covered[offset - SWEEP_FIRST])
+          fail($sformatf("first-tap order: no write of %03h placed in cycle %0d of a pass in 4 trials",
+                         addresses[slot], offset));
+      end
+      note({$sformatf("first-tap order: %s (%03h), writes in cycles %0d to %0d of a pass, %0d trials: ", names[slot],
+                      addresses[slot], SWEEP_FIRST, SWEEP_LAST, trials),
+            $sformatf("%0d end as W, %0d as W plus the pass's update (to cycle %0d), %0d as neither", kept, updated,
+                      latest_update, wrong)});
+      wrong_total += wrong;
+    end
+    note($sformatf("first-tap order: %0d passes decided off the calibrated grid position", sweep_moved));
+    if (wrong_total != 0)
+      fail($sformatf("first-tap order: %0d window writes met a pass of their channel and did not end as written",
+                     wrong_total));
   endtask
 
   initial begin
