@@ -268,7 +268,7 @@ module eq_combiner #(
   // adds their updates at 21 and 22. The port register samples each word one cycle before, which
   // is exact because no first-tap write lands at edges 17, 18, 21 or 22 of a pass. Window
   // accesses come at the last cycle of a grid interval, which is none of cycles 16, 17, 20 and 21
-  // for P = 8, 10 or 13, and take the mux when they come.
+  // for P = 10 or 13, and take the mux when they come.
   logic signed [31:0] tap_word [2][2][2];
   logic               select_channel;
   logic               select_tap;
@@ -579,7 +579,8 @@ module eq_combiner #(
   end
 
   // update terms, the DFE tap's at cycle 20 and the predictor tap's at 21
-  // both use the enables and steps of cycle 20, the predictor's through the registers below
+  // the enables are the grid's of cycle 19 and the steps those of cycle 20, the predictor's
+  // through the registers below
   logic [3:0]         predictor_step_21;
   logic               predictor_enable_21;
   logic               dfe_update_21;
@@ -667,15 +668,31 @@ module eq_combiner #(
     for (genvar tap = 0; tap < 2; tap++) begin : g_tap
       logic               tap_clock;
       logic               window_hit;
+      logic               product_read;
+      logic               window_newer;
       logic               update_hit;
       logic signed [31:0] word_i;
       logic signed [31:0] word_q;
 
       assign window_hit = window_write && (cwin_channel == channel[0]) && (cwin_slot == tap[0]);
       if (tap == DFE) begin : g_dfe
-        assign update_hit = dfe_update_21 && (channel_19 == channel[0]) && !cwin_valid;
+        assign product_read = valid_16 && (channel_16 == channel[0]);
+        assign update_hit = dfe_update_21 && (channel_19 == channel[0]) && !cwin_valid && !window_newer;
       end else begin : g_predictor
-        assign update_hit = predictor_update_22 && (channel_19 == channel[0]) && !cwin_valid;
+        assign product_read = valid_17 && (channel_17 == channel[0]);
+        assign update_hit = predictor_update_22 && (channel_19 == channel[0]) && !cwin_valid && !window_newer;
+      end
+
+      // a window write after the pass read the word for its products comes after that pass's
+      // update, so the update is dropped and the written word stays
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          window_newer <= 1'b0;
+        end else if (window_hit) begin
+          window_newer <= 1'b1;
+        end else if (product_read) begin
+          window_newer <= 1'b0;
+        end
       end
 
       eq_clock_gate u_gate (

@@ -39,6 +39,20 @@ module eq_detect (
     end
   end
 
+  // one smoothing shift for the whole update, taken at cycle 19
+  logic [3:0] alpha_held;
+  logic [3:0] alpha;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alpha_held <= '0;
+    end else if (result_valid) begin
+      alpha_held <= cfg_alpha;
+    end
+  end
+
+  assign alpha = result_valid ? cfg_alpha : alpha_held;
+
   // difference toward the new magnitude with the rounding half
   logic [11:0]        level;
   logic [21:0]        power_first;
@@ -48,7 +62,7 @@ module eq_detect (
   assign level = valid_20 ? 12'(magnitude(residual_i)) + 12'(magnitude(residual_q))
                           : 12'(magnitude(pe_i)) + 12'(magnitude(pe_q));
   assign power_first = valid_20 ? power_r[result_channel] : power_p[result_channel];
-  assign half = (24'd1 << cfg_alpha) >> 1;
+  assign half = (24'd1 << alpha) >> 1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,7 +79,7 @@ module eq_detect (
   assign power_second = valid_21 ? power_r[result_channel] : power_p[result_channel];
 
   // the sum never leaves 0 to 2^19, so it is kept at 22 bits without saturation
-  assign power_next = 22'(signed'(24'(power_second)) + (difference >>> cfg_alpha));
+  assign power_next = 22'(signed'(24'(power_second)) + (difference >>> alpha));
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_power
     logic        power_p_clock;

@@ -75,7 +75,7 @@ module eq_sequencer #(
   input  logic [31:0]           dr_word
 );
 
-  // slots per pass: the most taps any lane holds, which is ceil(34 / LANES) for 3 and 4 lanes
+  // slots per pass: the most taps any lane holds, ceil(34 / LANES)
   function automatic int slot_count(input int lanes);
     int most;
     int taps;
@@ -88,6 +88,11 @@ module eq_sequencer #(
     end
     return most;
   endfunction
+
+  // five lanes leave three grid positions between a channel's passes, 27 cycles, below the line rate
+  if (LANES < 3 || LANES > 4) begin : g_unsupported
+    $error("LANES = %0d is not supported: the schedule carries the line rate with 3 or 4 lanes", LANES);
+  end
 
   localparam int SLOTS = slot_count(LANES);
   localparam int PERIOD = SLOTS + 1;
