@@ -8,8 +8,9 @@ and the bench run or layout run that covers it. Bench runs are named as in the
 Damson-EQ test plan, and layout runs by their records. Findings R2-1 to R2-4
 come from a second reading of the plan, after the schedule, the resets and the
 crossings had been written into the specification. Finding R3-1 comes from
-sign-off run r08 on the routed layout, and R3-2 from an analysis of the flush
-and reset races at the pass decision in the RTL.
+sign-off run r08 on the routed layout, R3-2 from an analysis of the flush
+and reset races at the pass decision in the RTL, and R3-3 from a reset that
+asserted close to a ``clk_apb`` edge during an APB access.
 
 .. list-table::
    :header-rows: 1
@@ -168,9 +169,11 @@ and reset races at the pass decision in the RTL.
        and could start a pass on stale words, and an APB read could complete
        with stale data and no error.
      - medium
-     - Each foreign reset asserts the receiving side's reset asynchronously
-       through a reset synchronizer. The read side and both handshake ends are
-       in reset before any cleared value can arrive.
+     - Each foreign reset reaches the receiving side through a reset
+       synchronizer that asserts at the first receiving edge (finding R3-3).
+       A cleared pointer or toggle needs two receiving edges to arrive, so the
+       read side and both handshake ends are in reset first or at the same
+       edge.
      - reset_fe, reset_all, sign-off
    * - R2-4
      - Drops are counted in ``clk_fe``, but the only crossing to the APB side
@@ -215,10 +218,41 @@ and reset races at the pass decision in the RTL.
        Zero-delay simulation orders the reset and the edge, so it shows only
        the two clean outcomes.
      - medium
-     - Open. The decision logic needs the flush through a synchronizer of
-       its own while the pointers keep the asynchronous clear of R2-3. That
-       changes the crossing structure and needs its own review.
+     - The flush from ``rst_fe_n`` reaches the core domain through a reset
+       synchronizer that asserts at a ``clk_core`` edge (finding R3-3). The
+       read pointer and the pair-ready flag clear just after that edge, and
+       the decision registers see them at the next one. A core reset clears
+       the decision registers itself.
      - reset_fe (clean outcomes only)
+   * - R3-3
+     - A SYMBOLS read waits in the APB slave, and ``rst_core_n`` asserts 0.05
+       to 0.25 ns before a ``clk_apb`` edge. The reset reaches the request
+       toggle 0.3 ns before the core-ready synchronizer, so the slave, which
+       only ``rst_apb_n`` clears, sees the access end with core ready still 1
+       and completes it with OKAY and data 0. The same race reached the
+       drop counters and overflow flags through the front-end core-ready
+       level and free space, the overflow counter through the clear pulse, the
+       sequencer, detect and combiner through the configuration copy, and the
+       pass decision through the flush of R3-2. Words held for a handshake were
+       cleared by the sending side's own reset while the receiving side could
+       capture them, and the core end read the window address and data
+       registers, which ``rst_apb_n`` clears, at its capture.
+     - high
+     - A foreign reset synchronizer clears only its first stage
+       asynchronously, so its output asserts just after the first receiving
+       edge after the reset asserts and releases two edges after it ends. A
+       value that the sending domain's own reset clears crosses through a
+       two-stage synchronizer, so it changes the receiving side's logic no
+       earlier than just after the second receiving edge, and by then the
+       foreign reset has asserted. Registers that it does not clear see all
+       the cleared values at one edge. Held words (configuration, request,
+       response, status and clear) are cleared only by the receiving domain's
+       reset as seen on the sending side, and the core end reads request
+       words held at the APB end. A held word can still load at the edge at
+       which its own side's reset asserts, but the toggle that lets the other
+       side capture it arrives no earlier than that side's reset.
+     - reset_core, reset_fe, reset_apb, reset_all (clean outcomes only),
+       crossings
 
 Bench runs cannot observe the loop latency of DR-2 or the race of R2-3
 directly. DR-2 shows in the decisions, which change when a first-tap product

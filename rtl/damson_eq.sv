@@ -135,7 +135,7 @@ module damson_eq #(
   logic        pe_sq;
   logic        unused;
 
-  // reset synchronizers, three per domain
+  // reset synchronizers, three per domain, foreign ones asserting at an edge
   eq_reset_sync u_rst_core (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
@@ -143,14 +143,14 @@ module damson_eq #(
     .rst_out_n (core_rst_n)
   );
 
-  eq_reset_sync u_rst_core_fe (
+  eq_reset_sync #(.ASYNC_ASSERT(1'b0)) u_rst_core_fe (
     .clk       (clk_core),
     .rst_in_n  (rst_fe_n),
     .test_mode (test_mode),
     .rst_out_n (core_fe_rst_n)
   );
 
-  eq_reset_sync u_rst_core_apb (
+  eq_reset_sync #(.ASYNC_ASSERT(1'b0)) u_rst_core_apb (
     .clk       (clk_core),
     .rst_in_n  (rst_apb_n),
     .test_mode (test_mode),
@@ -164,14 +164,14 @@ module damson_eq #(
     .rst_out_n (fe_rst_n)
   );
 
-  eq_reset_sync u_rst_fe_core (
+  eq_reset_sync #(.ASYNC_ASSERT(1'b0)) u_rst_fe_core (
     .clk       (clk_fe),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (fe_core_rst_n)
   );
 
-  eq_reset_sync u_rst_fe_apb (
+  eq_reset_sync #(.ASYNC_ASSERT(1'b0)) u_rst_fe_apb (
     .clk       (clk_fe),
     .rst_in_n  (rst_apb_n),
     .test_mode (test_mode),
@@ -185,14 +185,14 @@ module damson_eq #(
     .rst_out_n (apb_rst_n)
   );
 
-  eq_reset_sync u_rst_apb_core (
+  eq_reset_sync #(.ASYNC_ASSERT(1'b0)) u_rst_apb_core (
     .clk       (clk_apb),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (apb_core_rst_n)
   );
 
-  eq_reset_sync u_rst_apb_fe (
+  eq_reset_sync #(.ASYNC_ASSERT(1'b0)) u_rst_apb_fe (
     .clk       (clk_apb),
     .rst_in_n  (rst_fe_n),
     .test_mode (test_mode),
@@ -268,6 +268,8 @@ module damson_eq #(
     .apb_rst_n       (apb_rst_n),
     .apb_hs_rst_n    (apb_hs_rst_n),
     .apb_fe_hs_rst_n (apb_fe_hs_rst_n),
+    .apb_core_rst_n  (apb_core_rst_n),
+    .apb_fe_rst_n    (apb_fe_rst_n),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
@@ -278,6 +280,7 @@ module damson_eq #(
     .apb_pslverr     (apb_pslverr),
     .clk_core        (clk_core),
     .core_hs_rst_n   (core_hs_rst_n),
+    .core_apb_rst_n  (core_apb_rst_n),
     .cfg_enable      (cfg_enable),
     .cfg_adapt       (cfg_adapt),
     .cfg_pred_adapt  (cfg_pred_adapt),
@@ -305,6 +308,7 @@ module damson_eq #(
     .symbols1        (symbols1),
     .clk_fe          (clk_fe),
     .fe_hs_rst_n     (fe_hs_rst_n),
+    .fe_apb_rst_n    (fe_apb_rst_n),
     .overflow        (overflow),
     .drops0          (drops0),
     .drops1          (drops1),

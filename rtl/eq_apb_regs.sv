@@ -5,6 +5,8 @@ module eq_apb_regs #(
   input  logic        apb_rst_n,
   input  logic        apb_hs_rst_n,
   input  logic        apb_fe_hs_rst_n,
+  input  logic        apb_core_rst_n,
+  input  logic        apb_fe_rst_n,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -15,6 +17,7 @@ module eq_apb_regs #(
   output logic        apb_pslverr,
   input  logic        clk_core,
   input  logic        core_hs_rst_n,
+  input  logic        core_apb_rst_n,
   output logic [1:0]  cfg_enable,
   output logic [1:0]  cfg_adapt,
   output logic [1:0]  cfg_pred_adapt,
@@ -42,6 +45,7 @@ module eq_apb_regs #(
   input  logic [15:0] symbols1,
   input  logic        clk_fe,
   input  logic        fe_hs_rst_n,
+  input  logic        fe_apb_rst_n,
   input  logic [1:0]  overflow,
   input  logic [15:0] drops0,
   input  logic [15:0] drops1,
@@ -104,6 +108,12 @@ module eq_apb_regs #(
   logic [31:0] win_rdata_q_reg;
   logic        waiting;
   logic [1:0]  access_kind;
+  logic [1:0]  request_kind;
+  logic        request_channel;
+  logic [2:0]  request_target;
+  logic [3:0]  request_slot;
+  logic [31:0] request_wdata_i;
+  logic [31:0] request_wdata_q;
 
   logic        core_ready_apb;
   logic        access_req;
@@ -122,6 +132,7 @@ module eq_apb_regs #(
   logic        config_req_core;
   logic        config_ack;
 
+  logic        status_load;
   logic        status_req;
   logic        status_ack_fe;
   logic [33:0] status_hold;
@@ -155,6 +166,7 @@ module eq_apb_regs #(
   logic        wdata_i_clk;
   logic        wdata_q_clk;
   logic        rdata_clk;
+  logic        send_clk;
   logic        hold_clk;
   logic        config_clk;
   logic        request_clk;
@@ -373,7 +385,7 @@ module eq_apb_regs #(
     end
   end
 
-  // core ready falls at once on a core reset through the synchronizer reset
+  // core ready falls at the first clk_apb edge of a core reset through the synchronizer reset
   eq_sync #(.WIDTH(1), .STAGES(2)) u_core_ready_sync (
     .clk   (clk_apb),
     .rst_n (apb_hs_rst_n),
@@ -397,6 +409,32 @@ module eq_apb_regs #(
     .q     (access_ack_apb)
   );
 
+  // request words held for the core end
+  eq_clock_gate u_send_gate (
+    .clk         (clk_apb),
+    .enable      (send_access),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge apb_core_rst_n) begin
+    if (!apb_core_rst_n) begin
+      request_kind    <= KIND_STATUS;
+      request_channel <= 1'b0;
+      request_target  <= '0;
+      request_slot    <= '0;
+      request_wdata_i <= '0;
+      request_wdata_q <= '0;
+    end else begin
+      request_kind    <= core_kind;
+      request_channel <= win_addr_reg[8];
+      request_target  <= win_addr_reg[6:4];
+      request_slot    <= win_addr_reg[3:0];
+      request_wdata_i <= win_wdata_i_reg;
+      request_wdata_q <= win_wdata_q_reg;
+    end
+  end
+
   // core register access, core end
   eq_sync #(.WIDTH(1), .STAGES(2)) u_access_req_sync (
     .clk   (clk_core),
@@ -419,7 +457,7 @@ module eq_apb_regs #(
         access_ack <= ~access_ack;
       end
     end else if (access_req_core != access_ack) begin
-      if (access_kind[1]) begin
+      if (request_kind[1]) begin
         win_req <= 1'b1;
       end else begin
         access_ack <= ~access_ack;
@@ -443,12 +481,12 @@ module eq_apb_regs #(
       win_wdata_i <= '0;
       win_wdata_q <= '0;
     end else begin
-      win_write   <= access_kind[0];
-      win_channel <= win_addr_reg[8];
-      win_target  <= win_addr_reg[6:4];
-      win_slot    <= win_addr_reg[3:0];
-      win_wdata_i <= win_wdata_i_reg;
-      win_wdata_q <= win_wdata_q_reg;
+      win_write   <= request_kind[0];
+      win_channel <= request_channel;
+      win_target  <= request_target;
+      win_slot    <= request_slot;
+      win_wdata_i <= request_wdata_i;
+      win_wdata_q <= request_wdata_q;
     end
   end
 
@@ -459,14 +497,14 @@ module eq_apb_regs #(
     .gated_clk   (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge core_hs_rst_n) begin
-    if (!core_hs_rst_n) begin
+  always_ff @(posedge response_clk or negedge core_apb_rst_n) begin
+    if (!core_apb_rst_n) begin
       response_i <= '0;
       response_q <= '0;
     end else if (win_req) begin
       response_i <= win_rdata_i;
       response_q <= win_rdata_q;
-    end else if (access_kind == KIND_SYMBOLS) begin
+    end else if (request_kind == KIND_SYMBOLS) begin
       response_i <= {symbols1, symbols0};
       response_q <= '0;
     end else begin
@@ -499,8 +537,8 @@ module eq_apb_regs #(
     .gated_clk   (hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge apb_hs_rst_n) begin
-    if (!apb_hs_rst_n) begin
+  always_ff @(posedge hold_clk or negedge apb_core_rst_n) begin
+    if (!apb_core_rst_n) begin
       config_hold <= {DETECT_RESET[15:0], STEP_RESET[19:16], STEP_RESET[11:0], CTRL_RESET[19:16],
                       CTRL_RESET[9:8], CTRL_RESET[5:4], CTRL_RESET[1:0]};
     end else begin
@@ -570,12 +608,20 @@ module eq_apb_regs #(
   end
 
   // front-end status snapshots, fe end
+  assign status_load = (status_req == status_ack_fe);
+
   always_ff @(posedge clk_fe or negedge fe_hs_rst_n) begin
     if (!fe_hs_rst_n) begin
-      status_req  <= 1'b0;
+      status_req <= 1'b0;
+    end else if (status_load) begin
+      status_req <= ~status_req;
+    end
+  end
+
+  always_ff @(posedge clk_fe or negedge fe_apb_rst_n) begin
+    if (!fe_apb_rst_n) begin
       status_hold <= '0;
-    end else if (status_req == status_ack_fe) begin
-      status_req  <= ~status_req;
+    end else if (status_load) begin
       status_hold <= {overflow, drops1, drops0};
     end
   end
@@ -636,7 +682,6 @@ module eq_apb_regs #(
     if (!apb_fe_hs_rst_n) begin
       clear_req       <= 1'b0;
       clear_pending   <= '0;
-      clear_hold      <= '0;
       clear_busy_last <= 1'b0;
       clear_settle    <= 1'b0;
     end else begin
@@ -644,11 +689,18 @@ module eq_apb_regs #(
       clear_settle    <= (clear_settle | (clear_busy_last & ~clear_busy)) & ~status_capture;
       if (clear_send) begin
         clear_req     <= ~clear_req;
-        clear_hold    <= clear_pending | clear_write;
         clear_pending <= '0;
       end else begin
         clear_pending <= clear_pending | clear_write;
       end
+    end
+  end
+
+  always_ff @(posedge clk_apb or negedge apb_fe_rst_n) begin
+    if (!apb_fe_rst_n) begin
+      clear_hold <= '0;
+    end else if (clear_send) begin
+      clear_hold <= clear_pending | clear_write;
     end
   end
 

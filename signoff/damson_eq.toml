@@ -74,7 +74,7 @@ reason = "test mode bypasses the reset synchronizers, so each reset port reaches
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_fe_n", "rst_apb_n"]
-reason = "each reset port asserts at once and is released through a two-stage reset synchronizer in every domain that it clears"
+reason = "each reset port asserts at once in its own domain and at the first edge of each other domain's clock, and is released through a two-stage reset synchronizer in every domain that it clears"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -83,8 +83,8 @@ reason = "Gray pointers of the elastic buffers, the core-ready level and the tog
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.config_hold", "u_regs.access_kind", "u_regs.win_addr_reg", "u_regs.win_wdata_i_reg", "u_regs.win_wdata_q_reg", "u_regs.response_i", "u_regs.response_q", "u_regs.status_hold", "u_regs.clear_hold"]
-reason = "words held by the sending side until its request or acknowledge toggle has passed the receiving side's synchronizer, whose output enables their capture"
+from = ["u_regs.config_hold", "u_regs.request_kind", "u_regs.request_channel", "u_regs.request_target", "u_regs.request_slot", "u_regs.request_wdata_i", "u_regs.request_wdata_q", "u_regs.response_i", "u_regs.response_q", "u_regs.status_hold", "u_regs.clear_hold"]
+reason = "words held by the sending side until its request or acknowledge toggle has passed the receiving side's synchronizer, whose output enables their capture. The sending side's own reset does not clear them, so a capture never meets a clear"
 
 # feed points where the chip's TopMetal2 straps cross the TopMetal1 pins
 # (integration notes, Power grid): VDD straps at y = 100 + 200 k um and VSS
