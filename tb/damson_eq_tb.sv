@@ -1566,9 +1566,10 @@ module damson_eq_tb;
 
   // One burst of eight identity pairs on channel 1, whose passes are then decided every 20
   // core edges. A flush (rst_fe_n), and with_core a core reset, is asserted a set number of core
-  // edges after the pass two passes on, plus a delay within the cycle. Passes decided before
-  // the flush give their own pairs, none is decided after it, and a core reset also ends the
-  // passes whose decision has not left.
+  // edges after the pass two passes on, plus a delay within the cycle. The flush reaches the
+  // core at the first clk_core edge after it, so passes decided up to that edge give their own
+  // pairs, none is decided after it, and a core reset also ends the passes whose decision has
+  // not left.
   // returns 1 ps after the clk_core edge with that count, once the count has moved
   task automatic wait_core_edge(input longint edge_index);
     while (core_edges < edge_index) begin
@@ -1609,7 +1610,7 @@ module damson_eq_tb;
     for (int k = 0; k < 8; k++) begin
       longint pass_edge;
       pass_edge = first_decided + 20 * k;
-      if (pass_edge <= fe_edge && pass_edge + DECISION_EDGES <= core_edge)
+      if (pass_edge <= fe_edge + 1 && pass_edge + DECISION_EDGES <= core_edge)
         expected++;
     end
     fork
