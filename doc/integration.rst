@@ -76,8 +76,9 @@ each reset.
      - core logic, both elastic buffers, both ends of the APB handshakes and
        the core's configuration copy
      - 80 ns
-     - READY rises after a configuration transfer and a sweep of 256 core
-       cycles (about 1.83 us)
+     - READY is 1 within 264 ``clk_core`` and 7 ``clk_apb`` cycles of the
+       release (2.03 us at the rated clocks), after a configuration transfer
+       and a sweep of 256 core cycles
    * - ``rst_fe_n``
      - sample write side, pair phase, drop counters, overflow flags and the
        read pointers of both buffers

@@ -46,14 +46,19 @@ cycle in which ``dec_valid`` is 1 and hold their values otherwise.
 APB transfers
 -------------
 
-The slave follows APB3. Every transfer takes at least one wait state:
+The slave follows APB3. Every transfer takes at least one wait state.
 ``apb_pready`` rises in the cycle after the access phase starts for registers
-of the APB domain, and after the core has answered for registers of the core
-domain. ``apb_pslverr`` is 1 for an unmapped address, for a write to a
-read-only register, and for any access to a core-domain register while the
-core is not ready, including one that is already waiting. Such an access
-completes within 8 ``clk_apb`` cycles of the core leaving the ready state.
-An erroring write changes nothing, and an erroring read returns 0.
+of the APB and front-end domains, unmapped addresses and writes to read-only
+registers, and after the core has answered for registers of the core domain.
+While the core is ready, a STATUS or SYMBOLS access ends within 6 ``clk_apb``
+and 5 ``clk_core`` cycles of the start of its access phase, and a window
+access within 2P + 6 ``clk_core`` cycles more (P as in the Damson-EQ
+specification, section Filters). ``apb_pslverr`` is 1 for an unmapped
+address, for a write to a read-only register, and for any access to a
+core-domain register while the core is not ready, including one that is
+already waiting. Such an access completes within 8 ``clk_apb`` cycles of the
+core leaving the ready state. An erroring write changes nothing, and an
+erroring read returns 0.
 
 Registers
 ---------
@@ -93,7 +98,8 @@ Registers
 
 For the combiner (TARGET 7), SLOT 0 is the first DFE tap and SLOT 1 the first
 predictor tap. A lane's SLOT is the slot of the pass in which the lane handles
-the tap (see the tap-to-lane map in the specification).
+the tap (see the tap-to-lane map in the specification). A TARGET with no lane
+(LANES to 6) reads 0 and ignores writes.
 
 A write of WIN_CMD with exactly one of READ and WRITE set starts that window
 access and completes when the access is done. A write with both bits or
@@ -118,29 +124,48 @@ force as follows:
    ======================== ==================================================
    field                    in force
    ======================== ==================================================
-   ENABLE                   for every pass decided at the 12th ``clk_core``
-                            edge after E or later (the edge at which its
-                            cycle -2 begins). Passes decided at the 11th edge
-                            or earlier use the previous value.
+   ENABLE                   for every pass decided at the (P + 2)th
+                            ``clk_core`` edge after E or later (the 12th for
+                            LANES = 4, the 15th for LANES = 3), the edge at
+                            which its cycle -2 begins. Passes decided earlier
+                            use the previous value.
    ADAPT, PRED_ADAPT, steps from the first grid interval that begins at the
                             4th ``clk_core`` edge after E or later, for the
                             pass that starts there and every later one
-   ALPHA, gains             for every detect update from the 4th ``clk_core``
-                            edge after E
+   ALPHA                    for the detect update of every pass whose cycle
+                            19 (22 for LANES = 3) ends at the 4th
+                            ``clk_core`` edge after E or later. Updates whose
+                            cycle 19 ends earlier use the previous value.
+   ON_GAIN, OFF_GAIN        for the flag test of every pass whose cycle 21
+                            (24 for LANES = 3) ends at the 4th ``clk_core``
+                            edge after E or later. Tests whose cycle 21 ends
+                            earlier use the previous value.
    MAIN_TAP                 at the sweep after the next core reset
+   ``rst_apb_n`` asserted   the reset values, as from a copy that arrives at
+                            the assertion. ENABLE applies to passes decided
+                            at the (P - 1)th ``clk_core`` edge after it or
+                            later (the 9th for LANES = 4), the other fields
+                            from the first grid interval that begins after
+                            it, and ALPHA and the gains at once.
    ======================== ==================================================
 
+The copy leaves at E, so the table holds with ``clk_apb`` stopped after E.
+
 OVERFLOW and DROPS are snapshots of the front-end domain that the front end
-sends to the APB domain continuously (a new snapshot every few ``clk_apb``
-cycles). Writing 1 to an OVERFLOW bit clears that channel's flag and its drop
-count, through a handshake into the front-end domain. The bit and the count
-read 0 from the end of the write until a snapshot taken after the clear
-arrives. With no clear in flight, the front end takes the clear at the fourth
-``clk_fe`` edge after the edge at which ``apb_pready`` of the write rises (one
-edge before E). A pair whose first sample is taken at the third such edge or
-later is counted and can set the flag again, and the pairs before it are
-cleared. A clear written while another is in flight is sent when that one has
-been taken and a snapshot that shows it has arrived.
+sends to the APB domain continuously. A read shows the front-end state as it
+stood at most 8 ``clk_apb`` and 5 ``clk_fe`` cycles before ``apb_pready``
+rises. Only a pair
+dropped for lack of room sets OVERFLOW. Pairs dropped while the core is not
+ready are counted in DROPS alone. Writing 1 to an OVERFLOW bit clears that
+channel's flag and its drop count, through a handshake into the front-end
+domain. The bit and the count read 0 from the end of the write until a
+snapshot taken after the clear arrives. With no clear in flight, the front end
+takes the clear at the fourth ``clk_fe`` edge after the edge at which
+``apb_pready`` of the write rises (one edge before E). A pair whose first
+sample is taken at the third such edge or later is counted and can set the
+flag again, and the pairs before it are cleared. A clear written while another
+is in flight is sent when that one has been taken and a snapshot that shows it
+has arrived.
 
 ``clk_apb`` may be stopped low between transfers. The other domains keep
 running, handshakes wait, and the APB side continues when the clock returns. A
@@ -154,41 +179,50 @@ and a write ends with ``apb_pslverr``. In the ECO revision bit 2 + c holds the
 sticky subtraction bit of channel c (see the Damson-EQ specification, section
 ECO revisions), and a write to STATUS is a core-domain access like a read. A 1
 in bit 2 + c clears the bit of channel c, and every other bit of the write is
-ignored. The write waits for the core's acknowledge, so the clear has taken
-effect when ``apb_pready`` rises and a read that follows returns the state
-after it. While the core is not ready the write ends with ``apb_pslverr`` and
-clears nothing. On such a write ``apb_prdata`` carries the STATUS value from
-before the clear, which APB3 leaves undefined for a write.
+ignored. A served STATUS write returns in ``apb_prdata`` the STATUS value from
+before its clear, which APB3 leaves undefined for a write. The write waits for
+the core's acknowledge, so the clear has taken effect when ``apb_pready``
+rises and a read that follows returns the state after it. While the core is
+not ready the write ends with ``apb_pslverr`` and clears nothing.
 
 Where requests meet
 -------------------
 
-.. table::
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-   =========================================== ==================================================
-   case                                        outcome
-   =========================================== ==================================================
-   window write and a pass of the same channel the write waits for a window slot that no pass of
-                                               that channel can meet, so the pass before it writes
-                                               back first and the pass after it reads the new word
-   window read of a tap that is adapting       the value as stored after the last write-back
-   window access while the core is not ready   completes with ``apb_pslverr`` = 1
-   configuration write during a copy           the copy in flight completes, then the newest
-                                               values are sent
-   OVERFLOW clear and a new overflow           order is free; the flag can be set again at once
-   ``rst_apb_n`` or ``rst_fe_n`` while an      the clear is cancelled unless the front end has
-   OVERFLOW clear waits or is in flight        taken it, and OVERFLOW and DROPS then show the
-                                               front end's flags and counts again
-   both channels with a pair at one grid       the channel that did not run last goes first
-   position
-   core reset during an APB access to a core   the access completes with ``apb_pslverr`` = 1
-   register
-   STATUS clear while the channel's detect     the bit stays 1, because a set and a clear at the
-   flag is 1 (ECO revision)                    same ``clk_core`` edge leave it set
-   STATUS clear and the detect flag rising     order is free; a flag that is 1 at or after the
-   (ECO revision)                              edge at which the clear reaches the core sets the
-                                               bit again
-   =========================================== ==================================================
+   * - case
+     - outcome
+   * - window write and a pass of the same channel
+     - the write waits for a window slot that no lane write-back of that
+       channel can meet, and a pass that read a first tap for its products
+       before the write skips its update of that tap at or after the write, so
+       the pass before it writes back first and the pass after it reads the new
+       word
+   * - window read of a tap that is adapting
+     - the value as stored after the last write-back
+   * - window access while the core is not ready
+     - completes with ``apb_pslverr`` = 1
+   * - configuration write during a copy
+     - the copy in flight completes, then the newest values are sent
+   * - OVERFLOW clear and a new overflow
+     - order is free; the flag can be set again at once
+   * - ``rst_apb_n`` or ``rst_fe_n`` while an OVERFLOW clear waits or is in
+       flight
+     - the clear is cancelled unless the front end has taken it, and OVERFLOW
+       and DROPS then show the front end's flags and counts again
+   * - both channels with a pair at one grid position
+     - the channel that did not run last goes first
+   * - core reset that asserts before ``apb_pready`` of an access to a core
+       register rises
+     - the access completes with ``apb_pslverr`` = 1
+   * - STATUS clear while the channel's detect flag is 1 (ECO revision)
+     - the bit stays 1, because a set and a clear at the same ``clk_core`` edge
+       leave it set
+   * - STATUS clear and the detect flag rising (ECO revision)
+     - order is free; a flag that is 1 at or after the edge at which the clear
+       reaches the core sets the bit again
 
 First accepted transfer after each reset
 ----------------------------------------
@@ -202,8 +236,8 @@ First accepted transfer after each reset
      - Samples are accepted from the first pair whose first sample arrives
        after READY has reached ``clk_fe``, two ``clk_fe`` edges after the sweep
        ends. APB-domain registers accept transfers at once, and core-domain
-       registers once READY is 1, about 256 core cycles plus the handshake
-       latency after the release.
+       registers once READY is 1, within 264 ``clk_core`` and 7 ``clk_apb``
+       cycles of the release.
    * - ``rst_fe_n``
      - The first sample at the third ``clk_fe`` edge after the release is
        accepted as phase 0. APB and core are unaffected.

@@ -13,8 +13,10 @@ predicted interferer when the channel's detect flag is set, and feeds the
 registers sit behind APB3 on their own clock.
 
 The design is one flat level, ``damson_eq``. The lane count is the parameter
-``LANES`` (3 to 5, default 4). Every figure below is for ``LANES`` = 4 unless
-stated otherwise.
+``LANES``, 3 or 4 (default 4). ``LANES`` = 5 is refused at elaboration,
+because its pass spacing (K = 2 in section Schedule) would run each channel at
+5.19 Msym/s, below the line rate. Every figure below is for ``LANES`` = 4
+unless stated otherwise.
 
 Clocks and modes
 ----------------
@@ -143,8 +145,9 @@ Each lane l (0 to LANES-1) owns a contiguous range of each filter:
    3     9 to 11   12 to 15  6 to 7      9
    ===== ========= ========= =========== =====
 
-A pass has S tap slots, the largest tap count of any lane (9 for LANES = 4,
-12 for 3 and 8 for 5), and one window slot, so ``P = S + 1`` cycles (10). Within a lane, slots run in this order: predictor
+A pass has S tap slots, the largest tap count of any lane (9 for LANES = 4
+and 12 for LANES = 3), and one window slot, so ``P = S + 1`` cycles (10, or
+13 for LANES = 3). Within a lane, slots run in this order: predictor
 taps descending, DFE taps descending, FFE taps descending, and the walk is
 right-aligned so that every lane's last FFE tap falls in slot S-1. A lane with
 fewer taps leaves its first slots empty (lane 0: slots 0 and 1 empty,
@@ -214,15 +217,18 @@ the pending update applied.
 
 A lane update with the error of symbol n-1 is gated by the enables in force
 during the pass of symbol n. A first-tap update with the error of symbol n
-uses the enables and step shifts in force at cycle 20 of that pass. The
-sequencer changes both only at grid positions, and a configuration that is
-written while the channel is idle applies to its next pass in both places.
+uses the enables in force at cycle 19 of that pass and the step shifts in
+force at cycle 20. The sequencer changes both only at grid positions, and a
+configuration that is written while the channel is idle applies to its next
+pass in both places.
 
 No update is applied for symbol 0 of a channel (there is no error yet), nor
 while the channel's adaptation enable is 0. The predictor taps (in the lanes
 and in the combiner) adapt only while both the adaptation enable and the
-predictor adaptation enable of the channel are 1. A skipped update leaves the
-word unchanged.
+predictor adaptation enable of the channel are 1. A pass also skips its update
+of a first tap that the window writes after the pass has read it for the
+products and no later than the update (section APB tap window). A skipped
+update leaves the word unchanged.
 
 Detect flag
 -----------
@@ -235,6 +241,10 @@ Per channel and symbol, with the 11-bit stored values:
   values (8 fractional bits) reset to 0
 * the flag sets when ``16 Sr > on_gain * Sp`` and clears when
   ``16 Sr < off_gain * Sp`` (gains are u4.4)
+
+The set and clear tests use Sr and Sp after this symbol's update. Both
+updates of a symbol use one value of a, which is taken at the edge that ends
+cycle 19 of the pass.
 
 While the flag is 0 only the set test applies, and while it is 1 only the
 clear test applies. Sr and Sp are updated on every symbol whatever the
@@ -260,12 +270,15 @@ Passes start only on a free-running grid of P cycles, so that the port-B
 slots of one pass never meet those of another. At each grid position the sequencer starts a pass
 for a channel that has a complete sample pair waiting, is enabled and did not
 run at any of the previous ``K = ceil(20 / P) - 1`` grid positions (K = 1 for
-LANES = 3 or 4, and 2 for LANES = 5). If both qualify, the one that did not run
-last goes first. Two passes of one channel are therefore at least 2P cycles
-(20) apart, and never less than 20 cycles. With LANES = 4 each channel reaches
-``f_core / (2P)`` = 7.0 Msym/s. The pair
-of a disabled channel is popped and discarded at a grid position without a
-pass.
+LANES = 3 and 4). If both qualify, the one that did not run last goes first.
+Two passes of one channel are therefore at least 2P cycles (20) apart, and
+never less than 20 cycles. Each channel reaches ``f_core / (2P)``, 7.0 Msym/s
+with LANES = 4 and 5.38 Msym/s with LANES = 3. The pair of a disabled channel
+is popped and discarded at a grid position without a pass.
+
+A pair is waiting from the fourth ``clk_core`` edge after the ``clk_fe`` edge
+that writes its second sample (the edge after the one that takes it), or the
+fifth where the synchronizer is late.
 
 .. table:: Pipeline of slot s (0 to S-1), LANES = 4
 
@@ -293,6 +306,8 @@ pass.
    22, 23        first-tap words updated (DFE at 22, predictor at 23)
    22            error signs in every lane's per-channel register
    ============= ==========================================================
+
+For LANES = 3 every event from cycle 15 on comes S - 9 = 3 cycles later.
 
 A data word takes four cycles from its address register to the multiplier
 operand (s - 1 to s + 3), and a coefficient word three (s to s + 3). The data
@@ -366,13 +381,22 @@ APB tap window
 
 The window reads or writes one coefficient pair (I and Q word) of one tap on
 port A at edge 0 of a grid interval, with its address at cycle 9 of the
-previous interval. An access to channel c is served only at the end of an
-interval whose pass is not channel c's (or that has no pass), so it never
-meets a write-back of channel c: the write-backs of a pass end at edge 12,
-before the next interval's window edge. A pass of channel c that follows reads
-the written value. The combiner's first taps are reached through the same
-window at the same edge. A request waits for such a slot, at most 2P cycles
-while the core is ready.
+previous interval. The combiner's first taps are reached through the same
+window at the same edge. An access to channel c is served only at the end of
+an interval whose pass is not channel c's (or that has no pass). It therefore
+never meets a lane write-back of channel c, because the lane write-backs of a
+pass end at edge 12, before the next interval's window edge (edge 20). A pass
+of channel c that starts after a window write reads the written value. A
+request waits for such a slot, at most 2P cycles while the core is ready.
+
+The first taps of a pass are read for the products at edges 17 (DFE) and 18
+(predictor) and updated at edges 22 and 23, so the window edge at 20 falls
+between the two. A window write to a first tap that comes after the pass of
+its channel has read that word for the products, and no later than the
+pass's update of it, makes the pass skip that update. The word keeps the
+written value, which is the outcome of the pass writing back first and the
+window write following. A window read at edge 20 returns the first tap
+without that pass's update.
 
 A window read between passes returns lane words that hold the updates through
 the error of symbol N-2 and first taps that hold those through N-1, where N is
@@ -426,7 +450,8 @@ The pair phase bit counts every valid sample of a channel since
 ``rst_fe_n``, dropped ones included, and is stored with the sample. The first
 sample of a pair (phase 0) is written only if the buffer has room for two
 words and the core is ready. The second (phase 1) is written only if its
-partner was written. The buffer therefore holds whole pairs only.
+partner was written. Each buffer therefore holds whole pairs only, at most
+128 of them (256 words).
 
 The sequencer pops a pair on the same edge as it decides the pass (the edge
 that begins cycle -2), and the buffer then reads that pair at edges 0 and 1
