@@ -43,7 +43,7 @@ check_floorplan: place
 clean_flow:
 	rm -rf $(FLOW)
 
-.PHONY: check-scan check-x check-clocks
+.PHONY: check-scan check-x check-clocks check-rate check-alpha
 
 NETLIST ?= $(FLOW)/final.v
 CLOCK_DB ?= $(FLOW)/final.odb
@@ -54,6 +54,13 @@ check-scan:
 
 check-x:
 	scripts/xcheck
+
+# every size that the specification offers at the line rate, and the next size refused
+check-rate:
+	scripts/line_rate
+
+check-alpha:
+	scripts/alpha_update
 
 # extracted wires of each corner: CLOCK_SPEF_slow.spef, _typ.spef and _fast.spef
 check-clocks:

@@ -398,5 +398,22 @@ each is shown to fail once on a damaged input before it is relied on.
    * - timing view check
      - Every clock-to-output and clock-tree arc of the three Liberty views is
        faster at the fast corner than at typical, and at typical than at slow.
+   * - line rate at every size (``make check-rate``)
+     - For each LANES value that the specification offers, both channels
+       stream two samples a symbol at 5.360537 Msym/s, spread evenly and out
+       of phase, for 1.2 ms with every clock at its rated period. DROPS and
+       OVERFLOW read 0, every pair given is decided, and no more than four
+       pairs are undecided when the stream stops. The run then saturates both
+       channels and prints the capacity of each with its margin over the line
+       rate. The next size up must stop elaboration in Verilator and in
+       Yosys's ``read_slang``.
+   * - one ALPHA for each detect update (``make check-alpha``)
+     - With LANES = 4 and channel 0 saturated, STEP writes change ALPHA (0 to
+       5, 5 to 0, 0 to 3, 3 to 9 and 9 to 0) until each change has completed
+       in each of the 20 core cycles between two passes of the channel. Inside
+       the detect unit, Sr and Sp after every update of channel 0 must both
+       equal the Detect flag formula, taken from their values before the
+       update and that update's magnitudes, with the one ALPHA that the
+       detect unit's input holds at cycle 19 of the pass.
 
 The block is one flat level, so no timing check across a hierarchy is needed.

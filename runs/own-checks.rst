@@ -46,6 +46,23 @@ A missing input fails each of them too.
    * - scripts/xcheck
      - reset of ``dec_index`` removed in a copy of the slicer
      - 357 unknown samples on ``dec_index``
+   * - scripts/line_rate
+     - the RTL of commit faec92b, a real fault, not planted: five lanes
+       elaborate, and the specification then offered LANES = 3 to 5
+     - for LANES = 5 on both channels ``DROPS 00530053``, ``OVERFLOW
+       00000003``, 184 and 183 pairs undecided and a capacity of 5.1858 M
+       (-3.26%), and ``LANES = 6 is not offered but elaborates``. LANES = 3
+       and 4 passed with margins of +0.46% and +30.60%. With the range given
+       as 3 to 4 in a copy of the specification, the same RTL printed
+       ``LANES = 5 is not offered but elaborates``
+   * - scripts/alpha_update
+     - the detect unit of commit faec92b, a real fault, not planted: one
+       update reads ALPHA at cycles 19, 20 and 21
+     - ``23 updates mixed two ALPHA values`` and ``34 updates did not use
+       the ALPHA of their cycle 19`` among 1,133 updates and 357 STEP
+       writes, all from writes that completed at cycles 17 and 18 of the
+       pass, for example ``Sr 71680 -> 73376 fits 3, Sp 72704 -> 58368
+       fits 0``
    * - scripts/check_abstract.tcl, and scripts/check_floorplan.tcl with
        ``HANDOFF_LEF``
      - the r08 abstract as ``write_abstract_lef -bloat_occupied_layers``
