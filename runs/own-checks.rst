@@ -122,6 +122,14 @@ on the placed scan netlist (chains of 1,094 x 5, 1,089, 205 and 318
 flip-flops, every flip-flop on a chain). The runs on the final netlist are in
 the record of the final layout.
 
+On the RTL of commit a8019d5, in which LANES outside 3 to 4 stops elaboration
+and the detect unit holds ALPHA from cycle 19 for the whole update,
+alpha_update passes (1,133 updates, none mixed, 19 s). line_rate passes LANES
+= 3 (+0.46%) and 4 (+30.60%) with no drop and finds LANES = 5 refused by both
+tools, but fails with ``LANES = 5 is offered but does not elaborate`` while
+the specification gives the range as 3 to 5. With 3 to 4 in a copy of the
+specification it passes in 52 s.
+
 Clock report on the final layout
 --------------------------------
 
