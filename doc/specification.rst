@@ -13,7 +13,7 @@ predicted interferer when the channel's detect flag is set, and feeds the
 registers sit behind APB3 on their own clock.
 
 The design is one flat level, ``damson_eq``. The lane count is the parameter
-``LANES``, 3 or 4 (default 4). ``LANES`` = 5 is refused at elaboration,
+``LANES`` (3 or 4, default 4). ``LANES`` = 5 is refused at elaboration,
 because its pass spacing (K = 2 in section Schedule) would run each channel at
 5.19 Msym/s, below the line rate. Every figure below is for ``LANES`` = 4
 unless stated otherwise.

@@ -1,8 +1,8 @@
 diff --git a/constraints/func.sdc b/constraints/func.sdc
-index 47a2363..7f66207 100644
+index 50b3fca..06b7ef3 100644
 --- a/constraints/func.sdc
 +++ b/constraints/func.sdc
-@@ -75,9 +75,9 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_apb] -to $sync_s
+@@ -78,9 +78,9 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_apb] -to $sync_s
  # a synchronizer's first stage may go metastable and settles before the second samples it, so hold does not apply
  set_false_path -hold -from [get_clocks clk_apb] -to $sync_stages
  
@@ -16,10 +16,10 @@ index 47a2363..7f66207 100644
  # held words are loaded only after their request is synchronized, so hold does not apply
  set_false_path -hold -from [get_clocks clk_apb] -to $core_capture
 diff --git a/constraints/shift.sdc b/constraints/shift.sdc
-index c86dac9..8f82b6a 100644
+index 4ddd911..778a803 100644
 --- a/constraints/shift.sdc
 +++ b/constraints/shift.sdc
-@@ -73,9 +73,9 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_apb] -to $sync_s
+@@ -76,9 +76,9 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_apb] -to $sync_s
  # a synchronizer's first stage may go metastable and settles before the second samples it, so hold does not apply
  set_false_path -hold -from [get_clocks clk_apb] -to $sync_stages
  
@@ -33,10 +33,10 @@ index c86dac9..8f82b6a 100644
  # held words are loaded only after their request is synchronized, so hold does not apply
  set_false_path -hold -from [get_clocks clk_apb] -to $core_capture
 diff --git a/rtl/eq_apb_regs.sv b/rtl/eq_apb_regs.sv
-index 5d67a9a..696830c 100644
+index 0fd0e93..a990413 100644
 --- a/rtl/eq_apb_regs.sv
 +++ b/rtl/eq_apb_regs.sv
-@@ -66,7 +66,8 @@ module eq_apb_regs #(
+@@ -70,7 +70,8 @@ module eq_apb_regs #(
    localparam logic [9:0] ADDR_WIN_RDATA_I = 10'h014;
    localparam logic [9:0] ADDR_WIN_RDATA_Q = 10'h015;
  
@@ -46,7 +46,7 @@ index 5d67a9a..696830c 100644
    localparam logic [31:0] CTRL_RESET   = 32'h0005_0000;
    localparam logic [31:0] STEP_RESET   = 32'h0005_0F88;
    localparam logic [31:0] DETECT_RESET = 32'h0000_1820;
-@@ -87,10 +88,12 @@ module eq_apb_regs #(
+@@ -91,10 +92,12 @@ module eq_apb_regs #(
    logic [31:0] local_rdata;
    logic        core_hit;
    logic [1:0]  core_kind;
@@ -59,15 +59,15 @@ index 5d67a9a..696830c 100644
    logic        config_write;
    logic [1:0]  clear_write;
  
-@@ -104,6 +107,7 @@ module eq_apb_regs #(
-   logic [31:0] win_rdata_q_reg;
+@@ -109,6 +112,7 @@ module eq_apb_regs #(
    logic        waiting;
    logic [1:0]  access_kind;
-+  logic [1:0]  access_clear;
- 
-   logic        core_ready_apb;
-   logic        access_req;
-@@ -113,6 +117,8 @@ module eq_apb_regs #(
+   logic [1:0]  request_kind;
++  logic [1:0]  request_clear;
+   logic        request_channel;
+   logic [2:0]  request_target;
+   logic [3:0]  request_slot;
+@@ -123,6 +127,8 @@ module eq_apb_regs #(
    logic        access_ack;
    logic [31:0] response_i;
    logic [31:0] response_q;
@@ -76,7 +76,7 @@ index 5d67a9a..696830c 100644
  
    logic        config_dirty;
    logic        config_req;
-@@ -172,6 +178,7 @@ module eq_apb_regs #(
+@@ -184,6 +190,7 @@ module eq_apb_regs #(
      local_rdata = '0;
      core_hit    = 1'b0;
      core_kind   = KIND_STATUS;
@@ -84,7 +84,7 @@ index 5d67a9a..696830c 100644
      win_reg_hit = 1'b0;
      case (word_addr)
        ADDR_ID: begin
-@@ -192,10 +199,10 @@ module eq_apb_regs #(
+@@ -204,10 +211,10 @@ module eq_apb_regs #(
          local_error = apb_pwrite;
        end
        ADDR_STATUS: begin
@@ -98,7 +98,7 @@ index 5d67a9a..696830c 100644
        end
        ADDR_SYMBOLS: begin
          local_hit   = apb_pwrite;
-@@ -248,6 +255,7 @@ module eq_apb_regs #(
+@@ -260,6 +267,7 @@ module eq_apb_regs #(
    assign local_write  = access_start & local_hit & ~local_error & ~stall & apb_pwrite;
    assign config_write = local_write & (word_addr == ADDR_CTRL || word_addr == ADDR_STEP || word_addr == ADDR_DETECT);
    assign clear_write  = (local_write && word_addr == ADDR_OVERFLOW) ? apb_pwdata[1:0] : 2'b00;
@@ -106,27 +106,7 @@ index 5d67a9a..696830c 100644
  
    // apb slave
    always_ff @(posedge clk_apb or negedge apb_rst_n) begin
-@@ -257,6 +265,7 @@ module eq_apb_regs #(
-       apb_prdata      <= '0;
-       waiting         <= 1'b0;
-       access_kind     <= KIND_STATUS;
-+      access_clear    <= 2'b00;
-     end else begin
-       if (apb_pready) begin
-         apb_pready  <= 1'b0;
-@@ -271,8 +280,9 @@ module eq_apb_regs #(
-           apb_pslverr <= 1'b1;
-           apb_prdata  <= '0;
-         end else if (core_hit) begin
--          waiting     <= 1'b1;
--          access_kind <= core_kind;
-+          waiting      <= 1'b1;
-+          access_kind  <= core_kind;
-+          access_clear <= core_clear;
-         end else begin
-           apb_pready  <= 1'b1;
-           apb_pslverr <= 1'b0;
-@@ -291,6 +301,12 @@ module eq_apb_regs #(
+@@ -303,6 +311,12 @@ module eq_apb_regs #(
            waiting     <= 1'b0;
          end
        end
@@ -139,7 +119,23 @@ index 5d67a9a..696830c 100644
      end
    end
  
-@@ -470,11 +486,23 @@ module eq_apb_regs #(
+@@ -420,6 +434,7 @@ module eq_apb_regs #(
+   always_ff @(posedge send_clk or negedge apb_core_rst_n) begin
+     if (!apb_core_rst_n) begin
+       request_kind    <= KIND_STATUS;
++      request_clear   <= 2'b00;
+       request_channel <= 1'b0;
+       request_target  <= '0;
+       request_slot    <= '0;
+@@ -427,6 +442,7 @@ module eq_apb_regs #(
+       request_wdata_q <= '0;
+     end else begin
+       request_kind    <= core_kind;
++      request_clear   <= core_clear;
+       request_channel <= win_addr_reg[8];
+       request_target  <= win_addr_reg[6:4];
+       request_slot    <= win_addr_reg[3:0];
+@@ -508,11 +524,23 @@ module eq_apb_regs #(
        response_i <= {symbols1, symbols0};
        response_q <= '0;
      end else begin
@@ -151,7 +147,7 @@ index 5d67a9a..696830c 100644
  
 +  // subtraction seen since the last clear, per channel
 +  // a set wins over a clear in the same cycle, so a clear while the subtraction is on leaves the bit set
-+  assign subtract_clear = request_load ? access_clear : 2'b00;
++  assign subtract_clear = request_load ? request_clear : 2'b00;
 +
 +  always_ff @(posedge clk_core or negedge core_hs_rst_n) begin
 +    if (!core_hs_rst_n) begin
@@ -165,7 +161,7 @@ index 5d67a9a..696830c 100644
    assign config_busy = config_req ^ config_ack_apb;
  
 diff --git a/tb/damson_eq_tb.sv b/tb/damson_eq_tb.sv
-index 90d2848..ee017e0 100644
+index a2c064e..a19e6ab 100644
 --- a/tb/damson_eq_tb.sv
 +++ b/tb/damson_eq_tb.sv
 @@ -27,7 +27,7 @@ module damson_eq_tb;
@@ -648,7 +644,7 @@ index 90d2848..ee017e0 100644
    endtask
  
    // One burst of eight identity pairs on channel 1, whose passes are then decided every 20
-@@ -1780,6 +2173,7 @@ module damson_eq_tb;
+@@ -1781,6 +2174,7 @@ module damson_eq_tb;
      identity_tail(1, 100.0);
      note($sformatf("reset_apb: channel 1 discarded %0d pairs while disabled", identity_missing[1]));
      apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "no drops after the APB resets");
@@ -656,7 +652,7 @@ index 90d2848..ee017e0 100644
    endtask
  
    // all resets together at their minimum length, at each core-cycle offset of a configuration transfer
-@@ -1855,6 +2249,46 @@ module damson_eq_tb;
+@@ -1856,6 +2250,46 @@ module damson_eq_tb;
        apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "DROPS after the stream");
      end
      note("reset_all: 24 core-cycle offsets passed");
@@ -703,7 +699,7 @@ index 90d2848..ee017e0 100644
    endtask
  
    // the full buffer drains before channel 0 resumes, so no pair after the burst can be dropped
-@@ -2156,12 +2590,12 @@ module damson_eq_tb;
+@@ -2157,12 +2591,12 @@ module damson_eq_tb;
      int waits;
      logic [11:0] unmapped [12];
      logic [11:0] apb_registers [10];
@@ -718,7 +714,7 @@ index 90d2848..ee017e0 100644
  
      rst_core_n = 1'b0;
      rst_fe_n = 1'b0;
-@@ -2176,6 +2610,7 @@ module damson_eq_tb;
+@@ -2177,6 +2611,7 @@ module damson_eq_tb;
      if (error || data !== 32'h0)
        fail($sformatf("READY at the first access after reset reads %08h, apb_pslverr %0d", data, error));
      apb_expect_error(1'b0, ADDR_STATUS, 32'h0, "STATUS before the core is ready");
@@ -726,7 +722,7 @@ index 90d2848..ee017e0 100644
      apb_expect_error(1'b0, ADDR_SYMBOLS, 32'h0, "SYMBOLS before the core is ready");
      apb_expect_error(1'b1, ADDR_WIN_CMD, 32'h1, "WIN_CMD before the core is ready");
      apb_expect_error(1'b0, ADDR_WIN_CMD, 32'h0, "WIN_CMD read before the core is ready");
-@@ -2233,6 +2668,12 @@ module damson_eq_tb;
+@@ -2234,6 +2669,12 @@ module damson_eq_tb;
        apb_expect(read_only[k], previous, 32'hFFFF_FFFF, "read-only register after a write");
      end
  

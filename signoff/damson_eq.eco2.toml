@@ -9,9 +9,9 @@ gds = "build/eco2/final.gds"
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "outline", "clock_tree"]
 except = [
-  # held clear bits of a STATUS write, on a clk_apb leaf of the register file
-  "u_regs.access_clear[0]$_DFFE_PN0P_",
-  "u_regs.access_clear[1]$_DFFE_PN0P_",
+  # held clear bits of a STATUS write, on the leaf of the request words' clock gate
+  "u_regs.request_clear[0]$_DFF_PN0_",
+  "u_regs.request_clear[1]$_DFF_PN0_",
   # sticky subtraction bits, on spare sinks of ungated clk_core leaves
   "u_regs.subtract_seen[0]$_DFF_PN0_",
   "u_regs.subtract_seen[1]$_DFF_PN0_",
@@ -26,9 +26,9 @@ max = 150
 figure = "cells_moved"
 max = 300
 
-# ECO 2: the clear bits of a STATUS write are held beside the access kind until the core's
-# acknowledge, and the core applies them in the cycle in which the request toggle leaves its synchronizer
+# ECO 2: the clear bits of a STATUS write are held with the other request words until the next
+# request, and the core applies them in the cycle in which the request toggle leaves its synchronizer
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.access_clear"]
+from = ["u_regs.request_clear"]
 reason = "clear bits held by the APB end until the request toggle has passed the core's synchronizer, whose output enables their use"
