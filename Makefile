@@ -170,7 +170,7 @@ handoff: handoff-slow handoff-typ handoff-fast handoff-lef
 # the whole sign-off of both revisions: every stage to GDS, the command's full run, the hand-off
 # views and the project's own checks on the base; the ECO stages build meanwhile, and then each
 # ECO revision gets its full run, the scan flush of its netlist, its views and the floorplan check
-# of its final layout. Every check runs even after one fails
+# of its final layout against its start layout. Every check runs even after one fails
 REVISIONS := eco2 eco
 
 signoff: finish
@@ -192,12 +192,14 @@ signoff: finish
 	    -j $(ECO_SIGNOFF_CORES) --out build/signoff/$$revision > build/signoff_$$revision.out 2>&1 & \
 	  eval "run_$$revision=$$!"; \
 	done; \
+	$(foreach revision,$(REVISIONS),start_$(revision)=$(abspath $(ECO_START_$(revision)));) \
 	for revision in $(REVISIONS); do \
 	  eval "wait \$$run_$$revision" || failed=$$((failed + 1)); \
 	  tail -40 build/signoff_$$revision.out; \
 	  $(MAKE) --no-print-directory check-scan NETLIST=build/$$revision/final.v || failed=$$((failed + 1)); \
 	  $(MAKE) --no-print-directory handoff VARIANT=$$revision || failed=$$((failed + 1)); \
-	  PLACED_DB=$(abspath build/$$revision/final.odb) HANDOFF_LEF=$(abspath build/handoff/$$revision/damson_eq.lef) \
+	  eval "start=\$$start_$$revision"; \
+	  PLACED_DB=$(abspath build/$$revision/final.odb) HANDOFF_LEF=$(abspath build/handoff/$$revision/damson_eq.lef) START_DB=$$start \
 	    $(MAKE) --no-print-directory check_floorplan || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff: $$failed of 16 failed"; \

@@ -651,6 +651,13 @@ grow by the ECO's flip-flops of that clock. Each revision is signed off with
 its own configuration, ``signoff/damson_eq.VARIANT.toml``, by ``make
 signoff-eco2`` and ``make signoff-eco``.
 
+Each ECO configuration's ``[frozen]`` table holds the ports, pins, outline,
+clock tree and TopMetal1 grid of the final layout to those of its start
+layout. Metal5 carries signal wires beside the memory straps, so the floorplan
+check of ``make signoff`` holds every supply shape on Metal5, with the vias
+that reach it, and the origin and orientation of every memory to the start
+layout instead.
+
 Hand-off views
 --------------
 

@@ -381,6 +381,9 @@ each is shown to fail once on a damaged input before it is relied on.
      - The placed design and the flow settings hold 46% utilization, the
        1.3:1 outline, a keep-out clear of cells and wiring, pin sides, macro
        places and orientations, eight unmixed chains and the routing layers.
+       On an ECO revision's final layout, every supply shape on Metal5 and
+       every memory's origin and orientation equal the start layout's. On
+       the base revision these two items print N/A.
    * - clock slew measurement
      - On the extracted wires of each corner, in both modes, every pin of
        each clock tree stays within its Liberty limit, and every register

@@ -30,6 +30,24 @@ A missing input fails each of them too.
        (``keep-out ... clear``), as it should. The unchanged r23 layout
        passes (its two wires along the edge have their metal 0.62 and
        0.38 um outside)
+   * - scripts/check_floorplan.tcl with ``START_DB`` (items
+       ``frozen-grid`` and ``frozen-memory``), run by ``make
+       check_floorplan``
+     - Copies of the placement stage's ``place.odb``, each checked against
+       the unchanged database as start. A memory is moved one site
+       (0.48 um) west, one row (3.78 um) north along its column, or turned
+       from R0 to MX in place. A ``VDD`` Metal5 strap is moved 0.48 um
+       north, a ``VSS`` strap removed, or one added at (500, 1500) um. One
+       more run names a start database that does not exist.
+     - Each memory copy gave ``FAIL frozen-memory 14 memories in the start
+       layout: 1 differ`` with its line, such as ``u_eb1.u_ram.u_mem: start
+       (1224.370 340.000) R0, final (1223.890 340.000) R0``. The move along
+       the column failed this item alone. The grid copies gave ``FAIL
+       frozen-grid 39578 Metal5 supply shapes and vias in the start layout``
+       with 2, 1 and 1 differences, such as ``VDD Metal5 STRIPE (1230.515
+       1698.520) (1921.055 1700.720): start 1, final none``. The missing
+       start gave ``FAIL missing`` with its path. The unchanged copy passes
+       every item, and without ``START_DB`` both items print N/A.
    * - extraction check (``check_annotation`` in flow/corners.tcl, run by
        every stage that reads an extraction)
      - run r17's ``final.odb`` with a copy of its ``final.spef``, in which

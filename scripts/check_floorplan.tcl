@@ -1,5 +1,5 @@
 # usage: openroad -no_init -exit scripts/check_floorplan.tcl; FLOORPLAN_DB and PLACED_DB name other databases,
-# and HANDOFF_LEF an abstract to check against the keep-out
+# HANDOFF_LEF an abstract to check against the keep-out, and START_DB an ECO revision's start layout
 set root [file normalize [file dirname [info script]]/..]
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$root/build/flow/floorplan.odb"}]
 set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$root/build/flow/place.odb"}]
@@ -11,7 +11,9 @@ proc result {name ok figure} {
   if {!$ok} { incr failures }
 }
 
-foreach file [list $floorplan_db $placed_db $root/flow/place.tcl] {
+set inputs [list $floorplan_db $placed_db $root/flow/place.tcl]
+if {[info exists ::env(START_DB)]} { lappend inputs $::env(START_DB) }
+foreach file $inputs {
   if {![file exists $file]} {
     puts "FAIL missing $file"
     exit 1
@@ -306,6 +308,74 @@ foreach net [$block getNets] {
   }
 }
 result layers [expr {[llength $wrong] == 0}] "flow routes signals on Metal2 to Metal5, no wire above Metal5, no supply on TopMetal2: [expr {[llength $wrong] ? [join [lrange $wrong 0 4] {, }] : {held}}]"
+
+# an ECO revision against its start layout: every supply shape on Metal5 with the vias
+# that reach it, and every memory's origin and orientation
+proc microns {value} {
+  global dbu
+  return [format %.3f [expr {double($value) / $dbu}]]
+}
+proc grid_shapes {block} {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          if {"Metal5" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+          set shape "[$net getName] via [$via getName]"
+        } else {
+          if {[[$box getTechLayer] getName] ne "Metal5"} continue
+          set shape "[$net getName] Metal5 [$box getWireShapeType]"
+        }
+        dict incr shapes "$shape ([microns [$box xMin]] [microns [$box yMin]]) ([microns [$box xMax]] [microns [$box yMax]])"
+      }
+    }
+  }
+  return $shapes
+}
+proc memory_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [$inst getOrigin] x y
+    dict set places [string map {\\ ""} [$inst getName]] "([microns $x] [microns $y]) [$inst getOrient]"
+  }
+  return $places
+}
+proc differences {start final} {
+  set listed {}
+  foreach key [lsort -unique [concat [dict keys $start] [dict keys $final]]] {
+    set before [expr {[dict exists $start $key] ? [dict get $start $key] : "none"}]
+    set after [expr {[dict exists $final $key] ? [dict get $final $key] : "none"}]
+    if {$before ne $after} { lappend listed "$key: start $before, final $after" }
+  }
+  return $listed
+}
+proc compare_result {name listed figure} {
+  foreach line [lrange $listed 0 19] { puts "     $line" }
+  if {[llength $listed] > 20} { puts "     and [expr {[llength $listed] - 20}] more" }
+  result $name [expr {[llength $listed] == 0}] $figure
+}
+
+if {[info exists ::env(START_DB)]} {
+  set start_block [open_block $::env(START_DB)]
+  set start_shapes [grid_shapes $start_block]
+  set listed [differences $start_shapes [grid_shapes $block]]
+  set count [tcl::mathop::+ 0 {*}[dict values $start_shapes]]
+  if {$count == 0} { lappend listed "no supply shape on Metal5 in the start layout" }
+  compare_result frozen-grid $listed "$count Metal5 supply shapes and vias in the start layout: [expr {[llength $listed] ? "[llength $listed] differ" : {held}}]"
+
+  set start_places [memory_places $start_block]
+  set listed [differences $start_places [memory_places $block]]
+  if {[dict size $start_places] == 0} { lappend listed "no memory in the start layout" }
+  compare_result frozen-memory $listed "[dict size $start_places] memories in the start layout: [expr {[llength $listed] ? "[llength $listed] differ" : {places and orientations held}}]"
+} else {
+  foreach name {frozen-grid frozen-memory} {
+    puts [format "%-4s %-14s %s" N/A $name "no START_DB: the base revision has no start layout to compare with"]
+  }
+}
 
 # the hand-off abstract, where HANDOFF_LEF names one
 if {[info exists ::env(HANDOFF_LEF)]} {

@@ -8,6 +8,7 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/eco2/final.odb"
 keep = ["ports", "pins", "outline", "clock_tree"]
+layers = ["TopMetal1"]
 except = [
   # impulse count of channel 0, on a leaf of the slicer's result clock gate
   "u_comb.u_slicer.g_freeze[0].count[0]$_DFFE_PN0P_",

@@ -8,6 +8,7 @@ gds = "build/eco2/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "outline", "clock_tree"]
+layers = ["TopMetal1"]
 except = [
   # held clear bits of a STATUS write, on a clk_apb leaf of the register file
   "u_regs.access_clear[0]$_DFFE_PN0P_",

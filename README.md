@@ -267,7 +267,7 @@ copied).
 | `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (421 s for `bash .ci/run` in a fresh clone of commit ba1ace2 with an empty HOME; 548 s at commit 5a30ecd, pinned to seven cores beside another run) |
 | `make place`, `cts`, `route`, `repair` to `repair4`, `finish` | the flow into build/flow (or `FLOW=...`), one checkpoint a stage, each redone when its inputs' content changes |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and a standalone SDC per mode into build/handoff/base; `VARIANT=eco` or `eco2` takes an ECO's final layout from build/eco or build/eco2 |
-| `make signoff` | both revisions: every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks on the base, the ECO stages meanwhile, then each ECO revision's whole `signoff` run, scan flush, hand-off views and floorplan check of its final layout |
+| `make signoff` | both revisions: every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks on the base, the ECO stages meanwhile, then each ECO revision's whole `signoff` run, scan flush, hand-off views and floorplan check of its final layout, which also holds the Metal5 grid and the memories to the start layout |
 | `make eco2`, `make eco` | the ECO revisions on the closed database: eco/eco2.patch into build/eco2, then eco/eco1.patch on top into build/eco, each with the finish stage's outputs and eco_report.txt |
 | `make signoff-eco2`, `signoff-eco` | `signoff run signoff/damson_eq.toml -D variant=eco2 -D design=build/eco2/design.json`, and the same for eco |
 | `make check-scan`, `check-x`, `check-clocks`, `check_floorplan` | scan flush through every chain, four-state reset check, clock report, floorplan and scan targets |
