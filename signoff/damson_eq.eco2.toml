@@ -8,6 +8,7 @@ gds = "build/eco2/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "outline", "clock_tree"]
+layers = ["TopMetal1"]
 except = [
   # held clear bits of a STATUS write, on the leaf of the request words' clock gate
   "u_regs.request_clear[0]$_DFF_PN0_",
