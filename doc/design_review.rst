@@ -9,8 +9,9 @@ Damson-EQ test plan, and layout runs by their records. Findings R2-1 to R2-4
 come from a second reading of the plan, after the schedule, the resets and the
 crossings had been written into the specification. Finding R3-1 comes from
 sign-off run r08 on the routed layout, R3-2 from an analysis of the flush
-and reset races at the pass decision in the RTL, and R3-3 from a reset that
-asserted close to a ``clk_apb`` edge during an APB access.
+and reset races at the pass decision in the RTL, R3-3 from a reset that
+asserted close to a ``clk_apb`` edge during an APB access, and R3-4 to R3-6
+from cases worked through the RTL against the specification.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +254,43 @@ asserted close to a ``clk_apb`` edge during an APB access.
        side capture it arrives no earlier than that side's reset.
      - reset_core, reset_fe, reset_apb, reset_all (clean outcomes only),
        crossings
+   * - R3-4
+     - A window write to a first tap (SLOT 0 or 1) of channel 0 is granted
+       at the slot at edge 20, after the pass of channel 0 that started at
+       cycle 0 read that word for its products. The combiner writes W at edge
+       20, and the pass's first-tap update reads the word at cycle 20 (21 for
+       the predictor tap) and writes W + d at edge 22 (23). With ADAPT on,
+       19 of 39 SLOT 0 writes and 14 of 39 SLOT 1 writes swept across the
+       pass ended as W + d. The window slot rule of R2-2 covers only the lane
+       write-backs, which end at edge 12.
+     - medium
+     - The combiner keeps a flag for each channel and first tap, set by a
+       window write and cleared when the channel's pass reads the word for
+       its products. A pass skips its update of a flagged word, so the pass
+       before the write writes back first and the written word stays. The
+       slot wait is unchanged.
+     - window
+   * - R3-5
+     - With ``LANES`` = 5 (P = 9) a channel's passes are K + 1 = 3 grid
+       positions apart, 27 core cycles or 5.19 Msym/s, below the line rate
+       of 5.36 Msym/s. Both channels at the line rate for 1.2 ms gave DROPS
+       0x0053_0053 and OVERFLOW 0x3, and the loss grew with time. The
+       throughput goal was measured at ``LANES`` = 4 only.
+     - high
+     - ``LANES`` = 5 stops elaboration, and the specification offers 3 and
+       4. The line-rate check runs each offered size with both channels at
+       the line rate and fails on a drop.
+     - line_rate (own check)
+   * - R3-6
+     - The detect update read ALPHA at three cycles: the rounding half of Sp
+       at cycle 19, its shift and the half of Sr at 20, and the shift of Sr
+       at 21. A STEP write whose copy reached the core inside an update gave
+       Sr and Sp different smoothing shifts, or a half of one value with the
+       shift of another. With the write completing at each core cycle of a
+       pass, 23 of 1,133 updates mixed two values.
+     - medium
+     - ALPHA is taken at cycle 19 and held for the whole update.
+     - alpha_update (own check)
 
 Bench runs cannot observe the loop latency of DR-2 or the race of R2-3
 directly. DR-2 shows in the decisions, which change when a first-tap product
