@@ -52,17 +52,21 @@ In the ``shift`` mode (``test_mode`` and ``scan_en`` at 1) every clock runs at
 Resets
 ------
 
-Each domain has an active-low reset port. A reset asserts asynchronously and
-is released through a two-stage synchronizer in every domain that it reaches.
+Each domain has an active-low reset port. A reset asserts asynchronously in
+its own domain and at the first edge of the receiving clock in each other
+domain (the second if it meets that edge's setup and hold window), and is
+released through a two-stage synchronizer in every domain that it reaches.
 The three resets are independent. Each can be applied alone, and when several
-are applied their order of assertion and release is free. The minimum lengths
-below hold with all three clocks running. Each is four cycles of ``clk_apb``,
-the slowest clock that a reset reaches through a synchronizer, as the
-Damson-EQ specification, section Resets, derives; ``rst_core_n`` reaches the
-APB ends of the handshakes too, so it needs the same 80 ns. The behaviour of each reset is given
-in the Damson-EQ specification, section Resets, and the first accepted
-transfer in the Damson-EQ interface, section First accepted transfer after
-each reset.
+are applied their order of assertion and release is free. Every clock must
+run while a reset of another domain is asserted. In particular ``clk_apb``,
+which may be stopped between transfers, must run while ``rst_core_n`` or
+``rst_fe_n`` is asserted, because the APB ends of their handshakes are
+cleared only at a ``clk_apb`` edge. Each minimum length below is four cycles
+of ``clk_apb`` (80 ns). It covers the two ``clk_apb`` edges within which a
+core or front-end reset asserts in the APB domain and the flip-flops' reset
+pulse width, as the Damson-EQ specification, section Resets, derives. The
+behaviour of each reset is given there, and the first accepted transfer in
+the Damson-EQ interface, section First accepted transfer after each reset.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +80,8 @@ each reset.
      - core logic, both elastic buffers, both ends of the APB handshakes and
        the core's configuration copy
      - 80 ns
-     - READY is 1 within 264 ``clk_core`` and 7 ``clk_apb`` cycles of the
-       release (2.03 us at the rated clocks), after a configuration transfer
+     - READY is 1 within 263 ``clk_core`` and 7 ``clk_apb`` cycles of the
+       release (2.02 us at the rated clocks), after a configuration transfer
        and a sweep of 256 core cycles
    * - ``rst_fe_n``
      - sample write side, pair phase, drop counters, overflow flags and the

@@ -55,8 +55,8 @@ and 5 ``clk_core`` cycles of the start of its access phase, and a window
 access within 2P + 6 ``clk_core`` cycles more (P as in the Damson-EQ
 specification, section Filters). ``apb_pslverr`` is 1 for an unmapped
 address, for a write to a read-only register, and for any access to a
-core-domain register while the core is not ready, including one that is
-already waiting. Such an access completes within 8 ``clk_apb`` cycles of the
+core-domain register while READY is 0, including one that is already waiting
+when READY falls. Such an access completes within 8 ``clk_apb`` cycles of the
 core leaving the ready state. An erroring write changes nothing, and an
 erroring read returns 0.
 
@@ -141,12 +141,14 @@ force as follows:
                             edge after E or later. Tests whose cycle 21 ends
                             earlier use the previous value.
    MAIN_TAP                 at the sweep after the next core reset
-   ``rst_apb_n`` asserted   the reset values, as from a copy that arrives at
-                            the assertion. ENABLE applies to passes decided
-                            at the (P - 1)th ``clk_core`` edge after it or
-                            later (the 9th for LANES = 4), the other fields
-                            from the first grid interval that begins after
-                            it, and ALPHA and the gains at once.
+   ``rst_apb_n`` asserted   the reset values, as from a copy loaded at the
+                            first ``clk_core`` edge after the assertion.
+                            ENABLE applies to passes decided at the Pth
+                            ``clk_core`` edge after it or later (the 10th for
+                            LANES = 4, the 13th for LANES = 3), and the
+                            other fields as in the rows above from the 2nd
+                            ``clk_core`` edge after it instead of the 4th
+                            after E.
    ======================== ==================================================
 
 The copy leaves at E, so the table holds with ``clk_apb`` stopped after E.
@@ -168,11 +170,15 @@ is in flight is sent when that one has been taken and a snapshot that shows it
 has arrived.
 
 ``clk_apb`` may be stopped low between transfers. The other domains keep
-running, handshakes wait, and the APB side continues when the clock returns. A
-reset asserted while ``clk_apb`` is stopped acts at once, and the APB domain
-leaves it at the second ``clk_apb`` edge after the clock returns. The core
-waits for its configuration copy after a core reset, so it does not become
-ready while ``clk_apb`` is stopped.
+running, handshakes wait, and the APB side continues when the clock returns.
+``rst_apb_n`` asserted while ``clk_apb`` is stopped acts at once, and the APB
+domain leaves it at the second ``clk_apb`` edge after the clock returns.
+``clk_apb`` must run while ``rst_core_n`` or ``rst_fe_n`` is asserted, because
+the APB ends of their handshakes are cleared at a ``clk_apb`` edge. With the
+clock stopped they would keep their old toggles, so after the reset the core
+could repeat the last core-register access and the front end the last
+OVERFLOW clear. The core waits for its configuration copy after a core reset,
+so it does not become ready while ``clk_apb`` is stopped.
 
 STATUS differs between the revisions. In the base revision it is read-only
 and a write ends with ``apb_pslverr``. In the ECO revision bit 2 + c holds the
@@ -210,13 +216,22 @@ Where requests meet
      - order is free; the flag can be set again at once
    * - ``rst_apb_n`` or ``rst_fe_n`` while an OVERFLOW clear waits or is in
        flight
-     - the clear is cancelled unless the front end has taken it, and OVERFLOW
-       and DROPS then show the front end's flags and counts again
+     - an APB reset cancels the clear unless the front end takes it at the
+       first ``clk_fe`` edge after the reset asserts or earlier (the second
+       if the reset meets that edge's setup and hold window), and a
+       front-end reset cancels it and clears the flags and counts itself.
+       OVERFLOW and DROPS then show the front end's flags and counts again
    * - both channels with a pair at one grid position
      - the channel that did not run last goes first
-   * - core reset that asserts before ``apb_pready`` of an access to a core
-       register rises
-     - the access completes with ``apb_pslverr`` = 1
+   * - core reset during an access to a core register
+     - the access ends with ``apb_pslverr`` = 1 if ``rst_core_n`` asserts
+       before the ``clk_apb`` edge that precedes the one at which
+       ``apb_pready`` would rise. A reset that asserts later (in the last
+       ``clk_apb`` cycle, or within the setup and hold window of the edge
+       before it) lets the access complete with OKAY and its read data.
+       Every core-register access whose ``apb_pready`` rises at the second
+       ``clk_apb`` edge after the assertion or later (the third within the
+       window), until READY is 1 again, ends with ``apb_pslverr`` = 1
    * - STATUS clear while the channel's detect flag is 1 (ECO revision)
      - the bit stays 1, because a set and a clear at the same ``clk_core`` edge
        leave it set
@@ -236,7 +251,7 @@ First accepted transfer after each reset
      - Samples are accepted from the first pair whose first sample arrives
        after READY has reached ``clk_fe``, two ``clk_fe`` edges after the sweep
        ends. APB-domain registers accept transfers at once, and core-domain
-       registers once READY is 1, within 264 ``clk_core`` and 7 ``clk_apb``
+       registers once READY is 1, within 263 ``clk_core`` and 7 ``clk_apb``
        cycles of the release.
    * - ``rst_fe_n``
      - The first sample at the third ``clk_fe`` edge after the release is

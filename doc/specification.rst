@@ -411,10 +411,17 @@ follow the latest magnitude.
 Resets
 ------
 
-Each domain has an active-low reset port, asserted asynchronously and released
-through a two-stage synchronizer in its domain (bypassed in ``test_mode``).
-Each reset also reaches the other domains through reset synchronizers of their
-own, so that a foreign reset asserts at once and releases synchronously.
+Each domain has an active-low reset port. In its own domain a reset asserts
+asynchronously and is released through a two-stage synchronizer. Each reset
+also reaches the other two domains through a reset synchronizer in each, whose
+output stage has no reset. There it asserts at the first rising edge of the
+receiving clock after the port asserts (the second if the assertion meets the
+setup and hold window of the first), and releases two edges after the port is
+released. The synchronizer's first stage holds even a short pulse until that
+edge. Every register that a foreign reset clears therefore changes just after
+an edge of its own clock, and the registers of that domain that it does not
+clear see the cleared values together at the next edge. In ``test_mode`` every
+reset synchronizer is bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -439,12 +446,23 @@ own, so that a foreign reset asserts at once and releases synchronously.
        subtraction bits.
      - 80 ns
 
-Each minimum length is four cycles of ``clk_apb``, the slowest clock that any
-reset reaches through a reset synchronizer. Every reset is asserted
-asynchronously in each domain that it clears, so the length only has to cover
-the flip-flops' reset pulse width and two edges of each receiving clock. While a domain is in reset or sweeping, its
-ports accept nothing. Samples that arrive then are dropped in whole pairs and
+A reset must stay asserted until it has asserted in every domain that it
+reaches, which takes at most two edges of the receiving clock (40 ns in
+``clk_apb``), and it must cover the flip-flops' reset pulse width. Each
+minimum length is therefore four cycles of ``clk_apb`` (80 ns), the slowest
+clock that a reset reaches through a reset synchronizer. Every receiving clock
+must run while a reset of another domain is asserted, because that reset acts
+there only at an edge. While a domain is in reset or sweeping, its ports
+accept nothing. Samples that arrive then are dropped in whole pairs and
 counted.
+
+A word held for a handshake is cleared only by the receiving domain's reset as
+seen in the sending domain, so the sending domain's own reset keeps it. The
+core's response words are cleared only by ``rst_apb_n``, the configuration
+hold and the request words of a core-register access only by ``rst_core_n``,
+the front-end status snapshot only by ``rst_apb_n`` and the held OVERFLOW
+clear bits only by ``rst_fe_n``. A core reset therefore keeps the response of
+the last core-register access.
 
 The pair phase bit counts every valid sample of a channel since
 ``rst_fe_n``, dropped ones included, and is stored with the sample. The first
@@ -456,38 +474,43 @@ partner was written. Each buffer therefore holds whole pairs only, at most
 The sequencer pops a pair on the same edge as it decides the pass (the edge
 that begins cycle -2), and the buffer then reads that pair at edges 0 and 1
 from an address that it holds from the decision on, whatever happens to its
-pointers. A flush (a front-end or a core reset) asserts in the core domain at
-once and clears the read pointer and the pair-ready flag:
+pointers. A flush clears the read pointer and the pair-ready flag. A core
+reset flushes at once and ends every pass in flight. A flush from
+``rst_fe_n`` takes effect in the core domain at the first ``clk_core`` edge
+after ``rst_fe_n`` asserts (the second if it meets that edge's setup and hold
+window), and the decision registers see the cleared flag one edge later:
 
-.. table::
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-   ================================== ===========================================
-   flush asserts                      outcome
-   ================================== ===========================================
-   before the edge that begins cycle  no pass is decided there, and no pair of a
-   -2 of a grid position              disabled channel is discarded
-   after that edge (cycle -2 to the   the pass goes on and reads its own pair, and
-   end of the read)                   the cleared pointer does not move on the pop
-   in the cycles between passes       no pass is decided until a pair written
-                                      after the flush is stored
-   ================================== ===========================================
+   * - flush takes effect
+     - outcome
+   * - before the edge that begins cycle -2 of a grid position
+     - no pass is decided there, and no pair of a disabled channel is
+       discarded
+   * - at that edge or later (cycle -2 to the end of the read)
+     - the pass decided there goes on and reads its own pair, and the cleared
+       pointer does not move on the pop
+   * - in the cycles between passes
+     - no pass is decided until a pair written after the flush is stored
 
 The words of a popped pair outlive its read, because the write side stays in
 reset for at least the minimum length, far longer than the three cycles of
 the read. A flush cannot end on the edge of a pop, since no pair is ready from
-its assertion until a pair written after it arrives, and both pointers start
-again from 0. A core reset ends every pass in flight. A decision leaves only
-if its pass was decided before any flush and its ``dec_valid`` was sampled
-before the core reset asserted. The pairs that were stored or in flight are
+the edge at which it takes effect until a pair written after it arrives, and
+both pointers start again from 0. Of the passes in flight at a reset, a
+decision leaves only if its pass was decided no later than the edge at which
+a flush from ``rst_fe_n`` took effect, and its ``dec_valid`` was sampled
+before any core reset asserted. The pairs that were stored or in flight are
 lost in whole pairs, and the pair phase is kept unless ``rst_fe_n`` asserted.
-A flush that meets the decision edge within the setup and hold window of the
-decision registers is not settled yet (Damson-EQ design review, finding
-R3-2).
 
-A cleared pointer never crosses ahead of the reset that cleared it: the
-foreign reset asserts the read side's reset at once (asynchronously), so a
-pass cannot start on a flushed buffer, and a handshake end in reset neither
-requests nor acknowledges.
+A cleared pointer or toggle never reaches the receiving logic ahead of the
+reset that cleared it. It crosses through a two-stage synchronizer, so it
+arrives no earlier than just after the second receiving edge after the reset
+asserts, and by then the reset has asserted on the receiving side. A pass
+therefore cannot start on a flushed buffer, and a handshake end in reset
+neither requests nor acknowledges.
 
 Outline
 -------
@@ -583,8 +606,8 @@ Sums). The bit of channel c is STATUS bit 2 + c.
    * - reset value
      - 0
    * - resets
-     - ``rst_core_n`` and ``rst_apb_n`` clear the bit asynchronously, and
-       ``rst_fe_n`` leaves it. A core reset also clears the flag. After an
+     - ``rst_core_n`` clears the bit at once and ``rst_apb_n`` at the first
+       ``clk_core`` edge after it asserts, and ``rst_fe_n`` leaves it. A core reset also clears the flag. After an
        APB reset the bit is set again at the first ``clk_core`` edge after the
        reset's release in the core domain if the flag is still 1.
    * - shortest on-time caught
@@ -609,9 +632,10 @@ starts after it returns the state after the clear. No synchronizer is added.
 
 The bits are reset with the core ends of the APB handshakes, so the minimum
 reset lengths in section Resets cover them. The ECO adds four flip-flops: the
-two bits on the ungated ``clk_core``, and the two held clear bits on the
-ungated ``clk_apb``, reset with the APB slave. ECO 2 sets the ID register's
-revision field to 2 (0xDA5E_0204), a constant in the APB read multiplexer.
+two bits on the ungated ``clk_core``, and the two held clear bits among the
+request words on ``clk_apb``, behind their clock gate and cleared only by
+``rst_core_n`` (section Resets). ECO 2 sets the ID register's revision field
+to 2 (0xDA5E_0204), a constant in the APB read multiplexer.
 
 Impulse freeze (ECO 1)
 ~~~~~~~~~~~~~~~~~~~~~~

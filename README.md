@@ -217,8 +217,6 @@ Open, and known weaknesses:
 * the `eco` revision's worst setup path (+0.0378 ns) is the reset's
   recovery check at `u_comb.coefficient_b_i[6]`, against +0.0732 ns in the
   base and `eco2`; why ECO 1 lowered it was not traced;
-* finding R3-2 of the design review (a flush inside a decision edge's setup
-  window), not fixed, since the RTL is frozen;
 * mutant survivors 8, 24, 96 and 107 stay listed in the test plan. Mutant
   113 of the ECO revisions' release draw (the DFE step taken at every core
   edge) is caught by the regs run's step check since commit 63f33a1, in the
