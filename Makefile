@@ -43,7 +43,7 @@ check_floorplan: place
 clean_flow:
 	rm -rf $(FLOW)
 
-.PHONY: check-scan check-x check-clocks
+.PHONY: check-scan check-x check-reset-race check-clocks
 
 NETLIST ?= $(FLOW)/final.v
 CLOCK_DB ?= $(FLOW)/final.odb
@@ -54,6 +54,9 @@ check-scan:
 
 check-x:
 	scripts/xcheck
+
+check-reset-race:
+	scripts/reset_race
 
 # extracted wires of each corner: CLOCK_SPEF_slow.spef, _typ.spef and _fast.spef
 check-clocks:

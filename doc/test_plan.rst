@@ -377,6 +377,11 @@ each is shown to fail once on a damaged input before it is relied on.
    * - four-state reset check
      - In Icarus, from an unknown start, no control output is unknown after
        each reset ends.
+   * - reset race simulation
+     - In Icarus, with one register's clear arriving 0.3 ns after the others',
+       a reset asserted at every offset of a sweep around a receiving edge
+       leaves one of the outcomes that the specification and the interface
+       allow, in each case of section Reset races.
    * - floorplan and scan target check
      - The placed design and the flow settings hold 46% utilization, the
        1.3:1 outline, a keep-out clear of cells and wiring, pin sides, macro
@@ -400,3 +405,66 @@ each is shown to fail once on a damaged input before it is relied on.
        faster at the fast corner than at typical, and at typical than at slow.
 
 The block is one flat level, so no timing check across a hierarchy is needed.
+
+Reset races
+-----------
+
+Zero-delay simulation orders a reset against a clock edge, so it shows only
+the clean outcomes of a race between an asynchronous reset and a register that
+the reset does not clear. The reset race simulation (``make
+check-reset-race``) runs the whole RTL in Icarus and makes one clear arrive
+late: the outputs of one register keep their value for 0.3 ns after its clear
+net falls, then take their reset value. Icarus merges a port with the net that
+it connects, so the register's outputs are held rather than its clear pin
+delayed. Each sweep places the reset assertion at 40 offsets from -0.975 to
+0.975 ns around the race edge in steps of 0.05 ns, and at offsets from 1.5 ns
+in steps of 1 ns over the rest of the receiving clock's period. Expected
+outcomes follow the specification, section Resets, and the interface, section
+Where requests meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 40
+
+   * - case
+     - race
+     - late clear
+     - fails if
+   * - a
+     - ``rst_core_n`` near a ``clk_apb`` edge while a SYMBOLS read waits
+       for the core
+     - the APB end's core-ready synchronizer, or the request toggle
+     - the read completes with ``apb_pslverr`` = 0 and data other than the
+       SYMBOLS value before the reset
+   * - b
+     - ``rst_core_n`` near the ``clk_fe`` edge that takes the first sample of
+       a pair on channel 0, after three pairs have passed
+     - the front end's core-ready synchronizer, the read pointer
+       synchronizer, or both
+     - DROPS does not grow by one when the sample is not written (the write
+       pointer does not move) or grows when it is written, or OVERFLOW is set
+   * - c
+     - ``rst_apb_n`` near the ``clk_fe`` edge at which the drop counters take
+       an OVERFLOW clear of both channels, with the core in reset
+     - the clear pulse of channel 0, or of channel 1
+     - a channel's DROPS is neither cleared nor its count before the clear,
+       or one channel takes the clear and the other does not
+   * - d
+     - ``rst_apb_n`` near a grid edge, and near the edge at which the detect
+       smooths Sr and starts its gain product, with both channels running
+     - ENABLE against ADAPT, PRED_ADAPT and the steps, and ALPHA against
+       the gains
+     - the sequencer's grid enables and steps, which the combiner's first-tap
+       update also takes, or the ALPHA and gains at a detect update, mix
+       configured and reset values
+   * - e
+     - ``rst_fe_n`` near the decision edge of a pair that waits on channel 0
+       (design review finding R3-2)
+     - the pair-ready flag
+     - a pass is decided without its pop, or reads a pair other than its own,
+       or SYMBOLS and ``dec_index`` do not follow the decisions
+
+An RTL simulation cannot split the bits of one register, so case c shows the
+race as a clear that one channel takes and the other does not. Case e runs
+only the late pair-ready flag, because a cleared flag stops the decision
+whatever the read pointer holds. The check fails on any failing offset.

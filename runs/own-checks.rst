@@ -46,6 +46,13 @@ A missing input fails each of them too.
    * - scripts/xcheck
      - reset of ``dec_index`` removed in a copy of the slicer
      - 357 unknown samples on ``dec_index``
+   * - scripts/reset_race
+     - the RTL at commit faec92b, before foreign resets asserted at a
+       receiving edge (a real fault, not planted); a missing testbench; no
+       ``iverilog`` on the path
+     - ``FAIL reset_race: 60 trials failed``, six failing offsets in each of
+       ten orders (``okay data 00000000`` in case a), ``missing
+       .../tests/reset_race_tb.sv`` and ``iverilog not found``
    * - scripts/check_abstract.tcl, and scripts/check_floorplan.tcl with
        ``HANDOFF_LEF``
      - the r08 abstract as ``write_abstract_lef -bloat_occupied_layers``
@@ -104,6 +111,89 @@ check_floorplan pass on the placed database in CI; xcheck passes on the RTL
 on the placed scan netlist (chains of 1,094 x 5, 1,089, 205 and 318
 flip-flops, every flip-flop on a chain). The runs on the final netlist are in
 the record of the final layout.
+
+Reset race simulation
+---------------------
+
+``make check-reset-race`` ran on the RTL at commit faec92b and on the mended
+RTL of commit 72264f1, in which a foreign reset asserts at the first edge of
+the receiving clock, each in about 60 s on two threads. Every failing offset
+at faec92b lies 0.025 to 0.275 ns before the race edge, inside the 0.3 ns by
+which the late clear trails the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - late clear
+     - trials
+     - failing at faec92b
+     - failing at 72264f1
+   * - a
+     - core-ready synchronizer
+     - 58
+     - 6 (``okay data 00000000``)
+     - 0 (every read ends with ``apb_pslverr``)
+   * - a
+     - request toggle
+     - 58
+     - 0
+     - 0
+   * - b
+     - core-ready synchronizer
+     - 48
+     - 6 (sample offered while the write pointer is cleared, not counted)
+     - 0
+   * - b
+     - read pointer synchronizer
+     - 48
+     - 0
+     - 0
+   * - b
+     - both synchronizers
+     - 48
+     - 6 (OVERFLOW set with the buffer empty)
+     - 0
+   * - c
+     - clear pulse of channel 0
+     - 48
+     - 6 (channel 0 cleared, channel 1 untouched)
+     - 0 (both cleared)
+   * - c
+     - clear pulse of channel 1
+     - 48
+     - 6
+     - 0
+   * - d
+     - ENABLE
+     - 46
+     - 6 (the grid takes ENABLE 3 with the reset steps)
+     - 0
+   * - d
+     - ADAPT, PRED_ADAPT and steps
+     - 46
+     - 6
+     - 0
+   * - d
+     - ALPHA
+     - 46
+     - 6 (a detect update takes the old ALPHA with the reset gains)
+     - 0
+   * - d
+     - gains
+     - 46
+     - 6
+     - 0
+   * - e
+     - pair-ready flag
+     - 46
+     - 6 (the pass reads the pair left at address 0)
+     - 0 (every pass decided with its own pair)
+
+At commit 72264f1 each race ends with one outcome over the whole sweep. A
+reset in the sweep takes effect just after the race edge or one period later,
+and both give the same outcome in these cases.
+The second order of case e, the read pointer late, was not run.
 
 Clock report on the final layout
 --------------------------------
