@@ -43,7 +43,7 @@ check_floorplan: place
 clean_flow:
 	rm -rf $(FLOW)
 
-.PHONY: check-scan check-x check-clocks check-rate check-alpha
+.PHONY: check-scan check-x check-clocks check-rate check-alpha check-reset-race
 
 NETLIST ?= $(FLOW)/final.v
 CLOCK_DB ?= $(FLOW)/final.odb
@@ -62,11 +62,14 @@ check-rate:
 check-alpha:
 	scripts/alpha_update
 
+check-reset-race:
+	scripts/reset_race
+
 # extracted wires of each corner: CLOCK_SPEF_slow.spef, _typ.spef and _fast.spef
 check-clocks:
 	FLOW_THREADS=2 scripts/clock_report.tcl $(CLOCK_DB) $(CLOCK_SPEF)
 
-.PHONY: ci ci-function ci-flow ci-early ci-model
+.PHONY: ci ci-function ci-own ci-flow ci-early ci-model
 
 SIGNOFF_CORES ?= 8
 # the two ECO revisions' runs side by side
@@ -74,8 +77,11 @@ ECO_SIGNOFF_CORES ?= 7
 
 # continuous integration: function checks, the flow through placement with
 # its gate, early sign-off on the placed database and the floorplan check
-ci: ci-model ci-function ci-flow ci-early check_floorplan
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-model ci-function ci-own ci-flow ci-early check_floorplan
+	@echo "ci: 6 passed, 0 failed"
+
+# own simulations: line rate of each offered size, one ALPHA per detect update, reset races
+ci-own: check-rate check-alpha check-reset-race
 
 ci-model:
 	python3 tests/test_model.py
@@ -187,6 +193,9 @@ signoff: finish
 	signoff run signoff/damson_eq.toml -j $(SIGNOFF_CORES) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-scan NETLIST=$(FLOW)/final.v || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-x || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory check-rate || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory check-alpha || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory check-reset-race || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(FLOW)/final.odb || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory handoff VARIANT=base || failed=$$((failed + 1)); \
 	PLACED_DB=$(abspath $(FLOW)/final.odb) HANDOFF_LEF=$(abspath build/handoff/base/damson_eq.lef) \
@@ -209,7 +218,7 @@ signoff: finish
 	  PLACED_DB=$(abspath build/$$revision/final.odb) HANDOFF_LEF=$(abspath build/handoff/$$revision/damson_eq.lef) START_DB=$$start \
 	    $(MAKE) --no-print-directory check_floorplan || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of 16 failed"; \
+	echo "signoff: $$failed of 19 failed"; \
 	test $$failed -eq 0
 
 .PHONY: eco2 eco signoff-eco2 signoff-eco
