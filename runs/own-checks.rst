@@ -30,6 +30,24 @@ A missing input fails each of them too.
        (``keep-out ... clear``), as it should. The unchanged r23 layout
        passes (its two wires along the edge have their metal 0.62 and
        0.38 um outside)
+   * - scripts/check_floorplan.tcl with ``START_DB`` (items
+       ``frozen-grid`` and ``frozen-memory``), run by ``make
+       check_floorplan``
+     - Copies of the placement stage's ``place.odb``, each checked against
+       the unchanged database as start. A memory is moved one site
+       (0.48 um) west, one row (3.78 um) north along its column, or turned
+       from R0 to MX in place. A ``VDD`` Metal5 strap is moved 0.48 um
+       north, a ``VSS`` strap removed, or one added at (500, 1500) um. One
+       more run names a start database that does not exist.
+     - Each memory copy gave ``FAIL frozen-memory 14 memories in the start
+       layout: 1 differ`` with its line, such as ``u_eb1.u_ram.u_mem: start
+       (1224.370 340.000) R0, final (1223.890 340.000) R0``. The move along
+       the column failed this item alone. The grid copies gave ``FAIL
+       frozen-grid 39578 Metal5 supply shapes and vias in the start layout``
+       with 2, 1 and 1 differences, such as ``VDD Metal5 STRIPE (1230.515
+       1698.520) (1921.055 1700.720): start 1, final none``. The missing
+       start gave ``FAIL missing`` with its path. The unchanged copy passes
+       every item, and without ``START_DB`` both items print N/A.
    * - extraction check (``check_annotation`` in flow/corners.tcl, run by
        every stage that reads an extraction)
      - run r17's ``final.odb`` with a copy of its ``final.spef``, in which
@@ -46,6 +64,30 @@ A missing input fails each of them too.
    * - scripts/xcheck
      - reset of ``dec_index`` removed in a copy of the slicer
      - 357 unknown samples on ``dec_index``
+   * - scripts/line_rate
+     - the RTL of commit faec92b, a real fault, not planted: five lanes
+       elaborate, and the specification then offered LANES = 3 to 5
+     - for LANES = 5 on both channels ``DROPS 00530053``, ``OVERFLOW
+       00000003``, 184 and 183 pairs undecided and a capacity of 5.1858 M
+       (-3.26%), and ``LANES = 6 is not offered but elaborates``. LANES = 3
+       and 4 passed with margins of +0.46% and +30.60%. With the range given
+       as 3 to 4 in a copy of the specification, the same RTL printed
+       ``LANES = 5 is not offered but elaborates``
+   * - scripts/alpha_update
+     - the detect unit of commit faec92b, a real fault, not planted: one
+       update reads ALPHA at cycles 19, 20 and 21
+     - ``23 updates mixed two ALPHA values`` and ``34 updates did not use
+       the ALPHA of their cycle 19`` among 1,133 updates and 357 STEP
+       writes, all from writes that completed at cycles 17 and 18 of the
+       pass, for example ``Sr 71680 -> 73376 fits 3, Sp 72704 -> 58368
+       fits 0``
+   * - scripts/reset_race
+     - the RTL at commit faec92b, before foreign resets asserted at a
+       receiving edge (a real fault, not planted); a missing testbench; no
+       ``iverilog`` on the path
+     - ``FAIL reset_race: 60 trials failed``, six failing offsets in each of
+       ten orders (``okay data 00000000`` in case a), ``missing
+       .../tests/reset_race_tb.sv`` and ``iverilog not found``
    * - scripts/check_abstract.tcl, and scripts/check_floorplan.tcl with
        ``HANDOFF_LEF``
      - the r08 abstract as ``write_abstract_lef -bloat_occupied_layers``
@@ -104,6 +146,94 @@ check_floorplan pass on the placed database in CI; xcheck passes on the RTL
 on the placed scan netlist (chains of 1,094 x 5, 1,089, 205 and 318
 flip-flops, every flip-flop on a chain). The runs on the final netlist are in
 the record of the final layout.
+
+On the RTL of commit 047c5aa, in which LANES outside 3 to 4 stops elaboration
+and the detect unit holds ALPHA from cycle 19 for the whole update, and whose
+specification offers LANES = 3 and 4, alpha_update passes (1,133 updates, none
+mixed, 20 s) and line_rate passes LANES = 3 (+0.46%) and 4 (+30.60%) with no
+drop and finds LANES = 5 refused by both tools (50 s).
+Reset race simulation
+---------------------
+
+``make check-reset-race`` ran on the RTL at commit faec92b and on the mended
+RTL of commit 72264f1, in which a foreign reset asserts at the first edge of
+the receiving clock, each in about 60 s on two threads. Every failing offset
+at faec92b lies 0.025 to 0.275 ns before the race edge, inside the 0.3 ns by
+which the late clear trails the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - late clear
+     - trials
+     - failing at faec92b
+     - failing at 72264f1
+   * - a
+     - core-ready synchronizer
+     - 58
+     - 6 (``okay data 00000000``)
+     - 0 (every read ends with ``apb_pslverr``)
+   * - a
+     - request toggle
+     - 58
+     - 0
+     - 0
+   * - b
+     - core-ready synchronizer
+     - 48
+     - 6 (sample offered while the write pointer is cleared, not counted)
+     - 0
+   * - b
+     - read pointer synchronizer
+     - 48
+     - 0
+     - 0
+   * - b
+     - both synchronizers
+     - 48
+     - 6 (OVERFLOW set with the buffer empty)
+     - 0
+   * - c
+     - clear pulse of channel 0
+     - 48
+     - 6 (channel 0 cleared, channel 1 untouched)
+     - 0 (both cleared)
+   * - c
+     - clear pulse of channel 1
+     - 48
+     - 6
+     - 0
+   * - d
+     - ENABLE
+     - 46
+     - 6 (the grid takes ENABLE 3 with the reset steps)
+     - 0
+   * - d
+     - ADAPT, PRED_ADAPT and steps
+     - 46
+     - 6
+     - 0
+   * - d
+     - ALPHA
+     - 46
+     - 6 (a detect update takes the old ALPHA with the reset gains)
+     - 0
+   * - d
+     - gains
+     - 46
+     - 6
+     - 0
+   * - e
+     - pair-ready flag
+     - 46
+     - 6 (the pass reads the pair left at address 0)
+     - 0 (every pass decided with its own pair)
+
+At commit 72264f1 each race ends with one outcome over the whole sweep. A
+reset in the sweep takes effect just after the race edge or one period later,
+and both give the same outcome in these cases.
+The second order of case e, the read pointer late, was not run.
 
 Clock report on the final layout
 --------------------------------
