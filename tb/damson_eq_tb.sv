@@ -2624,15 +2624,15 @@ module damson_eq_tb;
   endtask
 
   // window write order against a pass of the same channel
-  localparam int SWEEP_FIRST = -14;
-  localparam int SWEEP_LAST = 24;
-  localparam int SWEEP_PHASE = 2;
-  localparam logic [31:0] SWEEP_WORD_I = 32'h0100_0000;
-  localparam logic [31:0] SWEEP_WORD_Q = 32'h0020_0000;
+  localparam int TAP_SWEEP_FIRST = -14;
+  localparam int TAP_SWEEP_LAST = 24;
+  localparam int TAP_SWEEP_PHASE = 2;
+  localparam logic [31:0] TAP_SWEEP_WORD_I = 32'h0100_0000;
+  localparam logic [31:0] TAP_SWEEP_WORD_Q = 32'h0020_0000;
 
-  longint sweep_reference;
-  longint sweep_latency;
-  int sweep_moved;
+  longint tap_sweep_reference;
+  longint tap_sweep_latency;
+  int tap_sweep_moved;
 
   // index of the last core edge at a future time, or -1 within 0.3 ns of an edge
   function automatic longint core_edge_at(realtime moment);
@@ -2659,7 +2659,7 @@ module damson_eq_tb;
   // (the clk_apb edge that raises apb_penable falls in that core cycle). Both phases are needed,
   // because clk_fe and clk_core edges repeat their relation every 50 ns. The tap is read once the
   // channel is idle.
-  task automatic sweep_trial(input logic [11:0] window_address, input int offset, input bit with_write,
+  task automatic tap_sweep_trial(input logic [11:0] window_address, input int offset, input bit with_write,
                              output longint capture, output longint predicted, output longint decided,
                              output longint measured, output logic [31:0] word_i, output logic [31:0] word_q);
     realtime now;
@@ -2677,11 +2677,11 @@ module damson_eq_tb;
     for (int j = 1; j < 400 && !placed; j++) begin
       pair_time = last_fe_time + 10.0 * j;
       capture = core_edge_at(pair_time + 30.0);
-      phase = int'((capture - sweep_reference) % PASS_CYCLES);
-      if (phase == SWEEP_PHASE - 1 && !with_write)
+      phase = int'((capture - tap_sweep_reference) % PASS_CYCLES);
+      if (phase == TAP_SWEEP_PHASE - 1 && !with_write)
         phase = -1;
-      if (pair_time > now + 0.5 && capture >= 0 && (phase == SWEEP_PHASE || phase == SWEEP_PHASE - 1)) begin
-        predicted = capture + sweep_latency + SWEEP_PHASE - phase;
+      if (pair_time > now + 0.5 && capture >= 0 && (phase == TAP_SWEEP_PHASE || phase == TAP_SWEEP_PHASE - 1)) begin
+        predicted = capture + tap_sweep_latency + TAP_SWEEP_PHASE - phase;
         start = predicted + 2;
         if (!with_write)
           placed = 1'b1;
@@ -2737,7 +2737,7 @@ module damson_eq_tb;
     string names [3];
     longint granules [3];
     longint bounds [3];
-    bit covered [SWEEP_LAST - SWEEP_FIRST + 1];
+    bit covered [TAP_SWEEP_LAST - TAP_SWEEP_FIRST + 1];
     longint capture;
     longint predicted;
     longint decided;
@@ -2773,12 +2773,12 @@ module damson_eq_tb;
     burst[0] += 2;
     while (decisions_seen[0] == seen)
       @(posedge clk_core);
-    sweep_reference = decision_edge[0] - DECISION_EDGES;
-    sweep_latency = 0;
+    tap_sweep_reference = decision_edge[0] - DECISION_EDGES;
+    tap_sweep_latency = 0;
     repeat (4 * PASS_CYCLES) @(posedge clk_core);
-    sweep_trial(12'h070, 0, 1'b0, capture, predicted, decided, measured, word_i, word_q);
-    sweep_latency = decided - capture;
-    sweep_moved = 0;
+    tap_sweep_trial(12'h070, 0, 1'b0, capture, predicted, decided, measured, word_i, word_q);
+    tap_sweep_latency = decided - capture;
+    tap_sweep_moved = 0;
 
     wrong_total = 0;
     foreach (addresses[slot]) begin
@@ -2786,46 +2786,46 @@ module damson_eq_tb;
       updated = 0;
       wrong = 0;
       trials = 0;
-      latest_update = SWEEP_FIRST - 1;
+      latest_update = TAP_SWEEP_FIRST - 1;
       foreach (covered[k])
         covered[k] = 1'b0;
-      apb_write(ADDR_WIN_WDATA_I, SWEEP_WORD_I);
-      apb_write(ADDR_WIN_WDATA_Q, SWEEP_WORD_Q);
+      apb_write(ADDR_WIN_WDATA_I, TAP_SWEEP_WORD_I);
+      apb_write(ADDR_WIN_WDATA_Q, TAP_SWEEP_WORD_Q);
       apb_write(ADDR_WIN_ADDR, {20'h0, addresses[slot]});
-      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
-        for (int tries = 0; tries < 4 && !covered[offset - SWEEP_FIRST]; tries++) begin
-          sweep_trial(addresses[slot], offset, 1'b1, capture, predicted, decided, measured, word_i, word_q);
+      for (int offset = TAP_SWEEP_FIRST; offset <= TAP_SWEEP_LAST; offset++) begin
+        for (int tries = 0; tries < 4 && !covered[offset - TAP_SWEEP_FIRST]; tries++) begin
+          tap_sweep_trial(addresses[slot], offset, 1'b1, capture, predicted, decided, measured, word_i, word_q);
           trials++;
           if (decided != predicted)
-            sweep_moved++;
-          delta_i = longint'($signed(word_i)) - longint'($signed(SWEEP_WORD_I));
-          delta_q = longint'($signed(word_q)) - longint'($signed(SWEEP_WORD_Q));
+            tap_sweep_moved++;
+          delta_i = longint'($signed(word_i)) - longint'($signed(TAP_SWEEP_WORD_I));
+          delta_q = longint'($signed(word_q)) - longint'($signed(TAP_SWEEP_WORD_Q));
           written = delta_i == 0 && delta_q == 0;
           if (!written && !(measured <= -4 && one_update(delta_i, delta_q, granules[slot], bounds[slot]))) begin
             wrong++;
             if (wrong <= 3)
               note($sformatf("first-tap order: %s (%03h) written in cycle %0d of a pass reads %08h %08h, W is %08h %08h",
-                             names[slot], addresses[slot], measured, word_i, word_q, SWEEP_WORD_I, SWEEP_WORD_Q));
+                             names[slot], addresses[slot], measured, word_i, word_q, TAP_SWEEP_WORD_I, TAP_SWEEP_WORD_Q));
           end else if (written) begin
             kept++;
           end else begin
             updated++;
             latest_update = (int'(measured) > latest_update) ? int'(measured) : latest_update;
           end
-          if (measured >= SWEEP_FIRST && measured <= SWEEP_LAST)
-            covered[measured - SWEEP_FIRST] = 1'b1;
+          if (measured >= TAP_SWEEP_FIRST && measured <= TAP_SWEEP_LAST)
+            covered[measured - TAP_SWEEP_FIRST] = 1'b1;
         end
-        if (!covered[offset - SWEEP_FIRST])
+        if (!covered[offset - TAP_SWEEP_FIRST])
           fail($sformatf("first-tap order: no write of %03h placed in cycle %0d of a pass in 4 trials",
                          addresses[slot], offset));
       end
       note({$sformatf("first-tap order: %s (%03h), writes in cycles %0d to %0d of a pass, %0d trials: ", names[slot],
-                      addresses[slot], SWEEP_FIRST, SWEEP_LAST, trials),
+                      addresses[slot], TAP_SWEEP_FIRST, TAP_SWEEP_LAST, trials),
             $sformatf("%0d end as W, %0d as W plus the pass's update (to cycle %0d), %0d as neither", kept, updated,
                       latest_update, wrong)});
       wrong_total += wrong;
     end
-    note($sformatf("first-tap order: %0d passes decided off the calibrated grid position", sweep_moved));
+    note($sformatf("first-tap order: %0d passes decided off the calibrated grid position", tap_sweep_moved));
     if (wrong_total != 0)
       fail($sformatf("first-tap order: %0d window writes met a pass of their channel and did not end as written",
                      wrong_total));
