@@ -161,7 +161,7 @@ index 0fd0e93..a990413 100644
    assign config_busy = config_req ^ config_ack_apb;
  
 diff --git a/tb/damson_eq_tb.sv b/tb/damson_eq_tb.sv
-index a2c064e..a19e6ab 100644
+index 83b33b0..5f495e0 100644
 --- a/tb/damson_eq_tb.sv
 +++ b/tb/damson_eq_tb.sv
 @@ -27,7 +27,7 @@ module damson_eq_tb;
@@ -173,7 +173,7 @@ index a2c064e..a19e6ab 100644
    localparam logic [31:0] RESET_CTRL = 32'h0005_0000;
    localparam logic [31:0] RESET_STEP = 32'h0005_0F88;
    localparam logic [31:0] RESET_DETECT = 32'h0000_1820;
-@@ -924,6 +924,19 @@ module damson_eq_tb;
+@@ -931,6 +931,19 @@ module damson_eq_tb;
      apb_poll(ADDR_READY, 32'h1, 32'h1, limit_us, "core ready");
    endtask
  
@@ -193,7 +193,7 @@ index a2c064e..a19e6ab 100644
    // tap window
  
    task automatic window_read(input logic [11:0] window_address, output logic [31:0] word_i,
-@@ -1217,6 +1230,9 @@ module damson_eq_tb;
+@@ -1224,6 +1237,9 @@ module damson_eq_tb;
      bit needed [2];
      logic [31:0] status;
      real power;
@@ -203,7 +203,7 @@ index a2c064e..a19e6ab 100644
      found_bound = 1'b0;
      found_window = 1'b0;
      handle = $fopen("tests/cases/cw/case.txt", "r");
-@@ -1255,19 +1271,46 @@ module damson_eq_tb;
+@@ -1262,19 +1278,46 @@ module damson_eq_tb;
      end
      if (!needed[0])
        fail("cw case: channel 0 never holds the detect flag for 50 symbols in ch0_detect.hex");
@@ -252,7 +252,7 @@ index a2c064e..a19e6ab 100644
      if (window > expect_count[0] || window <= 0)
        fail($sformatf("error power window %0d does not fit %0d symbols", window, expect_count[0]));
      power = 0.0;
-@@ -1289,19 +1332,70 @@ module damson_eq_tb;
+@@ -1296,19 +1339,70 @@ module damson_eq_tb;
                     bound));
      if (power >= bound)
        fail($sformatf("cw error power %0.4f not below %0.4f", power, bound));
@@ -324,7 +324,7 @@ index a2c064e..a19e6ab 100644
      while (position < expect_count[0]) begin
        int chunk;
        chunk = random_range(10, 60);
-@@ -1399,6 +1493,303 @@ module damson_eq_tb;
+@@ -1406,6 +1500,303 @@ module damson_eq_tb;
      apb_expect(ADDR_OVERFLOW, 32'h0, 32'h3, "no overflow after core reset");
    endtask
  
@@ -628,7 +628,7 @@ index a2c064e..a19e6ab 100644
    task automatic run_reset_core();
      int pairs [3];
      int firsts [3];
-@@ -1441,6 +1832,7 @@ module damson_eq_tb;
+@@ -1448,6 +1839,7 @@ module damson_eq_tb;
      wait_decisions(1, expect_count[1], 200.0);
      repeat (40 * PASS_CYCLES) @(posedge clk_core);
      apb_expect(ADDR_DROPS, 32'h0004_0004, 32'hFFFF_FFFF, "drops after both core resets");
@@ -636,7 +636,7 @@ index a2c064e..a19e6ab 100644
    endtask
  
    // channel 1 streams the identity pattern with adaptation off
-@@ -1562,6 +1954,7 @@ module damson_eq_tb;
+@@ -1569,6 +1961,7 @@ module damson_eq_tb;
      note($sformatf("reset_fe: channel 1 lost %0d pairs to the two flushes", identity_missing[1]));
      apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "no drops after the front-end resets");
      race_sweeps();
@@ -644,7 +644,7 @@ index a2c064e..a19e6ab 100644
    endtask
  
    // One burst of eight identity pairs on channel 1, whose passes are then decided every 20
-@@ -1781,6 +2174,7 @@ module damson_eq_tb;
+@@ -1788,6 +2181,7 @@ module damson_eq_tb;
      identity_tail(1, 100.0);
      note($sformatf("reset_apb: channel 1 discarded %0d pairs while disabled", identity_missing[1]));
      apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "no drops after the APB resets");
@@ -652,7 +652,7 @@ index a2c064e..a19e6ab 100644
    endtask
  
    // all resets together at their minimum length, at each core-cycle offset of a configuration transfer
-@@ -1856,6 +2250,46 @@ module damson_eq_tb;
+@@ -1863,6 +2257,46 @@ module damson_eq_tb;
        apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "DROPS after the stream");
      end
      note("reset_all: 24 core-cycle offsets passed");
@@ -699,7 +699,7 @@ index a2c064e..a19e6ab 100644
    endtask
  
    // the full buffer drains before channel 0 resumes, so no pair after the burst can be dropped
-@@ -2157,12 +2591,12 @@ module damson_eq_tb;
+@@ -2165,12 +2599,12 @@ module damson_eq_tb;
      int waits;
      logic [11:0] unmapped [12];
      logic [11:0] apb_registers [10];
@@ -714,7 +714,7 @@ index a2c064e..a19e6ab 100644
  
      rst_core_n = 1'b0;
      rst_fe_n = 1'b0;
-@@ -2177,6 +2611,7 @@ module damson_eq_tb;
+@@ -2185,6 +2619,7 @@ module damson_eq_tb;
      if (error || data !== 32'h0)
        fail($sformatf("READY at the first access after reset reads %08h, apb_pslverr %0d", data, error));
      apb_expect_error(1'b0, ADDR_STATUS, 32'h0, "STATUS before the core is ready");
@@ -722,7 +722,7 @@ index a2c064e..a19e6ab 100644
      apb_expect_error(1'b0, ADDR_SYMBOLS, 32'h0, "SYMBOLS before the core is ready");
      apb_expect_error(1'b1, ADDR_WIN_CMD, 32'h1, "WIN_CMD before the core is ready");
      apb_expect_error(1'b0, ADDR_WIN_CMD, 32'h0, "WIN_CMD read before the core is ready");
-@@ -2234,6 +2669,12 @@ module damson_eq_tb;
+@@ -2242,6 +2677,12 @@ module damson_eq_tb;
        apb_expect(read_only[k], previous, 32'hFFFF_FFFF, "read-only register after a write");
      end
  
