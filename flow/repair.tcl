@@ -215,6 +215,14 @@ if {$detect == 1.0} {
   puts "weak drivers buffered [buffer_weak_drivers]"
 }
 
+# the last round judges no new buffer on an extraction, so its slew and load repair places none
+# weaker than sg13g2_buf_4: its one fanout split in r25 drove a 0.29 pF wire from an sg13g2_buf_1
+# with 1.8 ns of slew, and setup fell from +0.043 to -0.659 ns (a delay cell did worse)
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+if {$detect != 1.0} {
+  set_dont_use $weak_buffers
+}
+
 # slew, load and timing
 # small margins over sign-off's limits, which the flow's scaled extraction reads to a picosecond
 # (r09): each change reroutes its nets round the others, and the wider margins of r11 (15% slew
@@ -232,6 +240,9 @@ if {$detect == 1.0} {
   repair_timing -setup -setup_margin 0.1 -max_passes 10 -max_utilization 70 -skip_buffering
   source [file dirname [info script]]/skew.tcl
   puts "capture clocks delayed [useful_skew 0.1 3]"
+}
+if {$detect != 1.0} {
+  unset_dont_use $weak_buffers
 }
 repair_timing -hold -hold_margin 0.02 -max_utilization 70
 detailed_placement
