@@ -10,7 +10,7 @@ come from a second reading of the plan, after the schedule, the resets and the
 crossings had been written into the specification. Finding R3-1 comes from
 sign-off run r08 on the routed layout, R3-2 from an analysis of the flush
 and reset races at the pass decision in the RTL, R3-3 from a reset that
-asserted close to a ``clk_apb`` edge during an APB access, and R3-4 to R3-6
+asserted close to a ``clk_apb`` edge during an APB access, and R3-4 to R3-7
 from cases worked through the RTL against the specification.
 
 .. list-table::
@@ -291,6 +291,17 @@ from cases worked through the RTL against the specification.
      - medium
      - ALPHA is taken at cycle 19 and held for the whole update.
      - alpha_update (own check)
+   * - R3-7
+     - With ``LANES`` = 3 (P = 13) the predictor first-tap update of a pass
+       that starts at cycle 0 falls at cycle 25, the last cycle of the grid
+       interval 13 to 25, where a window access may come. The combiner drops
+       a first-tap update in any cycle with a window access, so a window read
+       or write of either channel there loses that update. Found by reading
+       the RTL, not simulated. With ``LANES`` = 4 the updates fall at cycles
+       21 and 22 and the window cycles at 9, 19 and 29.
+     - medium
+     - Open. The built size is ``LANES`` = 4.
+     - none
 
 Bench runs cannot observe the loop latency of DR-2 or the race of R2-3
 directly. DR-2 shows in the decisions, which change when a first-tap product
