@@ -104,7 +104,8 @@ interface.
        after it. With the core held in reset, six clears are written while
        pairs are dropped at the full rate, then 65,546 pairs are dropped on
        each channel. A clear of channel 0 then waits behind one of channel 1
-       while ``clk_apb`` is stopped and ``rst_apb_n`` is applied.
+       while ``clk_apb`` is stopped and ``rst_apb_n`` is applied, once with
+       ``test_mode`` at 0 and once at 1.
      - Resets
      - Registers, Where requests meet
      - the flag is set by the overrun, DROPS equals the pairs lost, channel 0
@@ -122,7 +123,10 @@ interface.
        0x0005_0CC0, DETECT 0x0000_FF00) on one pair at a time, and a
        WIN_CMD write to the DFE first tap, the predictor first tap and
        lane 0's DFE tap 1 begins its access phase in each core cycle from 14
-       before to 24 after the start of the pair's pass.
+       before to 24 after the start of the pair's pass. Channel 1 then adapts
+       alone (CTRL 0x0000_0232), and writes to its DFE and predictor first
+       taps (WIN_ADDR 0x170 and 0x171) begin in each cycle from 10 before to
+       8 after the start of its pass.
      - APB tap window, Adaptation
      - Registers, Where requests meet
      - read words equal the model's stored coefficients, a written lane tap is
@@ -214,7 +218,11 @@ gives. An earlier write can take the slot at edge 0, and the pass then reads
 it and adds its update, which is one step's multiple of the operand within
 the operand's range. The pair's second sample is taken 1 or 2 cycles after a
 grid position, since the edges of ``clk_fe`` and ``clk_core`` repeat their
-relation every 50 ns and one phase alone misses some cycles.
+relation every 50 ns and one phase alone misses some cycles. With the skip
+removed from channel 1's DFE first tap, the writes from cycle -8 to 6 end
+with the pass's update added, so these writes reach the slot at edge 20.
+Channel 1's sweep covers them, with two cycles before and after (cycles -10
+to 8), to keep the run short.
 
 ECO revision
 ------------
@@ -308,13 +316,6 @@ These survive because no port shows their change:
        the write side two ``clk_fe`` edges early. The core is then still in
        reset or sweeping, so the write side accepts nothing either way.
      - undecided (the prover gave no result)
-   * - 24
-     - The waiting OVERFLOW clear of the APB end is not reset. Every reset
-       of that end lasts at least the two ``clk_apb`` edges of its
-       synchronizer's release, even with ``clk_apb`` stopped during the
-       reset, and on those edges the waiting clear is sent into a handshake
-       that is itself held in reset, so it is lost as the interface states.
-     - undecided (bounded check, no failure in 5 frames)
    * - 96
      - Lane 1's ``second_first`` held at 1 in the clear of ``acc_y_i``. The
        predictor slots run first in each pass, so ``acc_y_i`` is already 0
@@ -330,16 +331,16 @@ The bounded checks of mutants 96 and 107 are the sign-off command's own
 proof in the release run of run r16, which found no failing output in 7
 frames and stopped at its frame limit.
 
-Mutant numbers follow the draw of the function run on the RTL with the relay
-stage (run r13); before it the same changes were drawn as 25 and 108, and
-mutant 93 (an inverted stall term, which no port shows because a core access
-completes only on its acknowledge or a core reset) is no longer drawn in the
-base revision.
+Mutant numbers follow the function run's current draw, which gives 8, 96
+and 107 the numbers of the draw on the RTL with the relay stage (run r13);
+before r13 the change of 107 was drawn as 108, and mutant 93 (an inverted
+stall term, which no port shows because a core access completes only on its
+acknowledge or a core reset) is no longer drawn in the base revision.
 
 The ECO revisions draw from their patched RTL. In run r18, with the ID
-register's revision field in both patches, the survivors were 8, 24, 93 and
-107 in ``eco2`` and 8, 25 and 107 in ``eco`` (mutant 25 of the ``eco`` draw
-is mutant 24's change). Mutant 93 of the ``eco2`` draw inverts the term
+register's revision field in both patches, the survivors were 8, 24 (the
+waiting OVERFLOW clear without reset), 93 and 107 in ``eco2`` and 8, 25 and
+107 in ``eco`` (mutant 25 of the ``eco`` draw is mutant 24's change). Mutant 93 of the ``eco2`` draw inverts the term
 ``core_hit | win_reg_hit`` of the APB end's stall, the change named above:
 the stall acts only at an access that starts while a core access is still
 outstanding with the core ready, and an access starts only after the last
@@ -351,6 +352,20 @@ shows only that the bench never reaches the state. The release run of
 ``eco2`` at commit 9982e9c (run r18) then proved the mutant equivalent with
 the sign-off command's own proof; the whole run before it had left it a
 survivor.
+
+In the current draw, mutant 24 holds ``window_newer`` of channel 1's DFE
+first tap at 0, so that tap's pass applies its update after a window write
+that came between the product read and the update. The channel 1 part of the
+window run's first-tap sweep catches it (12 of 19 writes end with the update
+added). Mutant 25 leaves the waiting OVERFLOW clear of the APB end without
+reset. With ``test_mode`` at 0 no port shows it, because every reset of that
+end lasts at least the two ``clk_apb`` edges of its synchronizer's release,
+even with ``clk_apb`` stopped during the reset, and on those edges the
+waiting clear is sent into a handshake that is itself held in reset. With
+``test_mode`` at 1 the reset port acts directly, a reset applied while
+``clk_apb`` is stopped contains no ``clk_apb`` edge, and the overflow run's
+second cancelled clear catches it (DROPS of channel 0 reads 0). Both were run
+with the sign-off command's own mutated netlist and this bench.
 
 Mutants 100, 109 and 110 are caught by the regs and overflow runs since the
 interface states what a WIN_CMD read returns and when a configuration copy and

@@ -1972,7 +1972,8 @@ module damson_eq_tb;
     for (int trial = 0; trial < 6; trial++)
       clear_timing_trial(trial);
     check_drops_saturate();
-    check_clear_cancelled();
+    check_clear_cancelled(1'b0);
+    check_clear_cancelled(1'b1);
     rst_core_n = 1'b1;
     wait_ready(30.0);
   endtask
@@ -2027,34 +2028,39 @@ module damson_eq_tb;
   endtask
 
   // An APB reset while clk_apb is stopped cancels a clear that waits behind another, so
-  // channel 0 keeps its count.
-  task automatic check_clear_cancelled();
+  // channel 0 keeps its count. The reset synchronizer holds the APB end in reset for two
+  // clk_apb edges after the clock returns, so the case is repeated with test_mode at 1, where
+  // the reset port acts directly and the reset ends with no clk_apb edge inside it.
+  task automatic check_clear_cancelled(input bit bypass);
     logic [31:0] data;
     realtime start;
     apb_write(ADDR_OVERFLOW, 32'h2);
     apb_write(ADDR_OVERFLOW, 32'h1);
     apb_clock_run = 1'b0;
     #1.0;
+    test_mode = bypass;
     rst_apb_n = 1'b0;
     #200.0;
     rst_apb_n = 1'b1;
     #100.0;
     apb_clock_run = 1'b1;
     repeat (3) @(posedge clk_apb);
+    test_mode = 1'b0;
     start = $realtime;
     forever begin
       apb_read(ADDR_DROPS, data);
       if (data[15:0] != 16'h0)
         break;
       if ($realtime - start > 3000.0)
-        fail("DROPS of channel 0 reads 0 after an APB reset with stopped clk_apb cancelled its clear");
+        fail($sformatf("DROPS of channel 0 reads 0 after an APB reset with stopped clk_apb, test_mode %0d, cancelled its clear",
+                       bypass));
     end
     #1000.0;
     apb_read(ADDR_DROPS, data);
     if (data[15:0] != 16'hFFFF)
-      fail($sformatf("DROPS reads %08h after an APB reset with stopped clk_apb cancelled the clear of channel 0",
-                     data));
-    note($sformatf("clear cancelled by an APB reset: DROPS reads %08h", data));
+      fail($sformatf("DROPS reads %08h after an APB reset with stopped clk_apb, test_mode %0d, cancelled the clear of channel 0",
+                     data, bypass));
+    note($sformatf("clear cancelled by an APB reset, test_mode %0d: DROPS reads %08h", bypass, data));
   endtask
 
   task automatic run_window();
@@ -2645,6 +2651,37 @@ module damson_eq_tb;
     return core_edges + longint'($floor(ahead / core_period));
   endfunction
 
+  task automatic tap_sweep_pair(input int channel);
+    if (channel == 0) begin
+      queue0.push_back({12'(64), 12'(32)});
+      queue0.push_back({12'(80), 12'(32)});
+    end else begin
+      queue1.push_back({12'(64), 12'(32)});
+      queue1.push_back({12'(80), 12'(32)});
+    end
+    burst[channel] += 2;
+  endtask
+
+  // grid phase and latency from a pair to its decision, from one pass and one placed pair
+  task automatic tap_sweep_calibrate(input int channel, input logic [11:0] window_address);
+    longint capture;
+    longint predicted;
+    longint decided;
+    longint measured;
+    logic [31:0] word_i;
+    logic [31:0] word_q;
+    int seen;
+    seen = decisions_seen[channel];
+    tap_sweep_pair(channel);
+    while (decisions_seen[channel] == seen)
+      @(posedge clk_core);
+    tap_sweep_reference = decision_edge[channel] - DECISION_EDGES;
+    tap_sweep_latency = 0;
+    repeat (4 * PASS_CYCLES) @(posedge clk_core);
+    tap_sweep_trial(channel, window_address, 0, 1'b0, capture, predicted, decided, measured, word_i, word_q);
+    tap_sweep_latency = decided - capture;
+  endtask
+
   // a word change that one update with step shift k can make: a multiple of the granule, within the bound
   function automatic bit one_update(longint delta_i, longint delta_q, longint granule, longint bound);
     if (delta_i == 0 && delta_q == 0)
@@ -2654,12 +2691,13 @@ module damson_eq_tb;
     return delta_i <= bound && delta_i >= -bound && delta_q <= bound && delta_q >= -bound;
   endfunction
 
-  // One pair on channel 0, its second sample taken 1 or 2 cycles after a grid position (2 alone
+  // One pair on the channel, its second sample taken 1 or 2 cycles after a grid position (2 alone
   // without a write), and a WIN_CMD write whose access phase begins in cycle `offset` of the pass
   // (the clk_apb edge that raises apb_penable falls in that core cycle). Both phases are needed,
   // because clk_fe and clk_core edges repeat their relation every 50 ns. The tap is read once the
   // channel is idle.
-  task automatic tap_sweep_trial(input logic [11:0] window_address, input int offset, input bit with_write,
+  task automatic tap_sweep_trial(input int channel, input logic [11:0] window_address, input int offset,
+                             input bit with_write,
                              output longint capture, output longint predicted, output longint decided,
                              output longint measured, output logic [31:0] word_i, output logic [31:0] word_q);
     realtime now;
@@ -2696,13 +2734,11 @@ module damson_eq_tb;
       fail($sformatf("first-tap order: no clock edges place a write in cycle %0d of a pass", offset));
       return;
     end
-    seen = decisions_seen[0];
+    seen = decisions_seen[channel];
     fork
       begin
         #(pair_time + 0.1 - $realtime);
-        queue0.push_back({12'(64), 12'(32)});
-        queue0.push_back({12'(80), 12'(32)});
-        burst[0] += 2;
+        tap_sweep_pair(channel);
       end
       begin
         if (with_write) begin
@@ -2714,17 +2750,17 @@ module damson_eq_tb;
         end
       end
     join
-    while (decisions_seen[0] == seen) begin
+    while (decisions_seen[channel] == seen) begin
       @(posedge clk_core);
       if (core_edges > capture + 400)
         fail($sformatf("first-tap order: no decision for the pair taken at core edge %0d", capture));
     end
-    decided = decision_edge[0] - DECISION_EDGES;
+    decided = decision_edge[channel] - DECISION_EDGES;
     if (with_write)
       measured -= decided + 2;
     repeat (2 * PASS_CYCLES) @(posedge clk_core);
-    if (decisions_seen[0] != seen + 1)
-      fail($sformatf("first-tap order: %0d decisions for one pair", decisions_seen[0] - seen));
+    if (decisions_seen[channel] != seen + 1)
+      fail($sformatf("first-tap order: %0d decisions for one pair", decisions_seen[channel] - seen));
     window_read(window_address, word_i, word_q);
   endtask
 
@@ -2733,10 +2769,13 @@ module damson_eq_tb;
   // the slot at edge 0, and the slot at edge 10 is refused, so the pass writes back first and the word
   // stays W. An earlier write can take the slot at edge 0, and the pass then adds one update to W.
   task automatic check_first_tap_order();
-    logic [11:0] addresses [3];
-    string names [3];
-    longint granules [3];
-    longint bounds [3];
+    int channels [5];
+    logic [11:0] addresses [5];
+    string names [5];
+    longint granules [5];
+    longint bounds [5];
+    int firsts [5];
+    int lasts [5];
     bit covered [TAP_SWEEP_LAST - TAP_SWEEP_FIRST + 1];
     longint capture;
     longint predicted;
@@ -2753,48 +2792,45 @@ module damson_eq_tb;
     int wrong_total;
     int latest_update;
     int trials;
-    int seen;
-    addresses = '{12'h070, 12'h071, 12'h005};
-    names = '{"DFE first tap", "predictor first tap", "lane 0 DFE tap 1"};
+    channels = '{0, 0, 0, 1, 1};
+    addresses = '{12'h070, 12'h071, 12'h005, 12'h170, 12'h171};
+    names = '{"DFE first tap", "predictor first tap", "lane 0 DFE tap 1", "channel 1 DFE first tap",
+              "channel 1 predictor first tap"};
     // step shift 12 on d << 6 (two odd decisions) or on an 11-bit residual, in I and Q
-    granules = '{longint'(1) <<< 19, longint'(1) <<< 12, longint'(1) <<< 19};
-    bounds = '{longint'(1920) <<< 12, longint'(2048) <<< 12, longint'(1920) <<< 12};
+    granules = '{longint'(1) <<< 19, longint'(1) <<< 12, longint'(1) <<< 19, longint'(1) <<< 19,
+                 longint'(1) <<< 12};
+    bounds = '{longint'(1920) <<< 12, longint'(2048) <<< 12, longint'(1920) <<< 12, longint'(1920) <<< 12,
+               longint'(2048) <<< 12};
+    // channel 1 only around the writes that reach the slot at edge 20, between product read and update
+    firsts = '{TAP_SWEEP_FIRST, TAP_SWEEP_FIRST, TAP_SWEEP_FIRST, -10, -10};
+    lasts = '{TAP_SWEEP_LAST, TAP_SWEEP_LAST, TAP_SWEEP_LAST, 8, 8};
     monitor_mode[0] = MONITOR_OFF;
     monitor_mode[1] = MONITOR_OFF;
     clear_source(0);
     clear_source(1);
-    write_config(32'h0000_0131, 32'h0005_0CC0, 32'h0000_FF00);
-    #1000.0;
-
-    // the grid from one pass, then the latency from the pair to its decision at the sweep's phase
-    seen = decisions_seen[0];
-    queue0.push_back({12'(64), 12'(32)});
-    queue0.push_back({12'(80), 12'(32)});
-    burst[0] += 2;
-    while (decisions_seen[0] == seen)
-      @(posedge clk_core);
-    tap_sweep_reference = decision_edge[0] - DECISION_EDGES;
-    tap_sweep_latency = 0;
-    repeat (4 * PASS_CYCLES) @(posedge clk_core);
-    tap_sweep_trial(12'h070, 0, 1'b0, capture, predicted, decided, measured, word_i, word_q);
-    tap_sweep_latency = decided - capture;
     tap_sweep_moved = 0;
-
     wrong_total = 0;
     foreach (addresses[slot]) begin
+      // one channel enabled and adapting with both loops
+      if (slot == 0 || channels[slot] != channels[slot - 1]) begin
+        write_config((channels[slot] == 0) ? 32'h0000_0131 : 32'h0000_0232, 32'h0005_0CC0, 32'h0000_FF00);
+        #1000.0;
+        tap_sweep_calibrate(channels[slot], addresses[slot]);
+      end
       kept = 0;
       updated = 0;
       wrong = 0;
       trials = 0;
-      latest_update = TAP_SWEEP_FIRST - 1;
+      latest_update = firsts[slot] - 1;
       foreach (covered[k])
         covered[k] = 1'b0;
       apb_write(ADDR_WIN_WDATA_I, TAP_SWEEP_WORD_I);
       apb_write(ADDR_WIN_WDATA_Q, TAP_SWEEP_WORD_Q);
       apb_write(ADDR_WIN_ADDR, {20'h0, addresses[slot]});
-      for (int offset = TAP_SWEEP_FIRST; offset <= TAP_SWEEP_LAST; offset++) begin
+      for (int offset = firsts[slot]; offset <= lasts[slot]; offset++) begin
         for (int tries = 0; tries < 4 && !covered[offset - TAP_SWEEP_FIRST]; tries++) begin
-          tap_sweep_trial(addresses[slot], offset, 1'b1, capture, predicted, decided, measured, word_i, word_q);
+          tap_sweep_trial(channels[slot], addresses[slot], offset, 1'b1, capture, predicted, decided, measured,
+                          word_i, word_q);
           trials++;
           if (decided != predicted)
             tap_sweep_moved++;
@@ -2820,7 +2856,7 @@ module damson_eq_tb;
                          addresses[slot], offset));
       end
       note({$sformatf("first-tap order: %s (%03h), writes in cycles %0d to %0d of a pass, %0d trials: ", names[slot],
-                      addresses[slot], TAP_SWEEP_FIRST, TAP_SWEEP_LAST, trials),
+                      addresses[slot], firsts[slot], lasts[slot], trials),
             $sformatf("%0d end as W, %0d as W plus the pass's update (to cycle %0d), %0d as neither", kept, updated,
                       latest_update, wrong)});
       wrong_total += wrong;
