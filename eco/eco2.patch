@@ -161,7 +161,7 @@ index 0fd0e93..a990413 100644
    assign config_busy = config_req ^ config_ack_apb;
  
 diff --git a/tb/damson_eq_tb.sv b/tb/damson_eq_tb.sv
-index 83b33b0..5f495e0 100644
+index fd35ea3..0f06e65 100644
 --- a/tb/damson_eq_tb.sv
 +++ b/tb/damson_eq_tb.sv
 @@ -27,7 +27,7 @@ module damson_eq_tb;
@@ -699,7 +699,7 @@ index 83b33b0..5f495e0 100644
    endtask
  
    // the full buffer drains before channel 0 resumes, so no pair after the burst can be dropped
-@@ -2165,12 +2599,12 @@ module damson_eq_tb;
+@@ -2171,12 +2605,12 @@ module damson_eq_tb;
      int waits;
      logic [11:0] unmapped [12];
      logic [11:0] apb_registers [10];
@@ -714,7 +714,7 @@ index 83b33b0..5f495e0 100644
  
      rst_core_n = 1'b0;
      rst_fe_n = 1'b0;
-@@ -2185,6 +2619,7 @@ module damson_eq_tb;
+@@ -2191,6 +2625,7 @@ module damson_eq_tb;
      if (error || data !== 32'h0)
        fail($sformatf("READY at the first access after reset reads %08h, apb_pslverr %0d", data, error));
      apb_expect_error(1'b0, ADDR_STATUS, 32'h0, "STATUS before the core is ready");
@@ -722,7 +722,7 @@ index 83b33b0..5f495e0 100644
      apb_expect_error(1'b0, ADDR_SYMBOLS, 32'h0, "SYMBOLS before the core is ready");
      apb_expect_error(1'b1, ADDR_WIN_CMD, 32'h1, "WIN_CMD before the core is ready");
      apb_expect_error(1'b0, ADDR_WIN_CMD, 32'h0, "WIN_CMD read before the core is ready");
-@@ -2242,6 +2677,12 @@ module damson_eq_tb;
+@@ -2248,6 +2683,12 @@ module damson_eq_tb;
        apb_expect(read_only[k], previous, 32'hFFFF_FFFF, "read-only register after a write");
      end
  
