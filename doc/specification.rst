@@ -454,7 +454,11 @@ clock that a reset reaches through a reset synchronizer. Every receiving clock
 must run while a reset of another domain is asserted, because that reset acts
 there only at an edge. While a domain is in reset or sweeping, its ports
 accept nothing. Samples that arrive then are dropped in whole pairs and
-counted.
+counted. A sample is admitted at the ``clk_fe`` edge after the one that takes
+it. A pair whose first sample is taken at the first ``clk_fe`` edge after
+``rst_core_n`` asserts or later is therefore dropped and counted, while a
+first sample taken at the edge before is still written and is lost uncounted
+with the flush, together with its partner.
 
 A word held for a handshake is cleared only by the receiving domain's reset as
 seen in the sending domain, so the sending domain's own reset keeps it. The

@@ -56,11 +56,16 @@ interface.
        drop an odd number of samples and to fall during a pending read of a
        core-domain register, after odd and even numbers of configuration
        writes. An access follows in the first cycle after the reset ends.
+       Before the traffic, two core resets assert 3 ns before a ``clk_fe``
+       edge, once at the edge that takes a pair's first sample on both
+       channels and once at the edge after it, and an OVERFLOW clear follows.
      - Resets, Initialization sweep
      - APB transfers, First accepted transfer after each reset
      - the pending access ends with ``apb_pslverr`` = 1 within 8 ``clk_apb``
        cycles, the drops are counted, and decisions after the sweep equal the
-       model with ``dec_index`` from 0
+       model with ``dec_index`` from 0. DROPS rises by 1 on each channel for
+       the first sample taken at the first edge after the assertion and by 0
+       for the one taken at the edge before
    * - reset_fe
      - ``rst_fe_n`` is held for its minimum length in mid-traffic, with
        samples offered from the first ``clk_fe`` edge after release. Then a
@@ -311,11 +316,6 @@ These survive because no port shows their change:
    * - mutant
      - change and why no port shows it
      - proof
-   * - 8
-     - The reset bypass in the ``clk_fe`` copy of the core reset releases
-       the write side two ``clk_fe`` edges early. The core is then still in
-       reset or sweeping, so the write side accepts nothing either way.
-     - undecided (the prover gave no result)
    * - 96
      - Lane 1's ``second_first`` held at 1 in the clear of ``acc_y_i``. The
        predictor slots run first in each pass, so ``acc_y_i`` is already 0
@@ -330,6 +330,20 @@ These survive because no port shows their change:
 The bounded checks of mutants 96 and 107 are the sign-off command's own
 proof in the release run of run r16, which found no failing output in 7
 frames and stopped at its frame limit.
+
+Mutant 8 holds the reset bypass of the ``clk_fe`` copy of the core reset on,
+so the write side follows ``rst_core_n`` at once instead of at the first
+``clk_fe`` edge after the assertion and two edges after the release. The early
+release shows at no port, because the core is then still in reset or sweeping
+and the write side drops and counts every pair either way. The early
+assertion flushes the write side before the edge that admits a first sample
+taken at the edge before, so that sample is dropped and counted instead of
+written and lost with the flush. The second edge trial of the reset_core run
+catches it on every seed from 1 to 7, with ``BENCH FAIL drops of a pair whose
+first sample is taken at clk_fe edge 0 of a core reset: 0x024 reads 00020002,
+expected 00010001``. It was run with the sign-off command's own mutated
+netlist and this bench, and the run passes on the RTL. The mutants of the ECO
+revisions' draws were not run again with it.
 
 Mutant numbers follow the function run's current draw, which gives 8, 96
 and 107 the numbers of the draw on the RTL with the relay stage (run r13);

@@ -1332,6 +1332,35 @@ module damson_eq_tb;
     finish_stream_case(400.0);
   endtask
 
+  // A core reset asserted 3 ns before a clk_fe edge reaches the write side at that edge, and the
+  // front end admits a sample one edge after taking it. A first sample taken at that edge is
+  // dropped and counted, and one taken at the edge before is written and lost with the flush.
+  task automatic core_reset_edge_trial(input int taken_edge, input int expected);
+    logic [31:0] drops;
+    for (int channel = 0; channel < 2; channel++) begin
+      clear_source(channel);
+      if (presented[channel] % 2 != 0)
+        fail($sformatf("core reset edge trial: channel %0d is within a pair", channel));
+    end
+    wait_ready(30.0);
+    apb_read(ADDR_DROPS, drops);
+    @(posedge clk_fe);
+    #1.0;
+    junk_pending[0] = 2;
+    junk_pending[1] = 2;
+
+    // the port takes the first samples at the second edge from here
+    #(10.0 * real'(3 - taken_edge) - 4.0);
+    rst_core_n = 1'b0;
+    monitor_core_reset();
+    #100.0;
+    rst_core_n = 1'b1;
+    wait_ready(30.0);
+    apb_expect(ADDR_DROPS, drops + {16'(expected), 16'(expected)}, 32'hFFFF_FFFF,
+               $sformatf("drops of a pair whose first sample is taken at clk_fe edge %0d of a core reset",
+                         taken_edge));
+  endtask
+
   // core reset in mid-traffic, with three samples while the core is not ready and one partner after it
   task automatic core_reset_cycle(input int reset_number, input int first_sample, input int next_first,
                                   input int next_limit, input logic [31:0] ctrl);
@@ -1427,6 +1456,13 @@ module damson_eq_tb;
     power_up();
     write_config(case_ctrl, case_step, case_detect);
     #1000.0;
+
+    // edge 1 is the first clk_fe edge after the reset asserts
+    core_reset_edge_trial(1, 1);
+    core_reset_edge_trial(0, 0);
+    apb_write(ADDR_OVERFLOW, 32'h3);
+    repeat (20) @(posedge clk_apb);
+    apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "drops cleared after the edge trials");
 
     monitor_model(0, 0, pairs[0]);
     monitor_model(1, 0, pairs[0]);
