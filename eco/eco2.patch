@@ -161,7 +161,7 @@ index 0fd0e93..a990413 100644
    assign config_busy = config_req ^ config_ack_apb;
  
 diff --git a/tb/damson_eq_tb.sv b/tb/damson_eq_tb.sv
-index fd35ea3..0f06e65 100644
+index 219eea8..dfed182 100644
 --- a/tb/damson_eq_tb.sv
 +++ b/tb/damson_eq_tb.sv
 @@ -27,7 +27,7 @@ module damson_eq_tb;
@@ -324,7 +324,7 @@ index fd35ea3..0f06e65 100644
      while (position < expect_count[0]) begin
        int chunk;
        chunk = random_range(10, 60);
-@@ -1406,6 +1500,303 @@ module damson_eq_tb;
+@@ -1435,6 +1529,303 @@ module damson_eq_tb;
      apb_expect(ADDR_OVERFLOW, 32'h0, 32'h3, "no overflow after core reset");
    endtask
  
@@ -628,7 +628,7 @@ index fd35ea3..0f06e65 100644
    task automatic run_reset_core();
      int pairs [3];
      int firsts [3];
-@@ -1448,6 +1839,7 @@ module damson_eq_tb;
+@@ -1484,6 +1875,7 @@ module damson_eq_tb;
      wait_decisions(1, expect_count[1], 200.0);
      repeat (40 * PASS_CYCLES) @(posedge clk_core);
      apb_expect(ADDR_DROPS, 32'h0004_0004, 32'hFFFF_FFFF, "drops after both core resets");
@@ -636,7 +636,7 @@ index fd35ea3..0f06e65 100644
    endtask
  
    // channel 1 streams the identity pattern with adaptation off
-@@ -1569,6 +1961,7 @@ module damson_eq_tb;
+@@ -1605,6 +1997,7 @@ module damson_eq_tb;
      note($sformatf("reset_fe: channel 1 lost %0d pairs to the two flushes", identity_missing[1]));
      apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "no drops after the front-end resets");
      race_sweeps();
@@ -644,7 +644,7 @@ index fd35ea3..0f06e65 100644
    endtask
  
    // One burst of eight identity pairs on channel 1, whose passes are then decided every 20
-@@ -1788,6 +2181,7 @@ module damson_eq_tb;
+@@ -1824,6 +2217,7 @@ module damson_eq_tb;
      identity_tail(1, 100.0);
      note($sformatf("reset_apb: channel 1 discarded %0d pairs while disabled", identity_missing[1]));
      apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "no drops after the APB resets");
@@ -652,7 +652,7 @@ index fd35ea3..0f06e65 100644
    endtask
  
    // all resets together at their minimum length, at each core-cycle offset of a configuration transfer
-@@ -1863,6 +2257,46 @@ module damson_eq_tb;
+@@ -1899,6 +2293,46 @@ module damson_eq_tb;
        apb_expect(ADDR_DROPS, 32'h0, 32'hFFFF_FFFF, "DROPS after the stream");
      end
      note("reset_all: 24 core-cycle offsets passed");
@@ -699,7 +699,7 @@ index fd35ea3..0f06e65 100644
    endtask
  
    // the full buffer drains before channel 0 resumes, so no pair after the burst can be dropped
-@@ -2171,12 +2605,12 @@ module damson_eq_tb;
+@@ -2207,12 +2641,12 @@ module damson_eq_tb;
      int waits;
      logic [11:0] unmapped [12];
      logic [11:0] apb_registers [10];
@@ -714,7 +714,7 @@ index fd35ea3..0f06e65 100644
  
      rst_core_n = 1'b0;
      rst_fe_n = 1'b0;
-@@ -2191,6 +2625,7 @@ module damson_eq_tb;
+@@ -2227,6 +2661,7 @@ module damson_eq_tb;
      if (error || data !== 32'h0)
        fail($sformatf("READY at the first access after reset reads %08h, apb_pslverr %0d", data, error));
      apb_expect_error(1'b0, ADDR_STATUS, 32'h0, "STATUS before the core is ready");
@@ -722,7 +722,7 @@ index fd35ea3..0f06e65 100644
      apb_expect_error(1'b0, ADDR_SYMBOLS, 32'h0, "SYMBOLS before the core is ready");
      apb_expect_error(1'b1, ADDR_WIN_CMD, 32'h1, "WIN_CMD before the core is ready");
      apb_expect_error(1'b0, ADDR_WIN_CMD, 32'h0, "WIN_CMD read before the core is ready");
-@@ -2248,6 +2683,12 @@ module damson_eq_tb;
+@@ -2284,6 +2719,12 @@ module damson_eq_tb;
        apb_expect(read_only[k], previous, 32'hFFFF_FFFF, "read-only register after a write");
      end
  
