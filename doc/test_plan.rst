@@ -316,11 +316,19 @@ These survive because no port shows their change:
    * - mutant
      - change and why no port shows it
      - proof
+   * - 93
+     - The term ``core_hit | win_reg_hit`` of the APB end's stall inverted.
+       The stall acts only at an access that starts while a core access is
+       still outstanding with the core ready, and an access starts only
+       after the last one completed on its acknowledge or ended with the
+       core's reset, which clears both toggles.
+     - undecided (the prover gave no result)
    * - 96
      - Lane 1's ``second_first`` held at 1 in the clear of ``acc_y_i``. The
        predictor slots run first in each pass, so ``acc_y_i`` is already 0
        when the held term clears it.
-     - undecided (bounded check, no failure in 7 frames)
+     - undecided (bounded check, no failure in 7 frames); set aside by rule
+       in some draws
    * - 107
      - The relay register of lane 3's error signs is not reset. The relayed
        and the stored signs are both 0 after a reset, so the spurious relay
@@ -347,9 +355,10 @@ revisions' draws were not run again with it.
 
 Mutant numbers follow the function run's current draw, which gives 8, 96
 and 107 the numbers of the draw on the RTL with the relay stage (run r13);
-before r13 the change of 107 was drawn as 108, and mutant 93 (an inverted
-stall term, which no port shows because a core access completes only on its
-acknowledge or a core reset) is no longer drawn in the base revision.
+before r13 the change of 107 was drawn as 108. The function run at commit
+bc7de53 (``signoff run --only lock,design,bench,coverage,mutants``) caught
+30 of 30 in the whole draw and 18 of 20 in the control draw, with survivors
+93 and 107, set mutant 96 aside by rule and redrew it.
 
 The ECO revisions draw from their patched RTL. In run r18, with the ID
 register's revision field in both patches, the survivors were 8, 24 (the
