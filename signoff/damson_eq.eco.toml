@@ -31,9 +31,9 @@ max = 150
 figure = "cells_moved"
 max = 300
 
-# ECO 2: the clear bits of a STATUS write are held beside the access kind until the core's
-# acknowledge, and the core applies them in the cycle in which the request toggle leaves its synchronizer
+# ECO 2: the clear bits of a STATUS write are held with the other request words until the next
+# request, and the core applies them in the cycle in which the request toggle leaves its synchronizer
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.access_clear"]
+from = ["u_regs.request_clear"]
 reason = "clear bits held by the APB end until the request toggle has passed the core's synchronizer, whose output enables their use"
