@@ -373,11 +373,11 @@ grid whose straps cross the pins elsewhere, or at a wider pitch, needs the
 drop recomputed.
 
 The static drop is held within 3% of the supply on each rail, at the power of
-the workload run (158.96 mW at the typical corner, run r24). Drops of the block
+the workload run (159.62 mW at the typical corner, run r26). Drops of the block
 and of the chip's grid add, so the chip's own budget from its pads to these
 pins must leave the block its share.
 
-.. list-table:: Static drop, base revision, run r24 (``make signoff``)
+.. list-table:: Static drop, base revision, run r26 (``make signoff``)
    :header-rows: 1
    :widths: 16 20 20 22 22
 
@@ -387,17 +387,17 @@ pins must leave the block its share.
      - worst point
      - feed points
    * - ``VDD``
-     - 1.34 mV (0.111%)
-     - 3.7%
-     - ``delaybuf_21_clk_core`` (1206.5, 1814.9 um)
+     - 1.45 mV (0.121%)
+     - 4.0%
+     - ``gate_drive_37`` (729.6, 1118.4 um)
      - 294
    * - ``VSS``
-     - 1.11 mV (0.093%)
-     - 3.1%
-     - ``delaybuf_233_clk_core`` (1207.9, 1289.4 um)
+     - 1.16 mV (0.097%)
+     - 3.2%
+     - ``clkbuf_leaf_19_clk_core_root`` (1164.9, 1266.6 um)
      - 296
 
-Both ECO revisions read the same worse-rail drop, 0.111% (run r24). Release
+Both ECO revisions read the same worse-rail drop, 0.121% (run r26). Release
 1.0 read 2.29 mV (0.191%) on ``VSS`` at a hold buffer near the west edge
 (run r15). On the r08 layout, fed at every point of every TopMetal1 pin, the
 drop was 1.42 mV (0.118%) on the worse rail against 1.47 mV at the strap
@@ -434,11 +434,11 @@ channel and the north end of the spine, and use the plain tree.
      - status
    * - memory clock pins
      - about 0.7 ns ahead of the median register clock at the slow corner
-     - 0.60 to 0.89 ns ahead of the mean register arrival of ``clk_core``
-       (clock report, run r23)
+     - 0.66 to 0.81 ns ahead of the mean register arrival of ``clk_core``
+       (clock report, run r26)
    * - leaves
      - at most 8 sinks, the kit's fanout limit
-     - met: no fanout over 8 at sign-off (run r23)
+     - met: no fanout over 8 at sign-off (run r26)
    * - spare sinks
      - at most 6 of 8 sinks used on the leaves that feed the slicer,
        first-tap, adaptation-enable and APB status registers
@@ -449,21 +449,21 @@ channel and the north end of the spine, and use the plain tree.
      - in the RTL through ``eq_clock_gate``
    * - insertion delay and skew by clock
      - registers at ports within 0.5 ns of their mean arrival
-     - 0.175 ns at most (``clk_fe``, slow; clock report, run r23)
+     - 0.279 ns at most (``clk_core``, slow; clock report, run r26)
    * - clock slew at every tree pin
      - within Liberty's limits at every corner, and at the register, buffer
        and gate pins 230, 150 and 150 ps at the slow, typical and fast
        corners
-     - met; register clock pins at most 115.7, 73.8 and 48.4 ps, buffer and
-       gate pins 172.7, 121.2 and 94.8 ps (clock report, run r23)
+     - met; register clock pins at most 153.5, 98.7 and 66.5 ps, buffer and
+       gate pins 179.2, 126.6 and 98.5 ps (clock report, run r26)
 
 The clock report of the base revision's final layout, ``func`` mode (the
-``shift`` rows are equal), on the extracted wires of each corner (run r23).
+``shift`` rows are equal), on the extracted wires of each corner (run r26).
 Insertion is the mean register arrival and skew the spread of all register
 arrivals; the chip balances its tree against the insertion at the corner that
 it times. Every buffer and gate pin of the trees stays within the register
-pins' bound (172.7, 121.2 and 94.8 ps at most at the slow, typical and fast
-corners), and the memory clock pins reach 211.8 ps at the slow corner.
+pins' bound (179.2, 126.6 and 98.5 ps at most at the slow, typical and fast
+corners), and the memory clock pins reach 251.3 ps at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -476,58 +476,58 @@ corners), and the memory clock pins reach 211.8 ps at the slow corner.
      - port registers from the mean
    * - slow
      - ``clk_core``
-     - 7,033
-     - 2.580 ns
-     - 0.607 ns
-     - 0.164 ns
+     - 7,041
+     - 2.703 ns
+     - 0.671 ns
+     - 0.279 ns
    * - slow
      - ``clk_fe``
      - 207
-     - 2.029 ns
-     - 0.332 ns
-     - 0.175 ns
+     - 2.087 ns
+     - 0.401 ns
+     - 0.219 ns
    * - slow
      - ``clk_apb``
-     - 318
-     - 1.098 ns
-     - 0.220 ns
-     - 0.058 ns
+     - 392
+     - 1.163 ns
+     - 0.116 ns
+     - 0.059 ns
    * - typical
      - ``clk_core``
-     - 7,033
-     - 1.639 ns
-     - 0.375 ns
-     - 0.107 ns
+     - 7,041
+     - 1.716 ns
+     - 0.421 ns
+     - 0.188 ns
    * - typical
      - ``clk_fe``
      - 207
-     - 1.289 ns
-     - 0.217 ns
-     - 0.109 ns
-   * - typical
-     - ``clk_apb``
-     - 318
-     - 0.698 ns
+     - 1.327 ns
+     - 0.256 ns
      - 0.138 ns
-     - 0.042 ns
+   * - typical
+     - ``clk_apb``
+     - 392
+     - 0.739 ns
+     - 0.073 ns
+     - 0.035 ns
    * - fast
      - ``clk_core``
-     - 7,033
-     - 1.120 ns
-     - 0.253 ns
-     - 0.068 ns
+     - 7,041
+     - 1.174 ns
+     - 0.282 ns
+     - 0.133 ns
    * - fast
      - ``clk_fe``
      - 207
-     - 0.880 ns
-     - 0.158 ns
-     - 0.079 ns
+     - 0.906 ns
+     - 0.175 ns
+     - 0.094 ns
    * - fast
      - ``clk_apb``
-     - 318
-     - 0.477 ns
-     - 0.089 ns
-     - 0.030 ns
+     - 392
+     - 0.505 ns
+     - 0.047 ns
+     - 0.022 ns
 
 The targets are derived in the Damson-EQ specification, section Clock tree
 targets. ``make check-clocks`` measures them on the extracted layout, one
@@ -559,18 +559,18 @@ no lockup latch is needed, and none ends on a synchronizer's first stage.
      - flip-flops per chain: ``base``, ``eco2``, ``eco``
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``clk_core``
-     - base: 1173 in chains 0 to 4, 1168 in chain 5; ``eco2``: two more in
-       chain 3; ``eco``: those and eight more, seven in chain 2 and one in
+     - base: 1174 in chains 0 to 4, 1171 in chain 5; ``eco2``: two more in
+       chain 3; ``eco``: those and eight more, six in chain 2 and two in
        chain 3
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_fe``
      - 207 in every revision
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_apb``
-     - 318 in the base, 320 with either ECO
+     - 392 in the base, 394 with either ECO
 
 The lengths are those that the placement stage and the ECO stages write to
-``scan_chains.txt`` beside each final layout (runs r14, e5-1, e6-1 and r15), and
+``scan_chains.txt`` beside each final layout (run r26 and its ECO stages), and
 ``make check-scan`` shifts a pattern through every chain of each revision's
 final netlist. The chains are stitched in placement order after global placement. An ECO inserts each new flip-flop into a
 chain of its own clock, after the nearest flip-flop, so a chain grows by the
@@ -716,9 +716,9 @@ Each Liberty view is written in a timing session of its own with only its
 corner loaded and its own SPEF read, because a session that holds several
 corners gives the fast view the slow delays. ``make handoff`` then requires
 every clock-to-output and clock-tree arc to be faster at the fast corner than
-at typical, and at typical than at slow. On the base views of run r24 the
-clock-to-output delays are 0.725 to 1.915 ns at the fast corner and 1.761 to
-4.717 ns at the slow one (run r16, release 1.0's pins: 0.615 to 2.098 ns and
+at typical, and at typical than at slow. On the base views of run r26 the
+clock-to-output delays are 0.738 to 2.009 ns at the fast corner and 1.766 to
+5.089 ns at the slow one (run r16, release 1.0's pins: 0.615 to 2.098 ns and
 1.487 to 5.127 ns). A fast view written from one session with the slow
 and fast corners loaded failed this check on 160 of its 172 arcs (for
 example 1.64 ns from ``clk_apb`` to ``apb_prdata[0]``, where the slow view

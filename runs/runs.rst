@@ -3,42 +3,46 @@ Runs
 
 .. table::
 
-   ==== ======== ===================== ========= ========= ======== ========== ====== ============
-   run  commit   stage reached         WNS (ns)  TNS (ns)  hold     overflow   DRC    cell area
-   ==== ======== ===================== ========= ========= ======== ========== ====== ============
-   r01  8cc0b9e  synthesis             n/a       n/a       n/a      n/a        n/a    0.915 mm2
-   r02  8a25a9d  detailed placement    -1.090    -111.9    n/a      n/a        n/a    0.813 mm2
-   r03  73acc4c  detailed placement    -0.020    -0.04     n/a      n/a        n/a    0.840 mm2
-   r04  3afa217  clock tree            -0.060    -0.28     +0.068   n/a        n/a    n/a
-   r06  3afa217  global route          -2.553    -640.6    -1.103   594 or 0   n/a    n/a
-   r07  73acc4c  routed, sign-off      -1.702    -215      -1.537   0          0      1.030 mm2
-   r08  90ec04e  repaired, sign-off    -1.161    -51.8     +0.001   0          0      1.064 mm2
-   r09  a74001e  r08 layout, flow STA  -1.161    -51.8     +0.001   n/a        n/a    n/a
-   r10  de8e977  clock tree (trial c)  -0.054    -0.17     +0.060   n/a        n/a    n/a
-   r11  2f1a43e  repaired, flow STA    -2.281    -124.8    +0.028   0          n/a    n/a
-   r12  03e66a5  final, flow STA       -0.151    -0.55     +0.021   0          n/a    n/a
-   r13  2d84a11  make signoff, clean   -0.151    -0.54     +0.021   0          0      1.089 mm2
-   r14  ffb9d13  four repair rounds    +0.034    0         +0.016   0          0      1.091 mm2
-   r15  87f9a8b  make signoff, both    +0.042    0         +0.016   0          0      1.091 mm2
-   r16  974a859  make signoff, sorted  +0.012    0         +0.016   0          0      1.091 mm2
-   r17  369293a  sample pins moved     -0.030    -0.03     +0.024   0          1      1.087 mm2
-   r18  9457cab  ECO revisions, ID     +0.012    0         +0.016   0          0      1.093 mm2
-   r19  85b9d9a  make signoff, checks  +0.025    0         +0.021   0          0      1.091 mm2
-   r20  99b5bcb  tree stage, repeats   -0.204    -0.90     +0.071   n/a        n/a    n/a
-   r21  77884d8  repair round 1        -0.992    -13.6     -0.127   0          n/a    n/a
-   r22  8d8fc88  make signoff, stopped +0.103    0         +0.011   0          n/a    n/a
-   r23  2a469ff  make signoff, pins    +0.073    0         +0.024   0          0      1.076 mm2
-   r24  5a30ecd  make signoff, repeats +0.073    0         +0.024   0          0      1.076 mm2
-   e2-1 dde1df9  ECO 2 synthesis       n/a       n/a       n/a      n/a        n/a    n/a
-   e1-1 f51d4d0  ECO 1 synthesis       n/a       n/a       n/a      n/a        n/a    1.206 mm2
-   e0-1 9044fb2  ECO trial, flow       -1.161    -51.7     +0.002   n/a        0      n/a
-   e3-1 4f84f55  ECO benches on RTL    n/a       n/a       n/a      n/a        n/a    n/a
-   e4-1 2a5c77d  ECO trial on r13      -0.151    -0.59     +0.021   n/a        n/a    1.091 mm2
-   e5-1 81736b1  ECO 2 on r14, flow    +0.034    0         +0.016   n/a        n/a    n/a
-   e6-1 87f9a8b  ECO revision, margin  +0.024    0         +0.016   0          0      1.092 mm2
-   e7-1 2a469ff  ECO 2 on r23          +0.073    0         +0.025   n/a        0      1.077 mm2
-   e8-1 2a469ff  ECO revision on r23   +0.038    0         +0.028   n/a        0      1.078 mm2
-   ==== ======== ===================== ========= ========= ======== ========== ====== ============
+   ===== ======== ===================== ========= ========= ======== ========== ====== ============
+   run   commit   stage reached         WNS (ns)  TNS (ns)  hold     overflow   DRC    cell area
+   ===== ======== ===================== ========= ========= ======== ========== ====== ============
+   r01   8cc0b9e  synthesis             n/a       n/a       n/a      n/a        n/a    0.915 mm2
+   r02   8a25a9d  detailed placement    -1.090    -111.9    n/a      n/a        n/a    0.813 mm2
+   r03   73acc4c  detailed placement    -0.020    -0.04     n/a      n/a        n/a    0.840 mm2
+   r04   3afa217  clock tree            -0.060    -0.28     +0.068   n/a        n/a    n/a
+   r06   3afa217  global route          -2.553    -640.6    -1.103   594 or 0   n/a    n/a
+   r07   73acc4c  routed, sign-off      -1.702    -215      -1.537   0          0      1.030 mm2
+   r08   90ec04e  repaired, sign-off    -1.161    -51.8     +0.001   0          0      1.064 mm2
+   r09   a74001e  r08 layout, flow STA  -1.161    -51.8     +0.001   n/a        n/a    n/a
+   r10   de8e977  clock tree (trial c)  -0.054    -0.17     +0.060   n/a        n/a    n/a
+   r11   2f1a43e  repaired, flow STA    -2.281    -124.8    +0.028   0          n/a    n/a
+   r12   03e66a5  final, flow STA       -0.151    -0.55     +0.021   0          n/a    n/a
+   r13   2d84a11  make signoff, clean   -0.151    -0.54     +0.021   0          0      1.089 mm2
+   r14   ffb9d13  four repair rounds    +0.034    0         +0.016   0          0      1.091 mm2
+   r15   87f9a8b  make signoff, both    +0.042    0         +0.016   0          0      1.091 mm2
+   r16   974a859  make signoff, sorted  +0.012    0         +0.016   0          0      1.091 mm2
+   r17   369293a  sample pins moved     -0.030    -0.03     +0.024   0          1      1.087 mm2
+   r18   9457cab  ECO revisions, ID     +0.012    0         +0.016   0          0      1.093 mm2
+   r19   85b9d9a  make signoff, checks  +0.025    0         +0.021   0          0      1.091 mm2
+   r20   99b5bcb  tree stage, repeats   -0.204    -0.90     +0.071   n/a        n/a    n/a
+   r21   77884d8  repair round 1        -0.992    -13.6     -0.127   0          n/a    n/a
+   r22   8d8fc88  make signoff, stopped +0.103    0         +0.011   0          n/a    n/a
+   r23   2a469ff  make signoff, pins    +0.073    0         +0.024   0          0      1.076 mm2
+   r24   5a30ecd  make signoff, repeats +0.073    0         +0.024   0          0      1.076 mm2
+   e2-1  dde1df9  ECO 2 synthesis       n/a       n/a       n/a      n/a        n/a    n/a
+   e1-1  f51d4d0  ECO 1 synthesis       n/a       n/a       n/a      n/a        n/a    1.206 mm2
+   e0-1  9044fb2  ECO trial, flow       -1.161    -51.7     +0.002   n/a        0      n/a
+   e3-1  4f84f55  ECO benches on RTL    n/a       n/a       n/a      n/a        n/a    n/a
+   e4-1  2a5c77d  ECO trial on r13      -0.151    -0.59     +0.021   n/a        n/a    1.091 mm2
+   e5-1  81736b1  ECO 2 on r14, flow    +0.034    0         +0.016   n/a        n/a    n/a
+   e6-1  87f9a8b  ECO revision, margin  +0.024    0         +0.016   0          0      1.092 mm2
+   e7-1  2a469ff  ECO 2 on r23          +0.073    0         +0.025   n/a        0      1.077 mm2
+   e8-1  2a469ff  ECO revision on r23   +0.038    0         +0.028   n/a        0      1.078 mm2
+   r25   b9d1ae5  repaired RTL, flow    -0.659    -15.66    +0.022   0          n/a    n/a
+   r26   5880bc8  make signoff, repairs +0.071    0         +0.022   0          0      1.087 mm2
+   e9-1  5880bc8  ECO 2 on r26          +0.071    0         +0.022   n/a        0      1.088 mm2
+   e10-1 5880bc8  ECO revision on r26   +0.075    0         +0.023   n/a        0      1.089 mm2
+   ===== ======== ===================== ========= ========= ======== ========== ====== ============
 
 WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no
 failing endpoint in these runs. Hold is the worst of the fast and slow corners, judged from the clock tree on.
@@ -68,4 +72,8 @@ e7-1 and e8-1 are r23's ECO revisions (``eco2`` and ``eco``), whose stage
 ``eco`` ran when r23's ECO part was resumed after a stop; their record rows
 come from these layouts. Row r24 is the base revision of the second
 clean-checkout ``make signoff``, of commit 5a30ecd, whose layouts of all
-three revisions equal r23's (runs/r24).
+three revisions equal r23's (runs/r24). Row r25 gives the flow's own figures
+after the fourth repair round of a working-checkout run of the repaired RTL
+(runs/r25). Row r26 is the base revision of the clean-checkout ``make
+signoff`` of commit 5880bc8, and rows e9-1 and e10-1 are its ECO revisions
+(runs/r26).

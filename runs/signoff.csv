@@ -3,7 +3,7 @@ damson_eq-base,bench_channel_msym_per_s,7.001
 damson_eq-base,cell_area_um2,1.0761e+06
 damson_eq-base,core_area_um2,4.7708e+06
 damson_eq-base,die_area_um2,4.87457e+06
-damson_eq-base,excepted_endpoints,16444
+damson_eq-base,excepted_endpoints,16584
 damson_eq-base,exceptions,36
 damson_eq-base,hold_slack_ns,0.024374
 damson_eq-base,max_delays_ns,40.142
@@ -17,7 +17,7 @@ damson_eq-eco,bench_channel_msym_per_s,7.001
 damson_eq-eco,cell_area_um2,1.07832e+06
 damson_eq-eco,core_area_um2,4.7708e+06
 damson_eq-eco,die_area_um2,4.87457e+06
-damson_eq-eco,excepted_endpoints,16476
+damson_eq-eco,excepted_endpoints,16616
 damson_eq-eco,exceptions,36
 damson_eq-eco,hold_slack_ns,0.027812
 damson_eq-eco,max_delays_ns,40.142
@@ -31,7 +31,7 @@ damson_eq-eco2,bench_channel_msym_per_s,7.001
 damson_eq-eco2,cell_area_um2,1.07697e+06
 damson_eq-eco2,core_area_um2,4.7708e+06
 damson_eq-eco2,die_area_um2,4.87457e+06
-damson_eq-eco2,excepted_endpoints,16460
+damson_eq-eco2,excepted_endpoints,16600
 damson_eq-eco2,exceptions,36
 damson_eq-eco2,hold_slack_ns,0.024592
 damson_eq-eco2,max_delays_ns,40.142
