@@ -10,7 +10,7 @@ come from a second reading of the plan, after the schedule, the resets and the
 crossings had been written into the specification. Finding R3-1 comes from
 sign-off run r08 on the routed layout, R3-2 from an analysis of the flush
 and reset races at the pass decision in the RTL, R3-3 from a reset that
-asserted close to a ``clk_apb`` edge during an APB access, and R3-4 to R3-7
+asserted close to a ``clk_apb`` edge during an APB access, and R3-4 to R3-8
 from cases worked through the RTL against the specification.
 
 .. list-table::
@@ -302,6 +302,21 @@ from cases worked through the RTL against the specification.
      - medium
      - Open. The built size is ``LANES`` = 4.
      - none
+   * - R3-8
+     - ``rst_fe_n`` clears a buffer's write pointer at once, and the pointer
+       gave the sample memory its write address. With the reset asserted
+       inside the setup window of the ``clk_fe`` edge that writes a sample,
+       and the sample register's valid bit cleared 0.3 ns after the pointer,
+       the memory wrote the sample to slot 0, which can hold a stored pair,
+       such as the pair of a pass decided just before the flush. The reset
+       race simulation showed it at 6 of 48 offsets (-0.275 to -0.025 ns).
+     - medium
+     - The memory takes its write address from a copy of the write pointer
+       that has no reset and takes the pointer's next value at every edge,
+       so a write at the assertion edge lands in the slot that the pointer
+       named. The first write after a flush comes two edges after it ends
+       at the earliest, when the copy holds the cleared pointer.
+     - reset race case f (own check)
 
 Bench runs cannot observe the loop latency of DR-2 or the race of R2-3
 directly. DR-2 shows in the decisions, which change when a first-tap product

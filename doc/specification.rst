@@ -475,6 +475,15 @@ words and the core is ready. The second (phase 1) is written only if its
 partner was written. Each buffer therefore holds whole pairs only, at most
 128 of them (256 words).
 
+A buffer's memory takes its write address from a copy of the write pointer
+that has no reset and takes the pointer's next value at every ``clk_fe`` edge.
+``rst_fe_n`` clears the pointer at once, but the address stays until the next
+edge, so a sample written at the edge at which ``rst_fe_n`` asserts lands in
+the slot that the pointer named, which holds no stored word, and no other word
+of the memory changes. The first write after a flush comes at the second
+``clk_fe`` edge after the flush ends at the earliest, and the copy holds the
+cleared pointer by then.
+
 The sequencer pops a pair on the same edge as it decides the pass (the edge
 that begins cycle -2), and the buffer then reads that pair at edges 0 and 1
 from an address that it holds from the decision on, whatever happens to its

@@ -540,8 +540,19 @@ Where requests meet.
      - the pair-ready flag
      - a pass is decided without its pop, or reads a pair other than its own,
        or SYMBOLS and ``dec_index`` do not follow the decisions
+   * - f
+     - ``rst_fe_n`` near the ``clk_fe`` edge that writes the first sample of
+       a pair on channel 0 into slot 6 of the sample memory, after three
+       pairs have passed
+     - the sample register's valid bit, or the write pointer
+     - any word of the sample memory other than slot 6 changes
 
 An RTL simulation cannot split the bits of one register, so case c shows the
 race as a clear that one channel takes and the other does not. Case e runs
 only the late pair-ready flag, because a cleared flag stops the decision
-whatever the read pointer holds. The check fails on any failing offset.
+whatever the read pointer holds. In case f any slot but the one that the
+write pointer names may hold a stored pair, so the case reads the memory
+model's words before the race edge and after the reset. In every case, at each
+``clk_fe`` edge that writes a sample memory outside a flush, the memory's
+address must equal the write pointer, or the case fails. The check fails on
+any failing offset.

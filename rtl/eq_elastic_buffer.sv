@@ -39,6 +39,8 @@ module eq_elastic_buffer (
   logic        write;
   logic        overflow_set;
   logic [31:0] wr_word;
+  logic [8:0]  wr_ptr_d;
+  logic [7:0]  wr_addr;
 
   logic [8:0]  rd_ptr;
   logic [8:0]  rd_ptr_next;
@@ -117,6 +119,20 @@ module eq_elastic_buffer (
         pair_open <= first_accept;
       end
     end
+  end
+
+  // The memory's write address is a copy of the write pointer without a reset, so that an own
+  // rst_fe_n, which clears the pointer at once, never moves the address inside the setup window
+  // of a write: a write at the edge where the reset asserts lands in the slot that the pointer
+  // named, which holds no stored word. The copy takes the pointer's next value at every edge, so
+  // it equals the pointer at every edge with a write. The first write after a flush comes at the
+  // second edge after the flush ends at the earliest (the sample register, the pair flag and the
+  // front end's core-ready level are cleared with the pointer), and the copy has followed the
+  // cleared pointer by then.
+  assign wr_ptr_d = write ? wr_ptr_next : wr_ptr;
+
+  always_ff @(posedge clk_fe) begin
+    wr_addr <= wr_ptr_d[7:0];
   end
 
   // sticky overflow and drop count
@@ -213,7 +229,7 @@ module eq_elastic_buffer (
     .a_men     (write),
     .a_wen     (write),
     .a_ren     (1'b0),
-    .a_addr    (wr_ptr[7:0]),
+    .a_addr    (wr_addr),
     .a_din     (wr_word),
     .a_dout    (wr_side_word),
     .b_clk     (clk_core),

@@ -43,6 +43,8 @@ module reset_race_tb;
   localparam int ALPHA = 8;
   localparam int GAINS = 9;
   localparam int PAIR_READY = 10;
+  localparam int IN_VALID = 11;
+  localparam int WR_POINTER = 12;
 
   logic        clk_core = 1'b0;
   logic        clk_fe = 1'b0;
@@ -129,6 +131,8 @@ module reset_race_tb;
   logic [7:0] held_on_gain;
   logic [7:0] held_off_gain;
   logic       held_pair_ready;
+  logic       held_in_valid;
+  logic [8:0] held_wr_ptr;
 
   always @(negedge dut.u_regs.u_core_ready_sync.rst_n) begin
     if (late[READY_APB]) begin
@@ -268,6 +272,38 @@ module reset_race_tb;
       force dut.u_eb0.pair_ready = 1'b0;
       @(posedge dut.u_eb0.core_flush_n);
       release dut.u_eb0.pair_ready;
+    end
+  end
+
+  always @(negedge dut.u_eb0.fe_rst_n) begin
+    if (late[IN_VALID]) begin
+      held_in_valid = dut.u_eb0.in_valid;
+      force dut.u_eb0.in_valid = held_in_valid;
+      #(LATE);
+      force dut.u_eb0.in_valid = 1'b0;
+      @(posedge dut.u_eb0.fe_rst_n);
+      release dut.u_eb0.in_valid;
+    end
+  end
+
+  always @(negedge dut.u_eb0.fe_flush_n) begin
+    if (late[WR_POINTER]) begin
+      held_wr_ptr = dut.u_eb0.wr_ptr;
+      force dut.u_eb0.wr_ptr = held_wr_ptr;
+      #(LATE);
+      force dut.u_eb0.wr_ptr = 9'd0;
+      @(posedge dut.u_eb0.fe_flush_n);
+      release dut.u_eb0.wr_ptr;
+    end
+  end
+
+  // every case: outside a flush, each sample memory writes the slot that its write pointer names
+  always @(posedge clk_fe) begin
+    if (dut.u_eb0.write === 1'b1 && dut.u_eb0.fe_flush_n === 1'b1 && dut.u_eb0.u_ram.a_addr !== dut.u_eb0.wr_ptr[7:0]) begin
+      scenario_error($sformatf("channel 0 writes slot %0d with the write pointer at %0d", dut.u_eb0.u_ram.a_addr, dut.u_eb0.wr_ptr));
+    end
+    if (dut.u_eb1.write === 1'b1 && dut.u_eb1.fe_flush_n === 1'b1 && dut.u_eb1.u_ram.a_addr !== dut.u_eb1.wr_ptr[7:0]) begin
+      scenario_error($sformatf("channel 1 writes slot %0d with the write pointer at %0d", dut.u_eb1.u_ram.a_addr, dut.u_eb1.wr_ptr));
     end
   end
 
@@ -706,6 +742,60 @@ module reset_race_tb;
     index_errors = 0;
   endtask
 
+  // f: rst_fe_n meets the clk_fe edge that writes a pair's first sample; no other word of the
+  // sample memory may change, since any other slot can hold a stored pair
+  logic [31:0] memory_before [256];
+  int          write_slot;
+
+  task automatic race_write(input realtime offset, inout int number);
+    int      changed;
+    int      base;
+    string   outcome;
+    realtime look;
+
+    look = (offset < -1.0) ? offset - 0.5 : -1.5;
+    wait_ready();
+    base = decisions[0];
+    // three stored pairs ahead of the race pair: slots 0 to 5 after the flush of the last trial
+    for (int pair = 0; pair < 3; pair++) begin
+      number++;
+      send_pair(0, 12'(number));
+    end
+    wait_decisions(0, base + 3);
+    fork
+      begin
+        number++;
+        send_pair(0, 12'(number));
+      end
+      begin
+        @(pair_started);
+        race_edge = pair_start + 2 * FE_PERIOD;
+        #(2 * FE_PERIOD + look);
+        foreach (memory_before[slot]) memory_before[slot] = dut.u_eb0.u_ram.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[slot];
+        write_slot = dut.u_eb0.wr_ptr[7:0];
+        if (dut.u_eb0.in_valid !== 1'b1 || dut.u_eb0.in_phase !== 1'b0 || write_slot != 6) begin
+          scenario_error($sformatf("no first sample for slot 6 before the race edge (slot %0d)", write_slot));
+        end
+        #(offset - look);
+        rst_fe_n = 1'b0;
+      end
+    join
+    #(RESET_LENGTH);
+    rst_fe_n = 1'b1;
+    repeat (4) @(posedge clk_fe);
+
+    changed = 0;
+    outcome = "";
+    foreach (memory_before[slot]) begin
+      if (slot != write_slot && dut.u_eb0.u_ram.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[slot] !== memory_before[slot]) begin
+        changed++;
+        outcome = {outcome, $sformatf(" slot %0d %h to %h", slot, memory_before[slot],
+                                      dut.u_eb0.u_ram.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[slot])};
+      end
+    end
+    verdict(offset, changed == 0, $sformatf("%0d other words changed%s", changed, outcome));
+  endtask
+
   initial begin
     int number;
 
@@ -768,6 +858,15 @@ module reset_race_tb;
       make_offsets(CORE_PERIOD);
       start_order("pair_ready_late", 1 << PAIR_READY);
       foreach (offsets[o]) race_decision(offsets[o], number);
+      end_order();
+    end else if (case_name == "f") begin
+      write_register(ADDR_CTRL, 32'h0005_0001);
+      make_offsets(FE_PERIOD);
+      start_order("valid_late", 1 << IN_VALID);
+      foreach (offsets[o]) race_write(offsets[o], number);
+      end_order();
+      start_order("pointer_late", 1 << WR_POINTER);
+      foreach (offsets[o]) race_write(offsets[o], number);
       end_order();
     end else begin
       scenario_error("unknown case");

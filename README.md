@@ -115,7 +115,11 @@ What changed since release 1.1:
   through the sending domain's own reset, and the core reads the request
   words held at the APB end. `clk_apb` must now run while `rst_core_n` or
   `rst_fe_n` is asserted. `make check-reset-race` delays one clear net in each
-  of five races.
+  of six races.
+* **Sample memory write address** (R3-8). Each buffer's memory takes its
+  write address from a copy of the write pointer without a reset, so a write
+  at the edge where `rst_fe_n` asserts lands in the slot that the pointer
+  named and never on a stored pair (reset race case f).
 * **ECO patches** rebased on the repaired RTL; ECO 2's STATUS clear bits are
   held with the request words.
 * **ECO sign-off** freezes the TopMetal1 grid (`[frozen] layers`), and the
@@ -165,11 +169,12 @@ Open, and known weaknesses:
 * a foreign reset's output stage samples its first stage's asynchronous
   assertion, so it can go metastable at the first receiving edge and then
   drives reset pins directly, with about one receiving period to resolve;
-  a held word can load a half-cleared value at the edge at which its own
-  side's reset asserts (design review R3-3, argued, not simulated); and an
-  own `rst_fe_n` can clear the write pointer inside the sample memory's
-  write setup window, so a stray write can land on a stored pair, possibly
-  the pair of a pass decided just before the flush (not mended);
+  and a held word can load a half-cleared value at the edge at which its own
+  side's reset asserts (design review R3-3, argued, not simulated); a write
+  to the sample memory at the edge where `rst_fe_n` asserts can take a
+  half-cleared sample or enable into its own slot, which holds no stored
+  word (the memory's behaviour under a setup miss of its enable is not
+  given by its model);
 * with `LANES` = 3 a window access at the last cycle of a grid interval can
   meet a predictor first-tap update and drop it (design review R3-7, found
   by reading, open; the built size is 4);
@@ -220,7 +225,7 @@ copied).
 | `make eco2`, `make eco` | the ECO revisions on the closed database: eco/eco2.patch into build/eco2, then eco/eco1.patch on top into build/eco, each with the finish stage's outputs and eco_report.txt |
 | `make signoff-eco2`, `signoff-eco` | `signoff run signoff/damson_eq.toml -D variant=eco2 -D design=build/eco2/design.json`, and the same for eco |
 | `make check-scan`, `check-x`, `check-clocks`, `check_floorplan` | scan flush through every chain, four-state reset check, clock report, floorplan and scan targets |
-| `make check-rate`, `check-alpha`, `check-reset-race` | line rate of each offered lane count with the next size refused, one ALPHA per detect update, five reset races with one clear net late |
+| `make check-rate`, `check-alpha`, `check-reset-race` | line rate of each offered lane count with the next size refused, one ALPHA per detect update, six reset races with one clear net late |
 
 `build/` is a link to a cache folder outside the checkout and is not committed. A whole
 `make signoff` of both revisions from an empty build folder took 11,263 s
