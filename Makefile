@@ -105,12 +105,13 @@ REPAIR_INPUTS = $(FLOW)/routed.odb $(FLOW)/routed.spef $(SDC) flow/corners.tcl f
 REPAIR2_INPUTS = $(FLOW)/repaired.odb $(FLOW)/repaired.spef $(SDC) flow/corners.tcl flow/repair.tcl flow/skew.tcl
 REPAIR3_INPUTS = $(FLOW)/repaired2.odb $(FLOW)/repaired2.spef $(SDC) flow/corners.tcl flow/repair.tcl flow/skew.tcl
 REPAIR4_INPUTS = $(FLOW)/repaired3.odb $(FLOW)/repaired3.spef $(SDC) flow/corners.tcl flow/repair.tcl flow/skew.tcl
-FINISH_INPUTS = $(FLOW)/repaired4.odb $(SDC) flow/corners.tcl flow/finish.tcl flow/stream.py flow/picture.py
+HOLD_INPUTS = $(FLOW)/repaired4.odb $(FLOW)/repaired4.spef $(SDC) flow/corners.tcl flow/hold.tcl
+FINISH_INPUTS = $(FLOW)/holdfixed.odb $(SDC) flow/corners.tcl flow/finish.tcl flow/stream.py flow/picture.py
 corner_slow := slow_1p08V_125C
 corner_typ := typ_1p20V_25C
 corner_fast := fast_1p32V_m40C
 
-.PHONY: cts route repair repair2 repair3 repair4 finish
+.PHONY: cts route repair repair2 repair3 repair4 hold finish
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(FLOW)/cts.odb,$(LATE) FLOW_THREADS=4 $(OPENROAD) -log $(FLOW)/cts.log flow/cts.tcl)
@@ -133,7 +134,11 @@ repair3: repair2
 repair4: repair3
 	$(call stage,repair4,$(REPAIR4_INPUTS),$(FLOW)/repaired4.odb,$(LATE) REPAIR_FROM=repaired3 REPAIR_TO=repaired4 REPAIR_DETECT=1.02 FLOW_THREADS=8 $(OPENROAD) -log $(FLOW)/repair4.log flow/repair.tcl)
 
-finish: repair4
+# hold misses that the rounds leave on the last extraction, each mended by a cell of its own
+hold: repair4
+	$(call stage,hold,$(HOLD_INPUTS),$(FLOW)/holdfixed.odb,$(LATE) FLOW_THREADS=8 $(OPENROAD) -log $(FLOW)/hold.log flow/hold.tcl)
+
+finish: hold
 	$(call stage,finish,$(FINISH_INPUTS),$(FLOW)/final.gds,$(LATE) FLOW_THREADS=4 $(OPENROAD) -log $(FLOW)/finish.log flow/finish.tcl)
 
 # hand-off views of a revision, taken from the folder of its final layout: the

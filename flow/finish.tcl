@@ -1,5 +1,5 @@
 source [file dirname [info script]]/corners.tcl
-read_db $out/repaired4.odb
+read_db $out/holdfixed.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
