@@ -163,7 +163,15 @@ if {$setup < $setup_margin || $hold < 0 || [llength $overloaded]} {
     }
     repair_timing -setup -setup_margin $setup_margin -max_passes 10 -max_utilization 70 -skip_buffering
   }
-  repair_timing -hold -hold_margin 0.03 -max_utilization 70
+  # hold repair only where the region needs it, at the base rounds' margin: on run r27's layout,
+  # repair_timing -hold at 0.03 ns went for endpoints of the start layout (+0.021 ns, outside the
+  # region) and stopped in insert_buffer on a driver whose loads were all held (RSZ-3009)
+  set hold_margin 0.02
+  lassign [region_slack $region] setup hold
+  puts [format "region hold slack before hold repair %.3f ns" $hold]
+  if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+  }
   unset_dont_touch [get_cells *]
   unset_dont_touch [get_nets *]
 
