@@ -42,6 +42,10 @@ Runs
    r26   5880bc8  make signoff, repairs +0.071    0         +0.022   0          0      1.087 mm2
    e9-1  5880bc8  ECO 2 on r26          +0.071    0         +0.022   n/a        0      1.088 mm2
    e10-1 5880bc8  ECO revision on r26   +0.075    0         +0.023   n/a        0      1.089 mm2
+   r26c  a71892c  r26 layouts, runs     +0.071    0         +0.022   0          0      1.087 mm2
+   r27   cd7c806  make signoff, hold    +0.115    0         +0.021   0          0      1.090 mm2
+   e11-1 4b07f9f  ECO 2 on r27          +0.115    0         +0.021   n/a        0      1.091 mm2
+   e12-1 4b07f9f  ECO revision on r27   +0.115    0         +0.021   n/a        0      1.092 mm2
    ===== ======== ===================== ========= ========= ======== ========== ====== ============
 
 WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no
@@ -76,4 +80,8 @@ three revisions equal r23's (runs/r24). Row r25 gives the flow's own figures
 after the fourth repair round of a working-checkout run of the repaired RTL
 (runs/r25). Row r26 is the base revision of the clean-checkout ``make
 signoff`` of commit 5880bc8, and rows e9-1 and e10-1 are its ECO revisions
-(runs/r26).
+(runs/r26). Row r26c is the base revision of whole sign-off runs of all three
+revisions at commit a71892c on r26's layouts, which compared the renewed
+record rows (runs/r27). Row r27 is the base revision of a
+``make signoff`` from a fresh clone run in three parts on one build folder,
+and rows e11-1 and e12-1 are its ECO revisions (runs/r27).

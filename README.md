@@ -20,73 +20,73 @@ Git tags do not travel with the main branch, so releases are named by commit.
 |---|---|---|---|
 | 1.0 | f5883cb | r15 (`make signoff`), `signoff run --release` at 03cd567 | signed off (runs/r15) |
 | 1.1 | 5a30ecd | r23 and r24 (two clean `make signoff` runs, the same layouts), `signoff run --release` on r24's build | signed off (runs/r24) |
-| 1.2 (candidate) | 5880bc8 (layouts) | r26 (clean `make signoff` of 5880bc8); record rows renewed and the `eco` configuration corrected since | not signed off: the record check, and the `eco` revision's crossings, failed in r26 (below) |
+| 1.2 | 4b07f9f (layouts; later commits change documents only) | r27 (`make signoff` from a clean clone, in three parts on one build, below) | signed off: SIGNOFF PASS on base, `eco2` and `eco` (runs/r27) |
 
-**Release 1.2** (a candidate, not yet signed off) holds the repaired RTL (design review R3-2 to R3-6), the
-ECO patches rebased on it, the ECO sign-off that holds the power grid and
-the memories to the start layout, and a last repair round that places no
-weak buffer. Its layouts are new. Its figures come from run r26, a
-clean-checkout `make signoff` of commit 5880bc8 with an empty build folder,
-which took 13,713 s (3 h 49 min) and ended with `signoff: 2 of 19 failed` (the base and `eco` runs, below).
-- Every stage of the base revision through the third repair round wrote the
-  same databases as run r25 in the working checkout, and the fourth round the
-  same as r25's round run again by hand with the new script (runs/r26).
-- The base revision passed every check of its whole run but the record:
-  29 passed. The record compared it with release 1.1's rows, and the
-  excepted endpoints, a count that must match, moved with the flip-flops
-  that the repairs add (16,584 against 16,444). `signoff run --only
-  exceptions --record` then renewed that row from r26's layout; every other
-  figure of the run lies within the record's 2% of its row.
-- `eco2` gave **SIGNOFF PASS**, 31 checks with lock and record compared.
-  Its excepted-endpoints row (16,600) had been renewed from the same layout
-  by `--only exceptions --record` while the run was in its design rule check,
-  before its record check read the rows.
-- `eco` passed 29 checks. Its crossings check failed because its
-  configuration still named ECO 2's held clear bits by their old name
-  (`access_clear`), and its record on the excepted endpoints (16,616 against
-  16,476). With the name corrected (commit ac1657b), `--only crossings` on
-  r26's `eco` layout passed (7 of 7), and the record row was renewed.
-- Each revision's ECO limits held: 130 cells added to each, 0 and 2 moved.
-  The frozen TopMetal1 grid showed no change, and the floorplan check
-  held the Metal5 supply shapes and the memories of each ECO revision to its
-  start layout (39,578 Metal5 supply shapes and vias and 14 memories held on each).
-- The project's own checks passed on each revision: scan flush, hand-off
-  views and abstract, floorplan check; on the base also the four-state reset
-  check, line rate, ALPHA, reset races, the clock report (worst tree pin 179.2
-  ps, bound 230 ps) and the placement gate.
-- No whole run of the base and `eco` revisions has yet compared the renewed
-  rows, so release 1.2 is not signed off. A whole `signoff run` of each
-  revision on r26's build, or another clean `make signoff`, at a commit with
-  the renewed rows is the next step.
+**Release 1.2** holds the repaired RTL (design review R3-2 to R3-6 and
+R3-8), the ECO patches rebased on it, the ECO sign-off that holds the power
+grid and the memories to the start layout, a last repair round that places
+no weak buffer, and a hold stage after the repair rounds. Its layouts are
+new. Its figures come from run r27 (runs/r27), on an AMD EPYC host with 15
+cores:
+
+- Part 1, `make signoff` in a fresh clone of ecbe61e (the RTL) with an empty
+  build folder, built every stage to GDS. Its base sign-off read hold
+  -0.0138 ns at the fast corner on one scan hop that all four repair rounds
+  had left, and the run was stopped.
+- Part 2, `make signoff` at cd7c806 (the new hold stage) on the same build:
+  every stage to the fourth round was up to date, the hold stage placed one
+  delay cell (hold +0.021 ns), and the base revision's whole run gave
+  **SIGNOFF PASS, 30 checks** with lock and record compared; its own checks
+  all passed. Its `eco2` stage stopped inside the ECO hold repair (RSZ-3009),
+  and the run was stopped after the base revision's checks.
+- Part 3, at 4b07f9f (ECO hold repair only where the region needs it):
+  `make eco` in a fresh clone on part 2's base layout, then each ECO
+  revision's part of `make signoff` by hand, with the same commands.
+  `eco2` gave **SIGNOFF PASS, 31 checks** in its second whole run (the first failed its frozen and goals checks,
+  since part 3's build folder lacked the start layout's path; runs/r27); `eco` gave
+  **SIGNOFF PASS, 31 checks**. Each ECO's limits held against the layout
+  that it starts from: 132 and 136 cells added, 0 and 0 moved,
+  no change of ports, pins, outline, clock tree or the TopMetal1 grid, and
+  the floorplan check held 39,578 Metal5 supply shapes and vias and the 14
+  memories of each ECO revision to its start layout. Scan flush, hand-off
+  views and abstract passed on both.
+- The commits after ecbe61e change flow scripts, the Makefile and documents,
+  not the RTL or the patches, and every stage through the fourth repair
+  round that part 1 built was up to date in parts 2 and 3 by the content of
+  its inputs. No single
+  uninterrupted `make signoff` of 4b07f9f has been run.
+- Whole runs at a71892c (release candidate of the earlier layouts) on run
+  r26's layouts gave SIGNOFF PASS on all three revisions (base 30, `eco2` 31,
+  `eco` 31 checks; runs/r27). Those layouts predate R3-8 and the hold stage.
 
 | target | specification | base | eco2 | eco | run |
 |---|---|---|---|---|---|
-| sign-off, `make signoff` from a clean checkout | SIGNOFF PASS | every check passed but the record, 29 passed (see below) | SIGNOFF PASS, 31 checks (see below) | 29 passed; crossings (a stale name in its configuration) and the record failed (see below) | r26 |
-| core clock setup, slow corner, `func` | 7.142 ns, slack >= 0 | +0.0707 ns | +0.0705 ns | +0.0750 ns | r26 |
-| front-end and APB clock setup | 10 ns and 20 ns | met | met | met | r26 |
-| hold, every corner, both modes | slack >= 0 | +0.0217 ns (fast, `func`) | +0.0216 ns | +0.0229 ns | r26 |
-| scan shift, 25 MHz (`shift`) | 40 ns | +3.858 ns at slow; 8 chains flush | +3.827 ns; flush | +3.802 ns; flush | r26 |
-| port registers' skew to mean arrival | 0.5 ns | 0.279 ns | 0.278 ns | 0.279 ns | r26 |
-| `clk_core` insertion and skew, slow | reported | 2.703 ns, 0.671 ns | 2.704 ns, 0.670 ns | 2.714 ns, 0.670 ns | r26 |
-| register clock-pin slew at typical | 150 ps | 98.7 ps | 98.9 ps | 98.9 ps | r26 |
-| clock slew at tree buffer and gate pins, slow | 230 ps | 179.2 ps (clock report) | not run on the ECO layouts | not run | r26 |
-| slew, load and fanout limits | none over | none over at any corner | none over | none over | r26 |
-| antenna | no net over | none | none | none | r26 |
-| throughput per channel | >= 5.36 Msym/s at every offered size | 7.001 Msym/s (bench, LANES = 4); 5.385 and 7.001 Msym/s at LANES = 3 and 4 with no drop at the line rate (`check-rate`) | 7.001 Msym/s | 7.001 Msym/s | r26 |
-| logic cells | planned 45,825 (requirement about 31,000; locked ceiling 62,000) | 46,141 | 46,129 | 46,334 | r26 |
-| die area | 4,870,000 to 4,880,000 um2 | 4,874,567 um2 (1939.2 x 2513.7 um) | same outline | same outline | r26 |
-| starting utilization | 46% | 46.30% (51.02% final) | 51.05% final | 51.08% final | r26 |
-| outline, height to width | 1.3 : 1 | 1.301 (1915.2 x 2491.0 um core) | held | held | r26 |
-| PLL keep-out 300 x 300 um | no cells, no routing, free in the abstract | clear | clear | clear | r26 |
-| power grid and memories of an ECO revision | as in its start layout | n/a | TopMetal1 unchanged (`frozen`); Metal5 supply shapes and memories held (floorplan check) | TopMetal1 unchanged; Metal5 supply shapes and memories held (floorplan check) | r26 |
-| static IR drop per rail | within 3% | 0.121% (1.45 mV) | 0.121% | 0.121% | r26 |
-| power, workload at typical | none | 159.62 mW | 159.64 mW | 159.66 mW | r26 |
-| DRC, LVS | clean | clean (kit deck, no waiver) | clean | clean | r26 |
-| equivalence of netlist and RTL | proven | proven | proven, to the patched RTL | proven, to the patched RTL | r26 |
-| coverage, lines and branches | 90% | 99.31%, 97.92% | 99.31%, 97.96% | 99.32%, 97.98% | r26 |
-| mutants, all and control draws | caught or listed | 27 of 30, 18 of 20 at 5880bc8; 30 of 30, 18 of 20 at bc7de53 | 27 of 30, 17 of 20 at 5880bc8 | 27 of 30, 17 of 20 at 5880bc8 | r26 |
-| cells added by the ECO | at most 150 | n/a | 130 | 130 | r26 |
-| cells moved by the ECO | at most 300 | n/a | 0 | 2 | r26 |
+| sign-off, `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | r27 |
+| core clock setup, slow corner, `func` | 7.142 ns, slack >= 0 | +0.1147 ns | +0.1151 ns | +0.1150 ns | r27 |
+| front-end and APB clock setup | 10 ns and 20 ns | met | met | met | r27 |
+| hold, every corner, both modes | slack >= 0 | +0.0209 ns (fast) | +0.0209 ns | +0.0209 ns | r27 |
+| scan shift, 25 MHz (`shift`) | 40 ns | +3.840 ns at slow; 8 chains flush | +3.538 ns; flush | +3.535 ns; flush | r27 |
+| port registers' skew to mean arrival | 0.5 ns | 0.221 ns | 0.221 ns | 0.221 ns | r27 |
+| `clk_core` insertion and skew, slow | reported | 2.980 ns, 0.694 ns | 2.982 ns, 0.695 ns | 2.982 ns, 0.695 ns | r27 |
+| register clock-pin slew at typical | 150 ps | 73.7 ps | 73.7 ps | 74.0 ps | r27 |
+| clock slew at tree buffer and gate pins, slow | 230 ps | 185.9 ps (clock report) | not run on the ECO layouts | not run | r27 |
+| slew, load and fanout limits | none over | none over at any corner | none over | none over | r27 |
+| antenna | no net over | none | none | none | r27 |
+| throughput per channel | >= 5.36 Msym/s at every offered size | 7.001 Msym/s (bench, LANES = 4); 5.385 and 7.001 Msym/s at LANES = 3 and 4 with no drop at the line rate (`check-rate`) | 7.001 Msym/s | 7.001 Msym/s | r27 |
+| logic cells | planned 45,825 (requirement about 31,000; locked ceiling 62,000) | 46,590 | 46,556 | 46,429 | r27 |
+| die area | 4,870,000 to 4,880,000 um2 | 4,874,567 um2 (1939.2 x 2513.7 um) | same outline | same outline | r27 |
+| starting utilization | 46% | 46.42% (51.09% final) | 51.11% final | 51.14% final | r27 |
+| outline, height to width | 1.3 : 1 | 1.301 (1915.2 x 2491.0 um core) | held | held | r27 |
+| PLL keep-out 300 x 300 um | no cells, no routing, free in the abstract | clear | clear | clear | r27 |
+| power grid and memories of an ECO revision | as in its start layout | n/a | TopMetal1 unchanged (`frozen`); Metal5 supply shapes and memories held (floorplan check) | TopMetal1 unchanged; Metal5 supply shapes and memories held (floorplan check) | r27 |
+| static IR drop per rail | within 3% | 0.238% (2.86 mV, `VDD`) | 0.238% | 0.238% | r27 |
+| power, workload at typical | none | 161.14 mW | 161.16 mW | 161.18 mW | r27 |
+| DRC, LVS | clean | clean (kit deck, no waiver) | clean | clean | r27 |
+| equivalence of netlist and RTL | proven | proven | proven, to the patched RTL | proven, to the patched RTL | r27 |
+| coverage, lines and branches | 90% | 99.31%, 98.14% | 99.32%, 98.17% | 99.32%, 98.19% | r27 |
+| mutants, all and control draws | caught or listed | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | r27 |
+| cells added by the ECO | at most 150 | n/a | 132 | 136 | r27 |
+| cells moved by the ECO | at most 300 | n/a | 0 | 0 | r27 |
 
 The `eco2` column counts against the base layout and the `eco` column against
 the `eco2` layout, as each ECO's sign-off configuration freezes its start.
@@ -126,12 +126,15 @@ What changed since release 1.1:
   floorplan check compares each ECO revision's Metal5 supply shapes and its
   memories' places and orientations with the start layout.
 * **Flow**: the last repair round places no buffer weaker than
-  `sg13g2_buf_4` in its slew and load repair (runs/r25).
+  `sg13g2_buf_4` in its slew and load repair (runs/r25). A hold stage after
+  the rounds (`make hold`) gives each endpoint that they leave under +0.01 ns
+  of hold on their last extraction a cell of its own, and the ECO stages run
+  their hold repair only where the ECO region needs it (runs/r27).
 * **Documents**: the interface's ENABLE, ALPHA and gain timing, the
   `rst_apb_n` row, the clock-stop clause, request meeting and wait-state
   bounds, and the specification's Resets section follow the RTL.
 
-The layout picture is the base revision's, run r26. No script or patch of an
+The layout picture is the base revision's, run r27. No script or patch of an
 earlier ECO or metal change is left over: both ECO patches in eco/ serve the
 new layouts, rebased on the repaired RTL.
 
@@ -141,27 +144,31 @@ figures are in runs/r15 and runs/r24 and in the table of runs.
 ## Status
 
 Closed: specification, interface and integration notes, the reference model,
-the RTL with the repairs of design review R3-2 to R3-6, the self-checking
+the RTL with the repairs of design review R3-2 to R3-6 and R3-8, the self-checking
 bench (17 runs; survivors of the mutant draw listed in the test plan),
 constraints by mode, the flow from synthesis to GDS with lane anchors, west
 input buffers and clock root buffers beside their pins, four repair rounds on
-correlated parasitics, both functional ECOs as scripted stages with their own
-sign-off configurations, the layouts of all three revisions from a clean `make signoff` (run r26), `eco2` signed off, their hand-off views with the
+correlated parasitics and a hold stage, both functional ECOs as scripted
+stages with their own sign-off configurations, the layouts of all three
+revisions (run r27), all three signed off, their hand-off views with the
 abstract and timing view checks, and the project's own scripts (scan flush of
 each revision's netlist, four-state reset check, line rate of each offered
 lane count, one ALPHA per detect update, reset races, clock report,
 floorplan and abstract check with the ECO revisions' grid and memories held
 to their start, placement gate). signoff/pending is empty: no check is
-known to fail at this commit, but see the first item below.
+known to fail at this commit.
 
 Open, and known weaknesses:
 
-* the record check of run r26 compared each revision with the rows of
-  release 1.1's layouts, and the excepted endpoints, a count that must match
-  exactly, moved with the flip-flops that the repairs add (base 16,584
-  against 16,444); the rows now hold r26's counts, and a whole run of the base and `eco`
-  revisions that compares them has not been made, so they are not signed off
-  at this commit;
+* release 1.2's layouts come from one `make signoff` run in three parts on
+  one build folder, each part at a later commit (runs/r27); no single
+  uninterrupted `make signoff` of 4b07f9f has been run. runs/signoff.csv
+  holds run r26's rows, which r27's figures lie within 2% of, with equal
+  counts;
+* the hold stage judges its cells on estimates (+0.05 ns) and finds misses
+  under +0.01 ns only; it mended the one miss of r27 (+0.021 ns once
+  extracted). Why each repair round's `repair_timing -hold` read that miss
+  as met was not analysed;
 * `clk_apb` must run while `rst_core_n` or `rst_fe_n` is asserted, since a
   reset of another domain now acts at an edge of the receiving clock; with
   `clk_apb` stopped the core could repeat the last core-register access
@@ -185,8 +192,8 @@ Open, and known weaknesses:
   the line-rate check reads the offered sizes from one sentence of the
   specification and checks refusal only for the size above them; the ALPHA
   check reads internal names and runs channel 0 only;
-* mutant survivors 93 and 107 stay listed in the test plan (96 is set aside
-  by rule in some draws). Mutant 25 is caught only with `test_mode` at 1 (test
+* mutant survivors 93, 96 and 107 stay listed in the test plan (96 is set
+  aside by rule in some draws, and survived in r27's). Mutant 25 is caught only with `test_mode` at 1 (test
   plan). The ENABLE and STEP timing checks meet only the early case of the
   synchronizer in RTL simulation;
 * `make signoff` runs the clock report on the base revision's final layout
@@ -197,7 +204,9 @@ Open, and known weaknesses:
   rounds; the global routes stored with a routed database do not reach every
   pin (RSZ-0074), so the ECO stages repair setup without new buffers
   (runs/r14); why round 3 of r25 and r26 left a weak-driver buffer with a
-  fanout over the limit was not analysed;
+  fanout over the limit was not analysed; the ECO stages' hold repair at
+  0.03 ns stopped in OpenROAD's insert_buffer (RSZ-3009) on r27's layout,
+  and now runs at 0.02 ns only when the region needs it;
 * the flow has no Metal2 or Metal3 space check of its own before sign-off
   (runs/r17).
 
@@ -230,7 +239,8 @@ copied).
 `build/` is a link to a cache folder outside the checkout and is not committed. A whole
 `make signoff` of both revisions from an empty build folder took 11,263 s
 in run r15, 9,949 s in run r16, 11,173 s in run r24 and 13,713 s in run r26, with other runs beside it (timed end to end,
-eight flow threads, sign-off on eight and then twice seven cores).
+eight flow threads, sign-off on eight and then twice seven cores). Run r27
+ran in three parts (runs/r27).
 
 ## Documents
 
