@@ -268,7 +268,8 @@ module eq_combiner #(
   // adds their updates at 21 and 22. The port register samples each word one cycle before, which
   // is exact because no first-tap write lands at edges 17, 18, 21 or 22 of a pass. Window
   // accesses come at the last cycle of a grid interval, which is none of cycles 16, 17, 20 and 21
-  // for P = 10 or 13, and take the mux when they come.
+  // for P = 10 or 13, and take the mux when they come. For P = 13 that cycle is the predictor
+  // update's, so each word takes the window data on its own window write and its update otherwise.
   logic signed [31:0] tap_word [2][2][2];
   logic               select_channel;
   logic               select_tap;
@@ -651,8 +652,6 @@ module eq_combiner #(
   logic signed [31:0] updated_i;
   logic signed [31:0] updated_q;
   logic               window_write;
-  logic signed [31:0] next_word_i;
-  logic signed [31:0] next_word_q;
 
   assign sum_i = 33'(port_word_i) + 33'(term_i) + 33'(carry_i);
   assign sum_q = 33'(port_word_q) + 33'(term_q) + 33'(carry_q);
@@ -661,8 +660,6 @@ module eq_combiner #(
   eq_round_sat #(.IN_WIDTH(33), .SHIFT(0), .OUT_WIDTH(32)) u_saturate_q (.value(sum_q), .result(updated_q));
 
   assign window_write = cwin_valid && cwin_write;
-  assign next_word_i = window_write ? signed'(cwin_wdata_i) : updated_i;
-  assign next_word_q = window_write ? signed'(cwin_wdata_q) : updated_q;
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel
     for (genvar tap = 0; tap < 2; tap++) begin : g_tap
@@ -677,10 +674,10 @@ module eq_combiner #(
       assign window_hit = window_write && (cwin_channel == channel[0]) && (cwin_slot == tap[0]);
       if (tap == DFE) begin : g_dfe
         assign product_read = valid_16 && (channel_16 == channel[0]);
-        assign update_hit = dfe_update_21 && (channel_19 == channel[0]) && !cwin_valid && !window_newer;
+        assign update_hit = dfe_update_21 && (channel_19 == channel[0]) && !window_newer;
       end else begin : g_predictor
         assign product_read = valid_17 && (channel_17 == channel[0]);
-        assign update_hit = predictor_update_22 && (channel_19 == channel[0]) && !cwin_valid && !window_newer;
+        assign update_hit = predictor_update_22 && (channel_19 == channel[0]) && !window_newer;
       end
 
       // a window write after the pass read the word for its products comes after that pass's
@@ -707,8 +704,8 @@ module eq_combiner #(
           word_i <= '0;
           word_q <= '0;
         end else begin
-          word_i <= next_word_i;
-          word_q <= next_word_q;
+          word_i <= window_hit ? signed'(cwin_wdata_i) : updated_i;
+          word_q <= window_hit ? signed'(cwin_wdata_q) : updated_q;
         end
       end
 
