@@ -182,9 +182,6 @@ Open, and known weaknesses:
   half-cleared sample or enable into its own slot, which holds no stored
   word (the memory's behaviour under a setup miss of its enable is not
   given by its model);
-* with `LANES` = 3 a window access at the last cycle of a grid interval can
-  meet a predictor first-tap update and drop it (design review R3-7, found
-  by reading, open; the built size is 4);
 * the reset race simulation cannot split the bits of one register, and on
   the repaired RTL each sweep meets one outcome only; the first-tap sweep
   accepts W or W plus one update for writes that may take the slot before the
