@@ -43,7 +43,7 @@ check_floorplan: place
 clean_flow:
 	rm -rf $(FLOW)
 
-.PHONY: check-scan check-x check-clocks check-rate check-alpha check-reset-race
+.PHONY: check-scan check-x check-clocks check-rate check-alpha check-window check-reset-race
 
 NETLIST ?= $(FLOW)/final.v
 CLOCK_DB ?= $(FLOW)/final.odb
@@ -61,6 +61,10 @@ check-rate:
 
 check-alpha:
 	scripts/alpha_update
+
+# combiner window accesses around channel 0's first-tap updates, LANES = 3 and 4
+check-window:
+	scripts/window_update
 
 check-reset-race:
 	scripts/reset_race
@@ -80,8 +84,9 @@ ECO_SIGNOFF_CORES ?= 7
 ci: ci-model ci-function ci-own ci-flow ci-early check_floorplan
 	@echo "ci: 6 passed, 0 failed"
 
-# own simulations: line rate of each offered size, one ALPHA per detect update, reset races
-ci-own: check-rate check-alpha check-reset-race
+# own simulations: line rate of each offered size, one ALPHA per detect update, first-tap
+# updates beside window accesses, reset races
+ci-own: check-rate check-alpha check-window check-reset-race
 
 ci-model:
 	python3 tests/test_model.py
@@ -200,6 +205,7 @@ signoff: finish
 	$(MAKE) --no-print-directory check-x || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-rate || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-alpha || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory check-window || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-reset-race || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(FLOW)/final.odb || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory handoff VARIANT=base || failed=$$((failed + 1)); \
@@ -223,7 +229,7 @@ signoff: finish
 	  PLACED_DB=$(abspath build/$$revision/final.odb) HANDOFF_LEF=$(abspath build/handoff/$$revision/damson_eq.lef) START_DB=$$start \
 	    $(MAKE) --no-print-directory check_floorplan || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of 19 failed"; \
+	echo "signoff: $$failed of 20 failed"; \
 	test $$failed -eq 0
 
 .PHONY: eco2 eco signoff-eco2 signoff-eco

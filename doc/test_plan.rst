@@ -482,6 +482,24 @@ each is shown to fail once on a damaged input before it is relied on.
        equal the Detect flag formula, taken from their values before the
        update and that update's magnitudes, with the one ALPHA that the
        detect unit's input holds at cycle 19 of the pass.
+   * - first-tap updates beside window accesses (``make check-window``)
+     - For LANES = 3 and 4, each trial starts from reset with CTRL
+       0x0005_0333, STEP 0x0005_0CC0 and a nonzero predictor first tap on
+       channel 0, which then decides four pairs one at a time. With a fifth
+       pair, a WIN_CMD write starts at each of 125 times in steps of 5 ns
+       from 260 ns before to 360 ns after the pair, for a read of channel 0
+       SLOT 0, a read of channel 0 SLOT 1 and a write of channel 1 SLOT 0
+       (TARGET 7). Channel 1 gets no pair. The accesses are served in every
+       window slot from about 40 cycles before the pass to 50 after it,
+       except that a read of channel 0 waits out the slot of the grid
+       interval after its pass. An access can only be served in a window
+       slot, so for LANES = 3 it meets the predictor update (cycle 25) and
+       never the DFE update (24), and for LANES = 4 neither (slots 19 and
+       29, updates 21 and 22). Channel 0's two first-tap words, read over
+       the window afterwards, must equal those of two runs without an
+       access, in which the fifth pass moves both words. The script prints
+       the trials that met each update cycle and fails if no LANES = 3 trial
+       of an access kind met the predictor update.
 
 The block is one flat level, so no timing check across a hierarchy is needed.
 
