@@ -294,14 +294,20 @@ from cases worked through the RTL against the specification.
    * - R3-7
      - With ``LANES`` = 3 (P = 13) the predictor first-tap update of a pass
        that starts at cycle 0 falls at cycle 25, the last cycle of the grid
-       interval 13 to 25, where a window access may come. The combiner drops
-       a first-tap update in any cycle with a window access, so a window read
-       or write of either channel there loses that update. Found by reading
-       the RTL, not simulated. With ``LANES`` = 4 the updates fall at cycles
-       21 and 22 and the window cycles at 9, 19 and 29.
+       interval 13 to 25, where a window access may be served. The four
+       first-tap words loaded one shared next value, the window data whenever
+       a window write was served, so the combiner dropped a first-tap update
+       in any cycle with a window access of either channel or slot, read or
+       write. With accesses started at 125 times around a pass, 36, 36 and 16
+       trials of the three access kinds met that update and each lost it.
+       With ``LANES`` = 4 the updates fall at cycles 21 and 22 and the window
+       cycles at 9, 19 and 29.
      - medium
-     - Open. The built size is ``LANES`` = 4.
-     - none
+     - Each first-tap word takes the window data on its own window write and
+       its update otherwise, so a read or a write of another word leaves the
+       update in place. A window write to the word at its update edge still
+       wins, as R3-4 gives.
+     - window_update (own check)
    * - R3-8
      - ``rst_fe_n`` clears a buffer's write pointer at once, and the pointer
        gave the sample memory its write address. With the reset asserted

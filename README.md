@@ -144,7 +144,7 @@ figures are in runs/r15 and runs/r24 and in the table of runs.
 ## Status
 
 Closed: specification, interface and integration notes, the reference model,
-the RTL with the repairs of design review R3-2 to R3-6 and R3-8, the self-checking
+the RTL with the repairs of design review R3-2 to R3-8, the self-checking
 bench (17 runs; survivors of the mutant draw listed in the test plan),
 constraints by mode, the flow from synthesis to GDS with lane anchors, west
 input buffers and clock root buffers beside their pins, four repair rounds on
@@ -153,7 +153,8 @@ stages with their own sign-off configurations, the layouts of all three
 revisions (run r27), all three signed off, their hand-off views with the
 abstract and timing view checks, and the project's own scripts (scan flush of
 each revision's netlist, four-state reset check, line rate of each offered
-lane count, one ALPHA per detect update, reset races, clock report,
+lane count, one ALPHA per detect update, first-tap updates beside window
+accesses, reset races, clock report,
 floorplan and abstract check with the ECO revisions' grid and memories held
 to their start, placement gate). signoff/pending is empty: no check is
 known to fail at this commit.
@@ -188,7 +189,10 @@ Open, and known weaknesses:
   pass's product read, and checks the update only by its granule and range;
   the line-rate check reads the offered sizes from one sentence of the
   specification and checks refusal only for the size above them; the ALPHA
-  check reads internal names and runs channel 0 only;
+  check reads internal names and runs channel 0 only; the window-update check
+  reads internal names, compares only the first-tap words read back after
+  the pass, and checks neither the data of its timed reads nor a write to
+  channel 0's own first tap at its update edge;
 * mutant survivors 93, 96 and 107 stay listed in the test plan (96 is set
   aside by rule in some draws, and survived in r27's). Mutant 25 is caught only with `test_mode` at 1 (test
   plan). The ENABLE and STEP timing checks meet only the early case of the
@@ -224,14 +228,14 @@ copied).
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after installing what is missing |
-| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the own simulations of the line rate, ALPHA and reset races, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (704 s for `bash .ci/run` in a fresh clone of commit b081d7d with an empty HOME, confined to four cores beside a `make signoff` run) |
+| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the own simulations of the line rate, ALPHA, first-tap updates beside window accesses and reset races, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (704 s for `bash .ci/run` in a fresh clone of commit b081d7d with an empty HOME, confined to four cores beside a `make signoff` run) |
 | `make place`, `cts`, `route`, `repair` to `repair4`, `hold`, `finish` | the flow into build/flow (or `FLOW=...`), one checkpoint a stage, each redone when its inputs' content changes; `hold` gives each hold miss that the repair rounds leave on their last extraction a cell of its own |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and a standalone SDC per mode into build/handoff/base; `VARIANT=eco` or `eco2` takes an ECO's final layout from build/eco or build/eco2 |
 | `make signoff` | both revisions: every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks on the base, the ECO stages meanwhile, then each ECO revision's whole `signoff` run, scan flush, hand-off views and floorplan check of its final layout, which also holds the Metal5 grid and the memories to the start layout |
 | `make eco2`, `make eco` | the ECO revisions on the closed database: eco/eco2.patch into build/eco2, then eco/eco1.patch on top into build/eco, each with the finish stage's outputs and eco_report.txt |
 | `make signoff-eco2`, `signoff-eco` | `signoff run signoff/damson_eq.toml -D variant=eco2 -D design=build/eco2/design.json`, and the same for eco |
 | `make check-scan`, `check-x`, `check-clocks`, `check_floorplan` | scan flush through every chain, four-state reset check, clock report, floorplan and scan targets |
-| `make check-rate`, `check-alpha`, `check-reset-race` | line rate of each offered lane count with the next size refused, one ALPHA per detect update, six reset races with one clear net late |
+| `make check-rate`, `check-alpha`, `check-window`, `check-reset-race` | line rate of each offered lane count with the next size refused, one ALPHA per detect update, window accesses around channel 0's first-tap updates at `LANES` = 3 and 4, six reset races with one clear net late |
 
 `build/` is a link to a cache folder outside the checkout and is not committed. A whole
 `make signoff` of both revisions from an empty build folder took 11,263 s
