@@ -170,23 +170,23 @@ in channels.
    * - memory area, 14 x 702.83 x 136.97 um
      - 1.348 mm²
      - macro size
-   * - standard-cell area, 45,825 logic cells of 18.45 um² mean area
+   * - planned standard-cell area, 45,825 logic cells of 18.45 um² mean area
      - 0.845 mm²
      - synthesis and scan swap, run r08
-   * - core area, (1.348 + 0.845) / 0.46
+   * - planned core area, (1.348 + 0.845) / 0.46
      - 4.77 mm²
-     - floorplan stage
-   * - core width, square root of (area / 1.3), on the site grid
-     - 1,915.2 um
-     - floorplan stage
-   * - core height, 1.3 x width, on the row grid
-     - 2,491.0 um
+     - specification
+   * - planned core, 1.3:1 on the site and row grids, and margins of 12.00 and 11.34 um
+     - die 1,939.2 x 2,513.7 um
+     - specification
+   * - core, the die less margins of 7.68 um (16 sites) and 7.56 um (2 rows)
+     - 1,923.8 x 2,498.6 um
      - floorplan stage
 
 The plan estimated 0.62 mm² of standard cells for about 29,000 logic cells,
-which gave a core of about 1,820 x 2,360 um. The outline above is fixed in
-the Damson-EQ specification, section Outline, and in the floorplan stage, so
-it no longer follows the netlist. The die is 1,939.2 x 2,513.7 um.
+which gave a core of about 1,820 x 2,360 um. The die above is fixed in the
+Damson-EQ specification, section Outline, and in the floorplan stage, so it
+no longer follows the netlist; the core takes the die less its margins.
 
 Memory strips
 ~~~~~~~~~~~~~
@@ -270,7 +270,7 @@ The elastic-buffer strips stand 40 um above the keep-out, at 340 um. The
 height left above them after seven strips and three 15 um gaps between strips
 that stand back to back is split 3 to 1 to 3 between the A0 channel, the B
 channel and the A1 channel. Across the core, two strips and the spine take the
-full 1,915.2 um width.
+full 1,923.8 um width.
 
 The spine holds the APB slave and register file, the sequencer, the combiner,
 the slicer and the detect logic. The combiner sits at mid-height, so the four

@@ -528,12 +528,15 @@ neither requests nor acknowledges.
 Outline
 -------
 
-The outline is fixed. It is derived once from the planned size, the
-45,825 logic cells of 18.45 um² mean area that the first full synthesis and
-scan swap gave (runs r01 and r08), and from the memory area, at 46% starting
-utilization and a height-to-width ratio of 1.3:1. The floorplan stage sets
-these figures and reports the utilization that each netlist gives within
-them, so later runs and both ECO revisions keep the same outline.
+The die is fixed. It is derived once from the planned size, the 45,825 logic
+cells of 18.45 um² mean area that the first full synthesis and scan swap gave
+(runs r01 and r08), and from the memory area, at 46% starting utilization and
+a height-to-width ratio of 1.3:1, with margins of 25 sites and 3 rows. The
+core is the die less margins of 16 sites and 2 rows, on the site and row
+grids, so that the netlist, larger than planned, starts near 46%
+utilization. The floorplan stage sets these figures and reports the
+utilization that each netlist gives within them, so later runs and both ECO
+revisions keep the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -543,18 +546,20 @@ them, so later runs and both ECO revisions keep the same outline.
      - figure
    * - memory area, 14 x 702.83 x 136.97 um
      - 1.348 mm²
-   * - standard-cell area, 45,825 x 18.45 um²
+   * - planned standard-cell area, 45,825 x 18.45 um²
      - 0.845 mm²
-   * - core area, (1.348 + 0.845) / 0.46
+   * - planned core area, (1.348 + 0.845) / 0.46
      - 4.77 mm²
-   * - core width, square root of (area / 1.3), on the 0.48 um site grid
+   * - planned core width, square root of (area / 1.3), on the 0.48 um site grid
      - 1,915.20 um
-   * - core height, 1.3 x width, on the 3.78 um row grid (659 rows)
+   * - planned core height, 1.3 x width, on the 3.78 um row grid (659 rows)
      - 2,491.02 um
-   * - margin to the die edge, 25 sites and 3 rows
-     - 12.00 um and 11.34 um
-   * - die
+   * - die, the planned core with margins of 12.00 um and 11.34 um
      - 1,939.20 x 2,513.70 um (4.875 mm²)
+   * - core margins to the die edge, 16 sites and 2 rows
+     - 7.68 um and 7.56 um
+   * - core, 4,008 sites by 661 rows, height to width 1.299
+     - 1,923.84 x 2,498.58 um (4.807 mm²)
 
 Port loads
 ----------

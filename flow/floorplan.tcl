@@ -10,13 +10,13 @@ set dbu [$block getDbUnitsPerMicron]
 remove_buffers
 replace_flops
 
-# fixed outline, derived in the specification, section Outline; the netlist only reports its utilization
-set core_width 1915.20
-set core_height 2491.02
-set margin_x 12.0
-set margin_y 11.34
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+# fixed die and core margins, the specification's section Outline; the netlist reports its utilization
+set die_width 1939.20
+set die_height 2513.70
+set margin_x 7.68
+set margin_y 7.56
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 set cell_area 0.0
 set memory_area 0.0
