@@ -91,30 +91,30 @@ reason = "words held by the sending side until its request or acknowledge toggle
 # straps at y = 200 + 200 k um, one line a strap
 [power]
 sources.VDD = [
-  ["TopMetal1", 314.4, 100.0], ["TopMetal1", 390.0, 100.0], ["TopMetal1", 465.6, 100.0], ["TopMetal1", 541.2, 100.0], ["TopMetal1", 616.8, 100.0], ["TopMetal1", 692.4, 100.0], ["TopMetal1", 768.0, 100.0], ["TopMetal1", 843.6, 100.0], ["TopMetal1", 919.2, 100.0], ["TopMetal1", 994.8, 100.0], ["TopMetal1", 1070.4, 100.0], ["TopMetal1", 1146.0, 100.0], ["TopMetal1", 1221.6, 100.0], ["TopMetal1", 1297.2, 100.0], ["TopMetal1", 1372.8, 100.0], ["TopMetal1", 1448.4, 100.0], ["TopMetal1", 1524.0, 100.0], ["TopMetal1", 1599.6, 100.0], ["TopMetal1", 1675.2, 100.0], ["TopMetal1", 1750.8, 100.0], ["TopMetal1", 1826.4, 100.0], ["TopMetal1", 1902.0, 100.0],
-  ["TopMetal1", 314.4, 300.0], ["TopMetal1", 390.0, 300.0], ["TopMetal1", 465.6, 300.0], ["TopMetal1", 541.2, 300.0], ["TopMetal1", 616.8, 300.0], ["TopMetal1", 692.4, 300.0], ["TopMetal1", 768.0, 300.0], ["TopMetal1", 843.6, 300.0], ["TopMetal1", 919.2, 300.0], ["TopMetal1", 994.8, 300.0], ["TopMetal1", 1070.4, 300.0], ["TopMetal1", 1146.0, 300.0], ["TopMetal1", 1221.6, 300.0], ["TopMetal1", 1297.2, 300.0], ["TopMetal1", 1372.8, 300.0], ["TopMetal1", 1448.4, 300.0], ["TopMetal1", 1524.0, 300.0], ["TopMetal1", 1599.6, 300.0], ["TopMetal1", 1675.2, 300.0], ["TopMetal1", 1750.8, 300.0], ["TopMetal1", 1826.4, 300.0], ["TopMetal1", 1902.0, 300.0],
-  ["TopMetal1", 87.6, 500.0], ["TopMetal1", 163.2, 500.0], ["TopMetal1", 238.8, 500.0], ["TopMetal1", 314.4, 500.0], ["TopMetal1", 390.0, 500.0], ["TopMetal1", 465.6, 500.0], ["TopMetal1", 541.2, 500.0], ["TopMetal1", 616.8, 500.0], ["TopMetal1", 692.4, 500.0], ["TopMetal1", 768.0, 500.0], ["TopMetal1", 843.6, 500.0], ["TopMetal1", 919.2, 500.0], ["TopMetal1", 994.8, 500.0], ["TopMetal1", 1070.4, 500.0], ["TopMetal1", 1146.0, 500.0], ["TopMetal1", 1221.6, 500.0], ["TopMetal1", 1297.2, 500.0], ["TopMetal1", 1372.8, 500.0], ["TopMetal1", 1448.4, 500.0], ["TopMetal1", 1524.0, 500.0], ["TopMetal1", 1599.6, 500.0], ["TopMetal1", 1675.2, 500.0], ["TopMetal1", 1750.8, 500.0], ["TopMetal1", 1826.4, 500.0], ["TopMetal1", 1902.0, 500.0],
-  ["TopMetal1", 87.6, 700.0], ["TopMetal1", 163.2, 700.0], ["TopMetal1", 238.8, 700.0], ["TopMetal1", 314.4, 700.0], ["TopMetal1", 390.0, 700.0], ["TopMetal1", 465.6, 700.0], ["TopMetal1", 541.2, 700.0], ["TopMetal1", 616.8, 700.0], ["TopMetal1", 692.4, 700.0], ["TopMetal1", 768.0, 700.0], ["TopMetal1", 843.6, 700.0], ["TopMetal1", 919.2, 700.0], ["TopMetal1", 994.8, 700.0], ["TopMetal1", 1070.4, 700.0], ["TopMetal1", 1146.0, 700.0], ["TopMetal1", 1221.6, 700.0], ["TopMetal1", 1297.2, 700.0], ["TopMetal1", 1372.8, 700.0], ["TopMetal1", 1448.4, 700.0], ["TopMetal1", 1524.0, 700.0], ["TopMetal1", 1599.6, 700.0], ["TopMetal1", 1675.2, 700.0], ["TopMetal1", 1750.8, 700.0], ["TopMetal1", 1826.4, 700.0], ["TopMetal1", 1902.0, 700.0],
-  ["TopMetal1", 87.6, 900.0], ["TopMetal1", 163.2, 900.0], ["TopMetal1", 238.8, 900.0], ["TopMetal1", 314.4, 900.0], ["TopMetal1", 390.0, 900.0], ["TopMetal1", 465.6, 900.0], ["TopMetal1", 541.2, 900.0], ["TopMetal1", 616.8, 900.0], ["TopMetal1", 692.4, 900.0], ["TopMetal1", 768.0, 900.0], ["TopMetal1", 843.6, 900.0], ["TopMetal1", 919.2, 900.0], ["TopMetal1", 994.8, 900.0], ["TopMetal1", 1070.4, 900.0], ["TopMetal1", 1146.0, 900.0], ["TopMetal1", 1221.6, 900.0], ["TopMetal1", 1297.2, 900.0], ["TopMetal1", 1372.8, 900.0], ["TopMetal1", 1448.4, 900.0], ["TopMetal1", 1524.0, 900.0], ["TopMetal1", 1599.6, 900.0], ["TopMetal1", 1675.2, 900.0], ["TopMetal1", 1750.8, 900.0], ["TopMetal1", 1826.4, 900.0], ["TopMetal1", 1902.0, 900.0],
-  ["TopMetal1", 87.6, 1100.0], ["TopMetal1", 163.2, 1100.0], ["TopMetal1", 238.8, 1100.0], ["TopMetal1", 314.4, 1100.0], ["TopMetal1", 390.0, 1100.0], ["TopMetal1", 465.6, 1100.0], ["TopMetal1", 541.2, 1100.0], ["TopMetal1", 616.8, 1100.0], ["TopMetal1", 692.4, 1100.0], ["TopMetal1", 768.0, 1100.0], ["TopMetal1", 843.6, 1100.0], ["TopMetal1", 919.2, 1100.0], ["TopMetal1", 994.8, 1100.0], ["TopMetal1", 1070.4, 1100.0], ["TopMetal1", 1146.0, 1100.0], ["TopMetal1", 1221.6, 1100.0], ["TopMetal1", 1297.2, 1100.0], ["TopMetal1", 1372.8, 1100.0], ["TopMetal1", 1448.4, 1100.0], ["TopMetal1", 1524.0, 1100.0], ["TopMetal1", 1599.6, 1100.0], ["TopMetal1", 1675.2, 1100.0], ["TopMetal1", 1750.8, 1100.0], ["TopMetal1", 1826.4, 1100.0], ["TopMetal1", 1902.0, 1100.0],
-  ["TopMetal1", 87.6, 1300.0], ["TopMetal1", 163.2, 1300.0], ["TopMetal1", 238.8, 1300.0], ["TopMetal1", 314.4, 1300.0], ["TopMetal1", 390.0, 1300.0], ["TopMetal1", 465.6, 1300.0], ["TopMetal1", 541.2, 1300.0], ["TopMetal1", 616.8, 1300.0], ["TopMetal1", 692.4, 1300.0], ["TopMetal1", 768.0, 1300.0], ["TopMetal1", 843.6, 1300.0], ["TopMetal1", 919.2, 1300.0], ["TopMetal1", 994.8, 1300.0], ["TopMetal1", 1070.4, 1300.0], ["TopMetal1", 1146.0, 1300.0], ["TopMetal1", 1221.6, 1300.0], ["TopMetal1", 1297.2, 1300.0], ["TopMetal1", 1372.8, 1300.0], ["TopMetal1", 1448.4, 1300.0], ["TopMetal1", 1524.0, 1300.0], ["TopMetal1", 1599.6, 1300.0], ["TopMetal1", 1675.2, 1300.0], ["TopMetal1", 1750.8, 1300.0], ["TopMetal1", 1826.4, 1300.0], ["TopMetal1", 1902.0, 1300.0],
-  ["TopMetal1", 87.6, 1500.0], ["TopMetal1", 163.2, 1500.0], ["TopMetal1", 238.8, 1500.0], ["TopMetal1", 314.4, 1500.0], ["TopMetal1", 390.0, 1500.0], ["TopMetal1", 465.6, 1500.0], ["TopMetal1", 541.2, 1500.0], ["TopMetal1", 616.8, 1500.0], ["TopMetal1", 692.4, 1500.0], ["TopMetal1", 768.0, 1500.0], ["TopMetal1", 843.6, 1500.0], ["TopMetal1", 919.2, 1500.0], ["TopMetal1", 994.8, 1500.0], ["TopMetal1", 1070.4, 1500.0], ["TopMetal1", 1146.0, 1500.0], ["TopMetal1", 1221.6, 1500.0], ["TopMetal1", 1297.2, 1500.0], ["TopMetal1", 1372.8, 1500.0], ["TopMetal1", 1448.4, 1500.0], ["TopMetal1", 1524.0, 1500.0], ["TopMetal1", 1599.6, 1500.0], ["TopMetal1", 1675.2, 1500.0], ["TopMetal1", 1750.8, 1500.0], ["TopMetal1", 1826.4, 1500.0], ["TopMetal1", 1902.0, 1500.0],
-  ["TopMetal1", 87.6, 1700.0], ["TopMetal1", 163.2, 1700.0], ["TopMetal1", 238.8, 1700.0], ["TopMetal1", 314.4, 1700.0], ["TopMetal1", 390.0, 1700.0], ["TopMetal1", 465.6, 1700.0], ["TopMetal1", 541.2, 1700.0], ["TopMetal1", 616.8, 1700.0], ["TopMetal1", 692.4, 1700.0], ["TopMetal1", 768.0, 1700.0], ["TopMetal1", 843.6, 1700.0], ["TopMetal1", 919.2, 1700.0], ["TopMetal1", 994.8, 1700.0], ["TopMetal1", 1070.4, 1700.0], ["TopMetal1", 1146.0, 1700.0], ["TopMetal1", 1221.6, 1700.0], ["TopMetal1", 1297.2, 1700.0], ["TopMetal1", 1372.8, 1700.0], ["TopMetal1", 1448.4, 1700.0], ["TopMetal1", 1524.0, 1700.0], ["TopMetal1", 1599.6, 1700.0], ["TopMetal1", 1675.2, 1700.0], ["TopMetal1", 1750.8, 1700.0], ["TopMetal1", 1826.4, 1700.0], ["TopMetal1", 1902.0, 1700.0],
-  ["TopMetal1", 87.6, 1900.0], ["TopMetal1", 163.2, 1900.0], ["TopMetal1", 238.8, 1900.0], ["TopMetal1", 314.4, 1900.0], ["TopMetal1", 390.0, 1900.0], ["TopMetal1", 465.6, 1900.0], ["TopMetal1", 541.2, 1900.0], ["TopMetal1", 616.8, 1900.0], ["TopMetal1", 692.4, 1900.0], ["TopMetal1", 768.0, 1900.0], ["TopMetal1", 843.6, 1900.0], ["TopMetal1", 919.2, 1900.0], ["TopMetal1", 994.8, 1900.0], ["TopMetal1", 1070.4, 1900.0], ["TopMetal1", 1146.0, 1900.0], ["TopMetal1", 1221.6, 1900.0], ["TopMetal1", 1297.2, 1900.0], ["TopMetal1", 1372.8, 1900.0], ["TopMetal1", 1448.4, 1900.0], ["TopMetal1", 1524.0, 1900.0], ["TopMetal1", 1599.6, 1900.0], ["TopMetal1", 1675.2, 1900.0], ["TopMetal1", 1750.8, 1900.0], ["TopMetal1", 1826.4, 1900.0], ["TopMetal1", 1902.0, 1900.0],
-  ["TopMetal1", 87.6, 2100.0], ["TopMetal1", 163.2, 2100.0], ["TopMetal1", 238.8, 2100.0], ["TopMetal1", 314.4, 2100.0], ["TopMetal1", 390.0, 2100.0], ["TopMetal1", 465.6, 2100.0], ["TopMetal1", 541.2, 2100.0], ["TopMetal1", 616.8, 2100.0], ["TopMetal1", 692.4, 2100.0], ["TopMetal1", 768.0, 2100.0], ["TopMetal1", 843.6, 2100.0], ["TopMetal1", 919.2, 2100.0], ["TopMetal1", 994.8, 2100.0], ["TopMetal1", 1070.4, 2100.0], ["TopMetal1", 1146.0, 2100.0], ["TopMetal1", 1221.6, 2100.0], ["TopMetal1", 1297.2, 2100.0], ["TopMetal1", 1372.8, 2100.0], ["TopMetal1", 1448.4, 2100.0], ["TopMetal1", 1524.0, 2100.0], ["TopMetal1", 1599.6, 2100.0], ["TopMetal1", 1675.2, 2100.0], ["TopMetal1", 1750.8, 2100.0], ["TopMetal1", 1826.4, 2100.0], ["TopMetal1", 1902.0, 2100.0],
-  ["TopMetal1", 87.6, 2300.0], ["TopMetal1", 163.2, 2300.0], ["TopMetal1", 238.8, 2300.0], ["TopMetal1", 314.4, 2300.0], ["TopMetal1", 390.0, 2300.0], ["TopMetal1", 465.6, 2300.0], ["TopMetal1", 541.2, 2300.0], ["TopMetal1", 616.8, 2300.0], ["TopMetal1", 692.4, 2300.0], ["TopMetal1", 768.0, 2300.0], ["TopMetal1", 843.6, 2300.0], ["TopMetal1", 919.2, 2300.0], ["TopMetal1", 994.8, 2300.0], ["TopMetal1", 1070.4, 2300.0], ["TopMetal1", 1146.0, 2300.0], ["TopMetal1", 1221.6, 2300.0], ["TopMetal1", 1297.2, 2300.0], ["TopMetal1", 1372.8, 2300.0], ["TopMetal1", 1448.4, 2300.0], ["TopMetal1", 1524.0, 2300.0], ["TopMetal1", 1599.6, 2300.0], ["TopMetal1", 1675.2, 2300.0], ["TopMetal1", 1750.8, 2300.0], ["TopMetal1", 1826.4, 2300.0], ["TopMetal1", 1902.0, 2300.0],
+  ["TopMetal1", 310.08, 100.0], ["TopMetal1", 385.68, 100.0], ["TopMetal1", 461.28, 100.0], ["TopMetal1", 536.88, 100.0], ["TopMetal1", 612.48, 100.0], ["TopMetal1", 688.08, 100.0], ["TopMetal1", 763.68, 100.0], ["TopMetal1", 839.28, 100.0], ["TopMetal1", 914.88, 100.0], ["TopMetal1", 990.48, 100.0], ["TopMetal1", 1066.08, 100.0], ["TopMetal1", 1141.68, 100.0], ["TopMetal1", 1217.28, 100.0], ["TopMetal1", 1292.88, 100.0], ["TopMetal1", 1368.48, 100.0], ["TopMetal1", 1444.08, 100.0], ["TopMetal1", 1519.68, 100.0], ["TopMetal1", 1595.28, 100.0], ["TopMetal1", 1670.88, 100.0], ["TopMetal1", 1746.48, 100.0], ["TopMetal1", 1822.08, 100.0], ["TopMetal1", 1897.68, 100.0],
+  ["TopMetal1", 310.08, 300.0], ["TopMetal1", 385.68, 300.0], ["TopMetal1", 461.28, 300.0], ["TopMetal1", 536.88, 300.0], ["TopMetal1", 612.48, 300.0], ["TopMetal1", 688.08, 300.0], ["TopMetal1", 763.68, 300.0], ["TopMetal1", 839.28, 300.0], ["TopMetal1", 914.88, 300.0], ["TopMetal1", 990.48, 300.0], ["TopMetal1", 1066.08, 300.0], ["TopMetal1", 1141.68, 300.0], ["TopMetal1", 1217.28, 300.0], ["TopMetal1", 1292.88, 300.0], ["TopMetal1", 1368.48, 300.0], ["TopMetal1", 1444.08, 300.0], ["TopMetal1", 1519.68, 300.0], ["TopMetal1", 1595.28, 300.0], ["TopMetal1", 1670.88, 300.0], ["TopMetal1", 1746.48, 300.0], ["TopMetal1", 1822.08, 300.0], ["TopMetal1", 1897.68, 300.0],
+  ["TopMetal1", 83.28, 500.0], ["TopMetal1", 158.88, 500.0], ["TopMetal1", 234.48, 500.0], ["TopMetal1", 310.08, 500.0], ["TopMetal1", 385.68, 500.0], ["TopMetal1", 461.28, 500.0], ["TopMetal1", 536.88, 500.0], ["TopMetal1", 612.48, 500.0], ["TopMetal1", 688.08, 500.0], ["TopMetal1", 763.68, 500.0], ["TopMetal1", 839.28, 500.0], ["TopMetal1", 914.88, 500.0], ["TopMetal1", 990.48, 500.0], ["TopMetal1", 1066.08, 500.0], ["TopMetal1", 1141.68, 500.0], ["TopMetal1", 1217.28, 500.0], ["TopMetal1", 1292.88, 500.0], ["TopMetal1", 1368.48, 500.0], ["TopMetal1", 1444.08, 500.0], ["TopMetal1", 1519.68, 500.0], ["TopMetal1", 1595.28, 500.0], ["TopMetal1", 1670.88, 500.0], ["TopMetal1", 1746.48, 500.0], ["TopMetal1", 1822.08, 500.0], ["TopMetal1", 1897.68, 500.0],
+  ["TopMetal1", 83.28, 700.0], ["TopMetal1", 158.88, 700.0], ["TopMetal1", 234.48, 700.0], ["TopMetal1", 310.08, 700.0], ["TopMetal1", 385.68, 700.0], ["TopMetal1", 461.28, 700.0], ["TopMetal1", 536.88, 700.0], ["TopMetal1", 612.48, 700.0], ["TopMetal1", 688.08, 700.0], ["TopMetal1", 763.68, 700.0], ["TopMetal1", 839.28, 700.0], ["TopMetal1", 914.88, 700.0], ["TopMetal1", 990.48, 700.0], ["TopMetal1", 1066.08, 700.0], ["TopMetal1", 1141.68, 700.0], ["TopMetal1", 1217.28, 700.0], ["TopMetal1", 1292.88, 700.0], ["TopMetal1", 1368.48, 700.0], ["TopMetal1", 1444.08, 700.0], ["TopMetal1", 1519.68, 700.0], ["TopMetal1", 1595.28, 700.0], ["TopMetal1", 1670.88, 700.0], ["TopMetal1", 1746.48, 700.0], ["TopMetal1", 1822.08, 700.0], ["TopMetal1", 1897.68, 700.0],
+  ["TopMetal1", 83.28, 900.0], ["TopMetal1", 158.88, 900.0], ["TopMetal1", 234.48, 900.0], ["TopMetal1", 310.08, 900.0], ["TopMetal1", 385.68, 900.0], ["TopMetal1", 461.28, 900.0], ["TopMetal1", 536.88, 900.0], ["TopMetal1", 612.48, 900.0], ["TopMetal1", 688.08, 900.0], ["TopMetal1", 763.68, 900.0], ["TopMetal1", 839.28, 900.0], ["TopMetal1", 914.88, 900.0], ["TopMetal1", 990.48, 900.0], ["TopMetal1", 1066.08, 900.0], ["TopMetal1", 1141.68, 900.0], ["TopMetal1", 1217.28, 900.0], ["TopMetal1", 1292.88, 900.0], ["TopMetal1", 1368.48, 900.0], ["TopMetal1", 1444.08, 900.0], ["TopMetal1", 1519.68, 900.0], ["TopMetal1", 1595.28, 900.0], ["TopMetal1", 1670.88, 900.0], ["TopMetal1", 1746.48, 900.0], ["TopMetal1", 1822.08, 900.0], ["TopMetal1", 1897.68, 900.0],
+  ["TopMetal1", 83.28, 1100.0], ["TopMetal1", 158.88, 1100.0], ["TopMetal1", 234.48, 1100.0], ["TopMetal1", 310.08, 1100.0], ["TopMetal1", 385.68, 1100.0], ["TopMetal1", 461.28, 1100.0], ["TopMetal1", 536.88, 1100.0], ["TopMetal1", 612.48, 1100.0], ["TopMetal1", 688.08, 1100.0], ["TopMetal1", 763.68, 1100.0], ["TopMetal1", 839.28, 1100.0], ["TopMetal1", 914.88, 1100.0], ["TopMetal1", 990.48, 1100.0], ["TopMetal1", 1066.08, 1100.0], ["TopMetal1", 1141.68, 1100.0], ["TopMetal1", 1217.28, 1100.0], ["TopMetal1", 1292.88, 1100.0], ["TopMetal1", 1368.48, 1100.0], ["TopMetal1", 1444.08, 1100.0], ["TopMetal1", 1519.68, 1100.0], ["TopMetal1", 1595.28, 1100.0], ["TopMetal1", 1670.88, 1100.0], ["TopMetal1", 1746.48, 1100.0], ["TopMetal1", 1822.08, 1100.0], ["TopMetal1", 1897.68, 1100.0],
+  ["TopMetal1", 83.28, 1300.0], ["TopMetal1", 158.88, 1300.0], ["TopMetal1", 234.48, 1300.0], ["TopMetal1", 310.08, 1300.0], ["TopMetal1", 385.68, 1300.0], ["TopMetal1", 461.28, 1300.0], ["TopMetal1", 536.88, 1300.0], ["TopMetal1", 612.48, 1300.0], ["TopMetal1", 688.08, 1300.0], ["TopMetal1", 763.68, 1300.0], ["TopMetal1", 839.28, 1300.0], ["TopMetal1", 914.88, 1300.0], ["TopMetal1", 990.48, 1300.0], ["TopMetal1", 1066.08, 1300.0], ["TopMetal1", 1141.68, 1300.0], ["TopMetal1", 1217.28, 1300.0], ["TopMetal1", 1292.88, 1300.0], ["TopMetal1", 1368.48, 1300.0], ["TopMetal1", 1444.08, 1300.0], ["TopMetal1", 1519.68, 1300.0], ["TopMetal1", 1595.28, 1300.0], ["TopMetal1", 1670.88, 1300.0], ["TopMetal1", 1746.48, 1300.0], ["TopMetal1", 1822.08, 1300.0], ["TopMetal1", 1897.68, 1300.0],
+  ["TopMetal1", 83.28, 1500.0], ["TopMetal1", 158.88, 1500.0], ["TopMetal1", 234.48, 1500.0], ["TopMetal1", 310.08, 1500.0], ["TopMetal1", 385.68, 1500.0], ["TopMetal1", 461.28, 1500.0], ["TopMetal1", 536.88, 1500.0], ["TopMetal1", 612.48, 1500.0], ["TopMetal1", 688.08, 1500.0], ["TopMetal1", 763.68, 1500.0], ["TopMetal1", 839.28, 1500.0], ["TopMetal1", 914.88, 1500.0], ["TopMetal1", 990.48, 1500.0], ["TopMetal1", 1066.08, 1500.0], ["TopMetal1", 1141.68, 1500.0], ["TopMetal1", 1217.28, 1500.0], ["TopMetal1", 1292.88, 1500.0], ["TopMetal1", 1368.48, 1500.0], ["TopMetal1", 1444.08, 1500.0], ["TopMetal1", 1519.68, 1500.0], ["TopMetal1", 1595.28, 1500.0], ["TopMetal1", 1670.88, 1500.0], ["TopMetal1", 1746.48, 1500.0], ["TopMetal1", 1822.08, 1500.0], ["TopMetal1", 1897.68, 1500.0],
+  ["TopMetal1", 83.28, 1700.0], ["TopMetal1", 158.88, 1700.0], ["TopMetal1", 234.48, 1700.0], ["TopMetal1", 310.08, 1700.0], ["TopMetal1", 385.68, 1700.0], ["TopMetal1", 461.28, 1700.0], ["TopMetal1", 536.88, 1700.0], ["TopMetal1", 612.48, 1700.0], ["TopMetal1", 688.08, 1700.0], ["TopMetal1", 763.68, 1700.0], ["TopMetal1", 839.28, 1700.0], ["TopMetal1", 914.88, 1700.0], ["TopMetal1", 990.48, 1700.0], ["TopMetal1", 1066.08, 1700.0], ["TopMetal1", 1141.68, 1700.0], ["TopMetal1", 1217.28, 1700.0], ["TopMetal1", 1292.88, 1700.0], ["TopMetal1", 1368.48, 1700.0], ["TopMetal1", 1444.08, 1700.0], ["TopMetal1", 1519.68, 1700.0], ["TopMetal1", 1595.28, 1700.0], ["TopMetal1", 1670.88, 1700.0], ["TopMetal1", 1746.48, 1700.0], ["TopMetal1", 1822.08, 1700.0], ["TopMetal1", 1897.68, 1700.0],
+  ["TopMetal1", 83.28, 1900.0], ["TopMetal1", 158.88, 1900.0], ["TopMetal1", 234.48, 1900.0], ["TopMetal1", 310.08, 1900.0], ["TopMetal1", 385.68, 1900.0], ["TopMetal1", 461.28, 1900.0], ["TopMetal1", 536.88, 1900.0], ["TopMetal1", 612.48, 1900.0], ["TopMetal1", 688.08, 1900.0], ["TopMetal1", 763.68, 1900.0], ["TopMetal1", 839.28, 1900.0], ["TopMetal1", 914.88, 1900.0], ["TopMetal1", 990.48, 1900.0], ["TopMetal1", 1066.08, 1900.0], ["TopMetal1", 1141.68, 1900.0], ["TopMetal1", 1217.28, 1900.0], ["TopMetal1", 1292.88, 1900.0], ["TopMetal1", 1368.48, 1900.0], ["TopMetal1", 1444.08, 1900.0], ["TopMetal1", 1519.68, 1900.0], ["TopMetal1", 1595.28, 1900.0], ["TopMetal1", 1670.88, 1900.0], ["TopMetal1", 1746.48, 1900.0], ["TopMetal1", 1822.08, 1900.0], ["TopMetal1", 1897.68, 1900.0],
+  ["TopMetal1", 83.28, 2100.0], ["TopMetal1", 158.88, 2100.0], ["TopMetal1", 234.48, 2100.0], ["TopMetal1", 310.08, 2100.0], ["TopMetal1", 385.68, 2100.0], ["TopMetal1", 461.28, 2100.0], ["TopMetal1", 536.88, 2100.0], ["TopMetal1", 612.48, 2100.0], ["TopMetal1", 688.08, 2100.0], ["TopMetal1", 763.68, 2100.0], ["TopMetal1", 839.28, 2100.0], ["TopMetal1", 914.88, 2100.0], ["TopMetal1", 990.48, 2100.0], ["TopMetal1", 1066.08, 2100.0], ["TopMetal1", 1141.68, 2100.0], ["TopMetal1", 1217.28, 2100.0], ["TopMetal1", 1292.88, 2100.0], ["TopMetal1", 1368.48, 2100.0], ["TopMetal1", 1444.08, 2100.0], ["TopMetal1", 1519.68, 2100.0], ["TopMetal1", 1595.28, 2100.0], ["TopMetal1", 1670.88, 2100.0], ["TopMetal1", 1746.48, 2100.0], ["TopMetal1", 1822.08, 2100.0], ["TopMetal1", 1897.68, 2100.0],
+  ["TopMetal1", 83.28, 2300.0], ["TopMetal1", 158.88, 2300.0], ["TopMetal1", 234.48, 2300.0], ["TopMetal1", 310.08, 2300.0], ["TopMetal1", 385.68, 2300.0], ["TopMetal1", 461.28, 2300.0], ["TopMetal1", 536.88, 2300.0], ["TopMetal1", 612.48, 2300.0], ["TopMetal1", 688.08, 2300.0], ["TopMetal1", 763.68, 2300.0], ["TopMetal1", 839.28, 2300.0], ["TopMetal1", 914.88, 2300.0], ["TopMetal1", 990.48, 2300.0], ["TopMetal1", 1066.08, 2300.0], ["TopMetal1", 1141.68, 2300.0], ["TopMetal1", 1217.28, 2300.0], ["TopMetal1", 1292.88, 2300.0], ["TopMetal1", 1368.48, 2300.0], ["TopMetal1", 1444.08, 2300.0], ["TopMetal1", 1519.68, 2300.0], ["TopMetal1", 1595.28, 2300.0], ["TopMetal1", 1670.88, 2300.0], ["TopMetal1", 1746.48, 2300.0], ["TopMetal1", 1822.08, 2300.0], ["TopMetal1", 1897.68, 2300.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 352.2, 200.0], ["TopMetal1", 427.8, 200.0], ["TopMetal1", 503.4, 200.0], ["TopMetal1", 579.0, 200.0], ["TopMetal1", 654.6, 200.0], ["TopMetal1", 730.2, 200.0], ["TopMetal1", 805.8, 200.0], ["TopMetal1", 881.4, 200.0], ["TopMetal1", 957.0, 200.0], ["TopMetal1", 1032.6, 200.0], ["TopMetal1", 1108.2, 200.0], ["TopMetal1", 1183.8, 200.0], ["TopMetal1", 1259.4, 200.0], ["TopMetal1", 1335.0, 200.0], ["TopMetal1", 1410.6, 200.0], ["TopMetal1", 1486.2, 200.0], ["TopMetal1", 1561.8, 200.0], ["TopMetal1", 1637.4, 200.0], ["TopMetal1", 1713.0, 200.0], ["TopMetal1", 1788.6, 200.0], ["TopMetal1", 1864.2, 200.0],
-  ["TopMetal1", 49.8, 400.0], ["TopMetal1", 125.4, 400.0], ["TopMetal1", 201.0, 400.0], ["TopMetal1", 276.6, 400.0], ["TopMetal1", 352.2, 400.0], ["TopMetal1", 427.8, 400.0], ["TopMetal1", 503.4, 400.0], ["TopMetal1", 579.0, 400.0], ["TopMetal1", 654.6, 400.0], ["TopMetal1", 730.2, 400.0], ["TopMetal1", 805.8, 400.0], ["TopMetal1", 881.4, 400.0], ["TopMetal1", 957.0, 400.0], ["TopMetal1", 1032.6, 400.0], ["TopMetal1", 1108.2, 400.0], ["TopMetal1", 1183.8, 400.0], ["TopMetal1", 1259.4, 400.0], ["TopMetal1", 1335.0, 400.0], ["TopMetal1", 1410.6, 400.0], ["TopMetal1", 1486.2, 400.0], ["TopMetal1", 1561.8, 400.0], ["TopMetal1", 1637.4, 400.0], ["TopMetal1", 1713.0, 400.0], ["TopMetal1", 1788.6, 400.0], ["TopMetal1", 1864.2, 400.0],
-  ["TopMetal1", 49.8, 600.0], ["TopMetal1", 125.4, 600.0], ["TopMetal1", 201.0, 600.0], ["TopMetal1", 276.6, 600.0], ["TopMetal1", 352.2, 600.0], ["TopMetal1", 427.8, 600.0], ["TopMetal1", 503.4, 600.0], ["TopMetal1", 579.0, 600.0], ["TopMetal1", 654.6, 600.0], ["TopMetal1", 730.2, 600.0], ["TopMetal1", 805.8, 600.0], ["TopMetal1", 881.4, 600.0], ["TopMetal1", 957.0, 600.0], ["TopMetal1", 1032.6, 600.0], ["TopMetal1", 1108.2, 600.0], ["TopMetal1", 1183.8, 600.0], ["TopMetal1", 1259.4, 600.0], ["TopMetal1", 1335.0, 600.0], ["TopMetal1", 1410.6, 600.0], ["TopMetal1", 1486.2, 600.0], ["TopMetal1", 1561.8, 600.0], ["TopMetal1", 1637.4, 600.0], ["TopMetal1", 1713.0, 600.0], ["TopMetal1", 1788.6, 600.0], ["TopMetal1", 1864.2, 600.0],
-  ["TopMetal1", 49.8, 800.0], ["TopMetal1", 125.4, 800.0], ["TopMetal1", 201.0, 800.0], ["TopMetal1", 276.6, 800.0], ["TopMetal1", 352.2, 800.0], ["TopMetal1", 427.8, 800.0], ["TopMetal1", 503.4, 800.0], ["TopMetal1", 579.0, 800.0], ["TopMetal1", 654.6, 800.0], ["TopMetal1", 730.2, 800.0], ["TopMetal1", 805.8, 800.0], ["TopMetal1", 881.4, 800.0], ["TopMetal1", 957.0, 800.0], ["TopMetal1", 1032.6, 800.0], ["TopMetal1", 1108.2, 800.0], ["TopMetal1", 1183.8, 800.0], ["TopMetal1", 1259.4, 800.0], ["TopMetal1", 1335.0, 800.0], ["TopMetal1", 1410.6, 800.0], ["TopMetal1", 1486.2, 800.0], ["TopMetal1", 1561.8, 800.0], ["TopMetal1", 1637.4, 800.0], ["TopMetal1", 1713.0, 800.0], ["TopMetal1", 1788.6, 800.0], ["TopMetal1", 1864.2, 800.0],
-  ["TopMetal1", 49.8, 1000.0], ["TopMetal1", 125.4, 1000.0], ["TopMetal1", 201.0, 1000.0], ["TopMetal1", 276.6, 1000.0], ["TopMetal1", 352.2, 1000.0], ["TopMetal1", 427.8, 1000.0], ["TopMetal1", 503.4, 1000.0], ["TopMetal1", 579.0, 1000.0], ["TopMetal1", 654.6, 1000.0], ["TopMetal1", 730.2, 1000.0], ["TopMetal1", 805.8, 1000.0], ["TopMetal1", 881.4, 1000.0], ["TopMetal1", 957.0, 1000.0], ["TopMetal1", 1032.6, 1000.0], ["TopMetal1", 1108.2, 1000.0], ["TopMetal1", 1183.8, 1000.0], ["TopMetal1", 1259.4, 1000.0], ["TopMetal1", 1335.0, 1000.0], ["TopMetal1", 1410.6, 1000.0], ["TopMetal1", 1486.2, 1000.0], ["TopMetal1", 1561.8, 1000.0], ["TopMetal1", 1637.4, 1000.0], ["TopMetal1", 1713.0, 1000.0], ["TopMetal1", 1788.6, 1000.0], ["TopMetal1", 1864.2, 1000.0],
-  ["TopMetal1", 49.8, 1200.0], ["TopMetal1", 125.4, 1200.0], ["TopMetal1", 201.0, 1200.0], ["TopMetal1", 276.6, 1200.0], ["TopMetal1", 352.2, 1200.0], ["TopMetal1", 427.8, 1200.0], ["TopMetal1", 503.4, 1200.0], ["TopMetal1", 579.0, 1200.0], ["TopMetal1", 654.6, 1200.0], ["TopMetal1", 730.2, 1200.0], ["TopMetal1", 805.8, 1200.0], ["TopMetal1", 881.4, 1200.0], ["TopMetal1", 957.0, 1200.0], ["TopMetal1", 1032.6, 1200.0], ["TopMetal1", 1108.2, 1200.0], ["TopMetal1", 1183.8, 1200.0], ["TopMetal1", 1259.4, 1200.0], ["TopMetal1", 1335.0, 1200.0], ["TopMetal1", 1410.6, 1200.0], ["TopMetal1", 1486.2, 1200.0], ["TopMetal1", 1561.8, 1200.0], ["TopMetal1", 1637.4, 1200.0], ["TopMetal1", 1713.0, 1200.0], ["TopMetal1", 1788.6, 1200.0], ["TopMetal1", 1864.2, 1200.0],
-  ["TopMetal1", 49.8, 1400.0], ["TopMetal1", 125.4, 1400.0], ["TopMetal1", 201.0, 1400.0], ["TopMetal1", 276.6, 1400.0], ["TopMetal1", 352.2, 1400.0], ["TopMetal1", 427.8, 1400.0], ["TopMetal1", 503.4, 1400.0], ["TopMetal1", 579.0, 1400.0], ["TopMetal1", 654.6, 1400.0], ["TopMetal1", 730.2, 1400.0], ["TopMetal1", 805.8, 1400.0], ["TopMetal1", 881.4, 1400.0], ["TopMetal1", 957.0, 1400.0], ["TopMetal1", 1032.6, 1400.0], ["TopMetal1", 1108.2, 1400.0], ["TopMetal1", 1183.8, 1400.0], ["TopMetal1", 1259.4, 1400.0], ["TopMetal1", 1335.0, 1400.0], ["TopMetal1", 1410.6, 1400.0], ["TopMetal1", 1486.2, 1400.0], ["TopMetal1", 1561.8, 1400.0], ["TopMetal1", 1637.4, 1400.0], ["TopMetal1", 1713.0, 1400.0], ["TopMetal1", 1788.6, 1400.0], ["TopMetal1", 1864.2, 1400.0],
-  ["TopMetal1", 49.8, 1600.0], ["TopMetal1", 125.4, 1600.0], ["TopMetal1", 201.0, 1600.0], ["TopMetal1", 276.6, 1600.0], ["TopMetal1", 352.2, 1600.0], ["TopMetal1", 427.8, 1600.0], ["TopMetal1", 503.4, 1600.0], ["TopMetal1", 579.0, 1600.0], ["TopMetal1", 654.6, 1600.0], ["TopMetal1", 730.2, 1600.0], ["TopMetal1", 805.8, 1600.0], ["TopMetal1", 881.4, 1600.0], ["TopMetal1", 957.0, 1600.0], ["TopMetal1", 1032.6, 1600.0], ["TopMetal1", 1108.2, 1600.0], ["TopMetal1", 1183.8, 1600.0], ["TopMetal1", 1259.4, 1600.0], ["TopMetal1", 1335.0, 1600.0], ["TopMetal1", 1410.6, 1600.0], ["TopMetal1", 1486.2, 1600.0], ["TopMetal1", 1561.8, 1600.0], ["TopMetal1", 1637.4, 1600.0], ["TopMetal1", 1713.0, 1600.0], ["TopMetal1", 1788.6, 1600.0], ["TopMetal1", 1864.2, 1600.0],
-  ["TopMetal1", 49.8, 1800.0], ["TopMetal1", 125.4, 1800.0], ["TopMetal1", 201.0, 1800.0], ["TopMetal1", 276.6, 1800.0], ["TopMetal1", 352.2, 1800.0], ["TopMetal1", 427.8, 1800.0], ["TopMetal1", 503.4, 1800.0], ["TopMetal1", 579.0, 1800.0], ["TopMetal1", 654.6, 1800.0], ["TopMetal1", 730.2, 1800.0], ["TopMetal1", 805.8, 1800.0], ["TopMetal1", 881.4, 1800.0], ["TopMetal1", 957.0, 1800.0], ["TopMetal1", 1032.6, 1800.0], ["TopMetal1", 1108.2, 1800.0], ["TopMetal1", 1183.8, 1800.0], ["TopMetal1", 1259.4, 1800.0], ["TopMetal1", 1335.0, 1800.0], ["TopMetal1", 1410.6, 1800.0], ["TopMetal1", 1486.2, 1800.0], ["TopMetal1", 1561.8, 1800.0], ["TopMetal1", 1637.4, 1800.0], ["TopMetal1", 1713.0, 1800.0], ["TopMetal1", 1788.6, 1800.0], ["TopMetal1", 1864.2, 1800.0],
-  ["TopMetal1", 49.8, 2000.0], ["TopMetal1", 125.4, 2000.0], ["TopMetal1", 201.0, 2000.0], ["TopMetal1", 276.6, 2000.0], ["TopMetal1", 352.2, 2000.0], ["TopMetal1", 427.8, 2000.0], ["TopMetal1", 503.4, 2000.0], ["TopMetal1", 579.0, 2000.0], ["TopMetal1", 654.6, 2000.0], ["TopMetal1", 730.2, 2000.0], ["TopMetal1", 805.8, 2000.0], ["TopMetal1", 881.4, 2000.0], ["TopMetal1", 957.0, 2000.0], ["TopMetal1", 1032.6, 2000.0], ["TopMetal1", 1108.2, 2000.0], ["TopMetal1", 1183.8, 2000.0], ["TopMetal1", 1259.4, 2000.0], ["TopMetal1", 1335.0, 2000.0], ["TopMetal1", 1410.6, 2000.0], ["TopMetal1", 1486.2, 2000.0], ["TopMetal1", 1561.8, 2000.0], ["TopMetal1", 1637.4, 2000.0], ["TopMetal1", 1713.0, 2000.0], ["TopMetal1", 1788.6, 2000.0], ["TopMetal1", 1864.2, 2000.0],
-  ["TopMetal1", 49.8, 2200.0], ["TopMetal1", 125.4, 2200.0], ["TopMetal1", 201.0, 2200.0], ["TopMetal1", 276.6, 2200.0], ["TopMetal1", 352.2, 2200.0], ["TopMetal1", 427.8, 2200.0], ["TopMetal1", 503.4, 2200.0], ["TopMetal1", 579.0, 2200.0], ["TopMetal1", 654.6, 2200.0], ["TopMetal1", 730.2, 2200.0], ["TopMetal1", 805.8, 2200.0], ["TopMetal1", 881.4, 2200.0], ["TopMetal1", 957.0, 2200.0], ["TopMetal1", 1032.6, 2200.0], ["TopMetal1", 1108.2, 2200.0], ["TopMetal1", 1183.8, 2200.0], ["TopMetal1", 1259.4, 2200.0], ["TopMetal1", 1335.0, 2200.0], ["TopMetal1", 1410.6, 2200.0], ["TopMetal1", 1486.2, 2200.0], ["TopMetal1", 1561.8, 2200.0], ["TopMetal1", 1637.4, 2200.0], ["TopMetal1", 1713.0, 2200.0], ["TopMetal1", 1788.6, 2200.0], ["TopMetal1", 1864.2, 2200.0],
-  ["TopMetal1", 49.8, 2400.0], ["TopMetal1", 125.4, 2400.0], ["TopMetal1", 201.0, 2400.0], ["TopMetal1", 276.6, 2400.0], ["TopMetal1", 352.2, 2400.0], ["TopMetal1", 427.8, 2400.0], ["TopMetal1", 503.4, 2400.0], ["TopMetal1", 579.0, 2400.0], ["TopMetal1", 654.6, 2400.0], ["TopMetal1", 730.2, 2400.0], ["TopMetal1", 805.8, 2400.0], ["TopMetal1", 881.4, 2400.0], ["TopMetal1", 957.0, 2400.0], ["TopMetal1", 1032.6, 2400.0], ["TopMetal1", 1108.2, 2400.0], ["TopMetal1", 1183.8, 2400.0], ["TopMetal1", 1259.4, 2400.0], ["TopMetal1", 1335.0, 2400.0], ["TopMetal1", 1410.6, 2400.0], ["TopMetal1", 1486.2, 2400.0], ["TopMetal1", 1561.8, 2400.0], ["TopMetal1", 1637.4, 2400.0], ["TopMetal1", 1713.0, 2400.0], ["TopMetal1", 1788.6, 2400.0], ["TopMetal1", 1864.2, 2400.0],
+  ["TopMetal1", 347.88, 200.0], ["TopMetal1", 423.48, 200.0], ["TopMetal1", 499.08, 200.0], ["TopMetal1", 574.68, 200.0], ["TopMetal1", 650.28, 200.0], ["TopMetal1", 725.88, 200.0], ["TopMetal1", 801.48, 200.0], ["TopMetal1", 877.08, 200.0], ["TopMetal1", 952.68, 200.0], ["TopMetal1", 1028.28, 200.0], ["TopMetal1", 1103.88, 200.0], ["TopMetal1", 1179.48, 200.0], ["TopMetal1", 1255.08, 200.0], ["TopMetal1", 1330.68, 200.0], ["TopMetal1", 1406.28, 200.0], ["TopMetal1", 1481.88, 200.0], ["TopMetal1", 1557.48, 200.0], ["TopMetal1", 1633.08, 200.0], ["TopMetal1", 1708.68, 200.0], ["TopMetal1", 1784.28, 200.0], ["TopMetal1", 1859.88, 200.0],
+  ["TopMetal1", 45.48, 400.0], ["TopMetal1", 121.08, 400.0], ["TopMetal1", 196.68, 400.0], ["TopMetal1", 272.28, 400.0], ["TopMetal1", 347.88, 400.0], ["TopMetal1", 423.48, 400.0], ["TopMetal1", 499.08, 400.0], ["TopMetal1", 574.68, 400.0], ["TopMetal1", 650.28, 400.0], ["TopMetal1", 725.88, 400.0], ["TopMetal1", 801.48, 400.0], ["TopMetal1", 877.08, 400.0], ["TopMetal1", 952.68, 400.0], ["TopMetal1", 1028.28, 400.0], ["TopMetal1", 1103.88, 400.0], ["TopMetal1", 1179.48, 400.0], ["TopMetal1", 1255.08, 400.0], ["TopMetal1", 1330.68, 400.0], ["TopMetal1", 1406.28, 400.0], ["TopMetal1", 1481.88, 400.0], ["TopMetal1", 1557.48, 400.0], ["TopMetal1", 1633.08, 400.0], ["TopMetal1", 1708.68, 400.0], ["TopMetal1", 1784.28, 400.0], ["TopMetal1", 1859.88, 400.0],
+  ["TopMetal1", 45.48, 600.0], ["TopMetal1", 121.08, 600.0], ["TopMetal1", 196.68, 600.0], ["TopMetal1", 272.28, 600.0], ["TopMetal1", 347.88, 600.0], ["TopMetal1", 423.48, 600.0], ["TopMetal1", 499.08, 600.0], ["TopMetal1", 574.68, 600.0], ["TopMetal1", 650.28, 600.0], ["TopMetal1", 725.88, 600.0], ["TopMetal1", 801.48, 600.0], ["TopMetal1", 877.08, 600.0], ["TopMetal1", 952.68, 600.0], ["TopMetal1", 1028.28, 600.0], ["TopMetal1", 1103.88, 600.0], ["TopMetal1", 1179.48, 600.0], ["TopMetal1", 1255.08, 600.0], ["TopMetal1", 1330.68, 600.0], ["TopMetal1", 1406.28, 600.0], ["TopMetal1", 1481.88, 600.0], ["TopMetal1", 1557.48, 600.0], ["TopMetal1", 1633.08, 600.0], ["TopMetal1", 1708.68, 600.0], ["TopMetal1", 1784.28, 600.0], ["TopMetal1", 1859.88, 600.0],
+  ["TopMetal1", 45.48, 800.0], ["TopMetal1", 121.08, 800.0], ["TopMetal1", 196.68, 800.0], ["TopMetal1", 272.28, 800.0], ["TopMetal1", 347.88, 800.0], ["TopMetal1", 423.48, 800.0], ["TopMetal1", 499.08, 800.0], ["TopMetal1", 574.68, 800.0], ["TopMetal1", 650.28, 800.0], ["TopMetal1", 725.88, 800.0], ["TopMetal1", 801.48, 800.0], ["TopMetal1", 877.08, 800.0], ["TopMetal1", 952.68, 800.0], ["TopMetal1", 1028.28, 800.0], ["TopMetal1", 1103.88, 800.0], ["TopMetal1", 1179.48, 800.0], ["TopMetal1", 1255.08, 800.0], ["TopMetal1", 1330.68, 800.0], ["TopMetal1", 1406.28, 800.0], ["TopMetal1", 1481.88, 800.0], ["TopMetal1", 1557.48, 800.0], ["TopMetal1", 1633.08, 800.0], ["TopMetal1", 1708.68, 800.0], ["TopMetal1", 1784.28, 800.0], ["TopMetal1", 1859.88, 800.0],
+  ["TopMetal1", 45.48, 1000.0], ["TopMetal1", 121.08, 1000.0], ["TopMetal1", 196.68, 1000.0], ["TopMetal1", 272.28, 1000.0], ["TopMetal1", 347.88, 1000.0], ["TopMetal1", 423.48, 1000.0], ["TopMetal1", 499.08, 1000.0], ["TopMetal1", 574.68, 1000.0], ["TopMetal1", 650.28, 1000.0], ["TopMetal1", 725.88, 1000.0], ["TopMetal1", 801.48, 1000.0], ["TopMetal1", 877.08, 1000.0], ["TopMetal1", 952.68, 1000.0], ["TopMetal1", 1028.28, 1000.0], ["TopMetal1", 1103.88, 1000.0], ["TopMetal1", 1179.48, 1000.0], ["TopMetal1", 1255.08, 1000.0], ["TopMetal1", 1330.68, 1000.0], ["TopMetal1", 1406.28, 1000.0], ["TopMetal1", 1481.88, 1000.0], ["TopMetal1", 1557.48, 1000.0], ["TopMetal1", 1633.08, 1000.0], ["TopMetal1", 1708.68, 1000.0], ["TopMetal1", 1784.28, 1000.0], ["TopMetal1", 1859.88, 1000.0],
+  ["TopMetal1", 45.48, 1200.0], ["TopMetal1", 121.08, 1200.0], ["TopMetal1", 196.68, 1200.0], ["TopMetal1", 272.28, 1200.0], ["TopMetal1", 347.88, 1200.0], ["TopMetal1", 423.48, 1200.0], ["TopMetal1", 499.08, 1200.0], ["TopMetal1", 574.68, 1200.0], ["TopMetal1", 650.28, 1200.0], ["TopMetal1", 725.88, 1200.0], ["TopMetal1", 801.48, 1200.0], ["TopMetal1", 877.08, 1200.0], ["TopMetal1", 952.68, 1200.0], ["TopMetal1", 1028.28, 1200.0], ["TopMetal1", 1103.88, 1200.0], ["TopMetal1", 1179.48, 1200.0], ["TopMetal1", 1255.08, 1200.0], ["TopMetal1", 1330.68, 1200.0], ["TopMetal1", 1406.28, 1200.0], ["TopMetal1", 1481.88, 1200.0], ["TopMetal1", 1557.48, 1200.0], ["TopMetal1", 1633.08, 1200.0], ["TopMetal1", 1708.68, 1200.0], ["TopMetal1", 1784.28, 1200.0], ["TopMetal1", 1859.88, 1200.0],
+  ["TopMetal1", 45.48, 1400.0], ["TopMetal1", 121.08, 1400.0], ["TopMetal1", 196.68, 1400.0], ["TopMetal1", 272.28, 1400.0], ["TopMetal1", 347.88, 1400.0], ["TopMetal1", 423.48, 1400.0], ["TopMetal1", 499.08, 1400.0], ["TopMetal1", 574.68, 1400.0], ["TopMetal1", 650.28, 1400.0], ["TopMetal1", 725.88, 1400.0], ["TopMetal1", 801.48, 1400.0], ["TopMetal1", 877.08, 1400.0], ["TopMetal1", 952.68, 1400.0], ["TopMetal1", 1028.28, 1400.0], ["TopMetal1", 1103.88, 1400.0], ["TopMetal1", 1179.48, 1400.0], ["TopMetal1", 1255.08, 1400.0], ["TopMetal1", 1330.68, 1400.0], ["TopMetal1", 1406.28, 1400.0], ["TopMetal1", 1481.88, 1400.0], ["TopMetal1", 1557.48, 1400.0], ["TopMetal1", 1633.08, 1400.0], ["TopMetal1", 1708.68, 1400.0], ["TopMetal1", 1784.28, 1400.0], ["TopMetal1", 1859.88, 1400.0],
+  ["TopMetal1", 45.48, 1600.0], ["TopMetal1", 121.08, 1600.0], ["TopMetal1", 196.68, 1600.0], ["TopMetal1", 272.28, 1600.0], ["TopMetal1", 347.88, 1600.0], ["TopMetal1", 423.48, 1600.0], ["TopMetal1", 499.08, 1600.0], ["TopMetal1", 574.68, 1600.0], ["TopMetal1", 650.28, 1600.0], ["TopMetal1", 725.88, 1600.0], ["TopMetal1", 801.48, 1600.0], ["TopMetal1", 877.08, 1600.0], ["TopMetal1", 952.68, 1600.0], ["TopMetal1", 1028.28, 1600.0], ["TopMetal1", 1103.88, 1600.0], ["TopMetal1", 1179.48, 1600.0], ["TopMetal1", 1255.08, 1600.0], ["TopMetal1", 1330.68, 1600.0], ["TopMetal1", 1406.28, 1600.0], ["TopMetal1", 1481.88, 1600.0], ["TopMetal1", 1557.48, 1600.0], ["TopMetal1", 1633.08, 1600.0], ["TopMetal1", 1708.68, 1600.0], ["TopMetal1", 1784.28, 1600.0], ["TopMetal1", 1859.88, 1600.0],
+  ["TopMetal1", 45.48, 1800.0], ["TopMetal1", 121.08, 1800.0], ["TopMetal1", 196.68, 1800.0], ["TopMetal1", 272.28, 1800.0], ["TopMetal1", 347.88, 1800.0], ["TopMetal1", 423.48, 1800.0], ["TopMetal1", 499.08, 1800.0], ["TopMetal1", 574.68, 1800.0], ["TopMetal1", 650.28, 1800.0], ["TopMetal1", 725.88, 1800.0], ["TopMetal1", 801.48, 1800.0], ["TopMetal1", 877.08, 1800.0], ["TopMetal1", 952.68, 1800.0], ["TopMetal1", 1028.28, 1800.0], ["TopMetal1", 1103.88, 1800.0], ["TopMetal1", 1179.48, 1800.0], ["TopMetal1", 1255.08, 1800.0], ["TopMetal1", 1330.68, 1800.0], ["TopMetal1", 1406.28, 1800.0], ["TopMetal1", 1481.88, 1800.0], ["TopMetal1", 1557.48, 1800.0], ["TopMetal1", 1633.08, 1800.0], ["TopMetal1", 1708.68, 1800.0], ["TopMetal1", 1784.28, 1800.0], ["TopMetal1", 1859.88, 1800.0],
+  ["TopMetal1", 45.48, 2000.0], ["TopMetal1", 121.08, 2000.0], ["TopMetal1", 196.68, 2000.0], ["TopMetal1", 272.28, 2000.0], ["TopMetal1", 347.88, 2000.0], ["TopMetal1", 423.48, 2000.0], ["TopMetal1", 499.08, 2000.0], ["TopMetal1", 574.68, 2000.0], ["TopMetal1", 650.28, 2000.0], ["TopMetal1", 725.88, 2000.0], ["TopMetal1", 801.48, 2000.0], ["TopMetal1", 877.08, 2000.0], ["TopMetal1", 952.68, 2000.0], ["TopMetal1", 1028.28, 2000.0], ["TopMetal1", 1103.88, 2000.0], ["TopMetal1", 1179.48, 2000.0], ["TopMetal1", 1255.08, 2000.0], ["TopMetal1", 1330.68, 2000.0], ["TopMetal1", 1406.28, 2000.0], ["TopMetal1", 1481.88, 2000.0], ["TopMetal1", 1557.48, 2000.0], ["TopMetal1", 1633.08, 2000.0], ["TopMetal1", 1708.68, 2000.0], ["TopMetal1", 1784.28, 2000.0], ["TopMetal1", 1859.88, 2000.0],
+  ["TopMetal1", 45.48, 2200.0], ["TopMetal1", 121.08, 2200.0], ["TopMetal1", 196.68, 2200.0], ["TopMetal1", 272.28, 2200.0], ["TopMetal1", 347.88, 2200.0], ["TopMetal1", 423.48, 2200.0], ["TopMetal1", 499.08, 2200.0], ["TopMetal1", 574.68, 2200.0], ["TopMetal1", 650.28, 2200.0], ["TopMetal1", 725.88, 2200.0], ["TopMetal1", 801.48, 2200.0], ["TopMetal1", 877.08, 2200.0], ["TopMetal1", 952.68, 2200.0], ["TopMetal1", 1028.28, 2200.0], ["TopMetal1", 1103.88, 2200.0], ["TopMetal1", 1179.48, 2200.0], ["TopMetal1", 1255.08, 2200.0], ["TopMetal1", 1330.68, 2200.0], ["TopMetal1", 1406.28, 2200.0], ["TopMetal1", 1481.88, 2200.0], ["TopMetal1", 1557.48, 2200.0], ["TopMetal1", 1633.08, 2200.0], ["TopMetal1", 1708.68, 2200.0], ["TopMetal1", 1784.28, 2200.0], ["TopMetal1", 1859.88, 2200.0],
+  ["TopMetal1", 45.48, 2400.0], ["TopMetal1", 121.08, 2400.0], ["TopMetal1", 196.68, 2400.0], ["TopMetal1", 272.28, 2400.0], ["TopMetal1", 347.88, 2400.0], ["TopMetal1", 423.48, 2400.0], ["TopMetal1", 499.08, 2400.0], ["TopMetal1", 574.68, 2400.0], ["TopMetal1", 650.28, 2400.0], ["TopMetal1", 725.88, 2400.0], ["TopMetal1", 801.48, 2400.0], ["TopMetal1", 877.08, 2400.0], ["TopMetal1", 952.68, 2400.0], ["TopMetal1", 1028.28, 2400.0], ["TopMetal1", 1103.88, 2400.0], ["TopMetal1", 1179.48, 2400.0], ["TopMetal1", 1255.08, 2400.0], ["TopMetal1", 1330.68, 2400.0], ["TopMetal1", 1406.28, 2400.0], ["TopMetal1", 1481.88, 2400.0], ["TopMetal1", 1557.48, 2400.0], ["TopMetal1", 1633.08, 2400.0], ["TopMetal1", 1708.68, 2400.0], ["TopMetal1", 1784.28, 2400.0], ["TopMetal1", 1859.88, 2400.0],
 ]
