@@ -357,11 +357,11 @@ of x = 300 um start at y = 301.64 um, above the PLL keep-out.
      - strap centres
      - extent in y
    * - ``VDD``
-     - x = 87.6 + 75.6 k um, k = 0 to 24
-     - 11.12 to 2,502.58 um (301.64 um upward for k = 0 to 2)
+     - x = 83.28 + 75.6 k um, k = 0 to 24
+     - 7.34 to 2,506.36 um (301.64 um upward for k = 0 to 2)
    * - ``VSS``
-     - x = 49.8 + 75.6 k um, k = 0 to 24
-     - 10.71 to 2,502.58 um (301.64 um upward for k = 0 to 3)
+     - x = 45.48 + 75.6 k um, k = 0 to 24
+     - 6.93 to 2,506.36 um (301.64 um upward for k = 0 to 3)
 
 The block's drop is analysed with the chip's grid taken as horizontal
 TopMetal2 straps over the block, a ``VDD`` strap at y = 100 + 200 k um and a
