@@ -1,18 +1,18 @@
 name,figure,value
 damson_eq-base,bench_channel_msym_per_s,7.001
-damson_eq-base,cell_area_um2,1.0761e+06
-damson_eq-base,core_area_um2,4.7708e+06
+damson_eq-base,cell_area_um2,1.10017e+06
+damson_eq-base,core_area_um2,4.80687e+06
 damson_eq-base,die_area_um2,4.87457e+06
 damson_eq-base,excepted_endpoints,16584
 damson_eq-base,exceptions,36
-damson_eq-base,hold_slack_ns,0.024374
+damson_eq-base,hold_slack_ns,0.021748
 damson_eq-base,max_delays_ns,40.142
 damson_eq-base,period_ns,7.142
-damson_eq-base,power_mw,158.957
-damson_eq-base,setup_slack_ns,0.073184
-damson_eq-base,synth_cells,96536
+damson_eq-base,power_mw,159.964
+damson_eq-base,setup_slack_ns,0.107634
+damson_eq-base,synth_cells,97794
 damson_eq-base,timed_endpoints,46650
-damson_eq-base,wire_length_um,4.35251e+06
+damson_eq-base,wire_length_um,4.41143e+06
 damson_eq-eco,bench_channel_msym_per_s,7.001
 damson_eq-eco,cell_area_um2,1.07832e+06
 damson_eq-eco,core_area_um2,4.7708e+06
