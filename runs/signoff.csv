@@ -28,16 +28,16 @@ damson_eq-eco,synth_cells,97036
 damson_eq-eco,timed_endpoints,46722
 damson_eq-eco,wire_length_um,4.37679e+06
 damson_eq-eco2,bench_channel_msym_per_s,7.001
-damson_eq-eco2,cell_area_um2,1.07697e+06
-damson_eq-eco2,core_area_um2,4.7708e+06
+damson_eq-eco2,cell_area_um2,1.10111e+06
+damson_eq-eco2,core_area_um2,4.80687e+06
 damson_eq-eco2,die_area_um2,4.87457e+06
 damson_eq-eco2,excepted_endpoints,16600
 damson_eq-eco2,exceptions,36
-damson_eq-eco2,hold_slack_ns,0.024592
+damson_eq-eco2,hold_slack_ns,0.021748
 damson_eq-eco2,max_delays_ns,40.142
 damson_eq-eco2,period_ns,7.142
-damson_eq-eco2,power_mw,158.98
-damson_eq-eco2,setup_slack_ns,0.073183
-damson_eq-eco2,synth_cells,96895
+damson_eq-eco2,power_mw,159.984
+damson_eq-eco2,setup_slack_ns,0.107357
+damson_eq-eco2,synth_cells,97661
 damson_eq-eco2,timed_endpoints,46674
-damson_eq-eco2,wire_length_um,4.36536e+06
+damson_eq-eco2,wire_length_um,4.42533e+06
