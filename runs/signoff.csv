@@ -14,19 +14,19 @@ damson_eq-base,synth_cells,97794
 damson_eq-base,timed_endpoints,46650
 damson_eq-base,wire_length_um,4.41143e+06
 damson_eq-eco,bench_channel_msym_per_s,7.001
-damson_eq-eco,cell_area_um2,1.07832e+06
-damson_eq-eco,core_area_um2,4.7708e+06
+damson_eq-eco,cell_area_um2,1.10249e+06
+damson_eq-eco,core_area_um2,4.80687e+06
 damson_eq-eco,die_area_um2,4.87457e+06
 damson_eq-eco,excepted_endpoints,16616
 damson_eq-eco,exceptions,36
-damson_eq-eco,hold_slack_ns,0.027812
+damson_eq-eco,hold_slack_ns,0.021748
 damson_eq-eco,max_delays_ns,40.142
 damson_eq-eco,period_ns,7.142
-damson_eq-eco,power_mw,158.996
-damson_eq-eco,setup_slack_ns,0.037777
-damson_eq-eco,synth_cells,97036
+damson_eq-eco,power_mw,160
+damson_eq-eco,setup_slack_ns,0.107177
+damson_eq-eco,synth_cells,98509
 damson_eq-eco,timed_endpoints,46722
-damson_eq-eco,wire_length_um,4.37679e+06
+damson_eq-eco,wire_length_um,4.43732e+06
 damson_eq-eco2,bench_channel_msym_per_s,7.001
 damson_eq-eco2,cell_area_um2,1.10111e+06
 damson_eq-eco2,core_area_um2,4.80687e+06
