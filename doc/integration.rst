@@ -145,10 +145,10 @@ The Liberty views also give each input's load. APB, scan and test inputs
 present under 8 fF. Each west input drives one ``sg13g2_buf_4`` fixed beside
 its pin and each clock pin one ``sg13g2_buf_16``, so that every west and
 clock input stays within the specification's 50 fF (section Port loads). In
-the slow Liberty view of the base revision's final layout (run r27, written
+the slow Liberty view of the base revision's final layout (run r29, written
 from its slow-corner extraction, pins included) the sample inputs present
-15.2 fF in the median and 25.1 fF at most (``fe_q1[7]``), ``rst_fe_n`` 8.2
-fF, and ``clk_core``, ``clk_fe`` and ``clk_apb`` 19.2, 32.8 and 20.5 fF. Sign-off drives every input from an
+14.1 fF in the median and 23.3 fF at most (``fe_q1[9]``), ``rst_fe_n`` 7.1
+fF, and ``clk_core``, ``clk_fe`` and ``clk_apb`` 18.9, 28.0 and 19.3 fF. Sign-off drives every input from an
 ``sg13g2_buf_4``. Release 1.0 (runs r15 and r16) had its sample pins beside
 lane 0's coefficient strip, where they presented up to 0.45 pF.
 
@@ -373,11 +373,11 @@ grid whose straps cross the pins elsewhere, or at a wider pitch, needs the
 drop recomputed.
 
 The static drop is held within 3% of the supply on each rail, at the power of
-the workload run (161.14 mW at the typical corner, run r27). Drops of the block
+the workload run (159.96 mW at the typical corner, run r29). Drops of the block
 and of the chip's grid add, so the chip's own budget from its pads to these
 pins must leave the block its share.
 
-.. list-table:: Static drop, base revision, run r27 (``make signoff``)
+.. list-table:: Static drop, base revision, run r29 (whole sign-off run)
    :header-rows: 1
    :widths: 16 20 20 22 22
 
@@ -387,19 +387,19 @@ pins must leave the block its share.
      - worst point
      - feed points
    * - ``VDD``
-     - 2.86 mV (0.238%)
-     - 7.9%
-     - ``clkbuf_2_1__f_channel_trunk_net_27`` (1207.9, 1308.4 um)
+     - 1.76 mV (0.147%)
+     - 4.9%
+     - ``clkbuf_leaf_0_clk_core_root_regs`` (736.8, 359.6 um)
      - 294
    * - ``VSS``
-     - 1.00 mV (0.084%)
-     - 2.8%
-     - ``clkbuf_0_gate_drive_net_105`` (1223.3, 1969.8 um)
+     - 1.27 mV (0.106%)
+     - 3.5%
+     - ``clkbuf_3_4__f_gate_drive_net_86`` (1191.1, 1285.6 um)
      - 296
 
-Both ECO revisions read the same worse-rail drop, 0.238% (run r27). The
-layouts of run r26 read 1.45 mV (0.121%) on ``VDD``, at a clock gate's
-drive buffer; r27's worst point is a buffer of a clock trunk. Release
+Both ECO revisions read the same worse-rail drop, 0.147% (run r29). The layouts of
+run r27 read 2.86 mV (0.238%) on ``VDD`` at a buffer of a clock trunk, and
+those of run r26 1.45 mV (0.121%) at a clock gate's drive buffer. Release
 1.0 read 2.29 mV (0.191%) on ``VSS`` at a hold buffer near the west edge
 (run r15). On the r08 layout, fed at every point of every TopMetal1 pin, the
 drop was 1.42 mV (0.118%) on the worse rail against 1.47 mV at the strap
@@ -436,11 +436,11 @@ channel and the north end of the spine, and use the plain tree.
      - status
    * - memory clock pins
      - about 0.7 ns ahead of the median register clock at the slow corner
-     - 0.61 to 0.85 ns ahead of the mean register arrival of ``clk_core``
-       (clock report, run r27)
+     - 0.61 to 0.81 ns ahead of the mean register arrival of ``clk_core``
+       (clock report, run r29)
    * - leaves
      - at most 8 sinks, the kit's fanout limit
-     - met: no fanout over 8 at sign-off (run r27)
+     - met: no fanout over 8 at sign-off (run r29)
    * - spare sinks
      - at most 6 of 8 sinks used on the leaves that feed the slicer,
        first-tap, adaptation-enable and APB status registers
@@ -451,21 +451,22 @@ channel and the north end of the spine, and use the plain tree.
      - in the RTL through ``eq_clock_gate``
    * - insertion delay and skew by clock
      - registers at ports within 0.5 ns of their mean arrival
-     - 0.221 ns at most (``clk_core``, slow; clock report, run r27)
+     - 0.248 ns at most (``clk_core``, slow; clock report, run r29)
    * - clock slew at every tree pin
      - within Liberty's limits at every corner, and at the register, buffer
        and gate pins 230, 150 and 150 ps at the slow, typical and fast
        corners
-     - met; register clock pins at most 117.2, 73.7 and 47.7 ps, buffer and
-       gate pins 185.9, 129.9 and 97.8 ps (clock report, run r27)
+     - met; register clock pins at most 105.0, 66.6 and 43.9 ps, buffer and
+       gate pins 186.0, 133.6 and 99.6 ps (clock report, run r29)
 
 The clock report of the base revision's final layout, ``func`` mode (the
-``shift`` rows are equal), on the extracted wires of each corner (run r27).
+``shift`` rows are equal), on the extracted wires of each corner (run r29).
 Insertion is the mean register arrival and skew the spread of all register
 arrivals; the chip balances its tree against the insertion at the corner that
 it times. Every buffer and gate pin of the trees stays within the register
-pins' bound (185.9, 129.9 and 97.8 ps at most at the slow, typical and fast
-corners), and the memory clock pins reach 128.0 ps at the slow corner.
+pins' bound (186.0, 133.6 and 99.6 ps at most at the slow, typical and fast
+corners), and the memory clock pins of ``clk_core`` reach 295.7 ps at the slow
+corner, which only Liberty's limits bound.
 
 .. list-table::
    :header-rows: 1
@@ -479,57 +480,57 @@ corners), and the memory clock pins reach 128.0 ps at the slow corner.
    * - slow
      - ``clk_core``
      - 7,041
-     - 2.980 ns
-     - 0.694 ns
-     - 0.221 ns
+     - 2.731 ns
+     - 0.936 ns
+     - 0.248 ns
    * - slow
      - ``clk_fe``
      - 223
-     - 2.114 ns
-     - 0.338 ns
-     - 0.127 ns
+     - 2.029 ns
+     - 0.336 ns
+     - 0.157 ns
    * - slow
      - ``clk_apb``
      - 392
-     - 1.176 ns
-     - 0.085 ns
-     - 0.057 ns
+     - 1.296 ns
+     - 0.224 ns
+     - 0.034 ns
    * - typical
      - ``clk_core``
      - 7,041
-     - 1.897 ns
-     - 0.448 ns
-     - 0.147 ns
+     - 1.735 ns
+     - 0.599 ns
+     - 0.163 ns
    * - typical
      - ``clk_fe``
      - 223
-     - 1.346 ns
-     - 0.218 ns
-     - 0.082 ns
-   * - typical
-     - ``clk_apb``
-     - 392
-     - 0.746 ns
-     - 0.054 ns
-     - 0.033 ns
-   * - fast
-     - ``clk_core``
-     - 7,041
-     - 1.304 ns
-     - 0.311 ns
+     - 1.286 ns
+     - 0.226 ns
      - 0.105 ns
+   * - typical
+     - ``clk_apb``
+     - 392
+     - 0.826 ns
+     - 0.145 ns
+     - 0.032 ns
+   * - fast
+     - ``clk_core``
+     - 7,041
+     - 1.186 ns
+     - 0.418 ns
+     - 0.116 ns
    * - fast
      - ``clk_fe``
      - 223
-     - 0.921 ns
-     - 0.149 ns
-     - 0.054 ns
+     - 0.877 ns
+     - 0.168 ns
+     - 0.083 ns
    * - fast
      - ``clk_apb``
      - 392
-     - 0.509 ns
-     - 0.038 ns
-     - 0.021 ns
+     - 0.566 ns
+     - 0.097 ns
+     - 0.024 ns
 
 The targets are derived in the Damson-EQ specification, section Clock tree
 targets. ``make check-clocks`` measures them on the extracted layout, one
@@ -562,8 +563,7 @@ no lockup latch is needed, and none ends on a synchronizer's first stage.
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``clk_core``
      - base: 1174 in chains 0 to 4, 1171 in chain 5; ``eco2``: two more in
-       chain 3; ``eco``: those and eight more, seven in chain 2 and one in
-       chain 3
+       chain 3; ``eco``: those and eight more in chain 3
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_fe``
      - 223 in every revision
@@ -572,7 +572,7 @@ no lockup latch is needed, and none ends on a synchronizer's first stage.
      - 392 in the base, 394 with either ECO
 
 The lengths are those that the placement stage and the ECO stages write to
-``scan_chains.txt`` beside each final layout (run r27 and its ECO stages), and
+``scan_chains.txt`` beside each final layout (run r29 and its ECO stages), and
 ``make check-scan`` shifts a pattern through every chain of each revision's
 final netlist. The chains are stitched in placement order after global placement. An ECO inserts each new flip-flop into a
 chain of its own clock, after the nearest flip-flop, so a chain grows by the
@@ -718,9 +718,9 @@ Each Liberty view is written in a timing session of its own with only its
 corner loaded and its own SPEF read, because a session that holds several
 corners gives the fast view the slow delays. ``make handoff`` then requires
 every clock-to-output and clock-tree arc to be faster at the fast corner than
-at typical, and at typical than at slow. On the base views of run r27 the
-clock-to-output delays are 0.766 to 2.078 ns at the fast corner and 1.850 to
-4.918 ns at the slow one (run r16, release 1.0's pins: 0.615 to 2.098 ns and
+at typical, and at typical than at slow. On the base views of run r29 the
+clock-to-output delays are 0.808 to 2.017 ns at the fast corner and 1.933 to
+4.778 ns at the slow one (run r16, release 1.0's pins: 0.615 to 2.098 ns and
 1.487 to 5.127 ns). A fast view written from one session with the slow
 and fast corners loaded failed this check on 160 of its 172 arcs (for
 example 1.64 ns from ``clk_apb`` to ``apb_prdata[0]``, where the slow view
@@ -758,7 +758,7 @@ centrelines at the layer's width, so it is an estimate. Cut areas are not
 given. The unread inputs ``apb_paddr[1:0]`` have no gate. ``make handoff``
 fails where a read input has no gate area or an output no diffusion area.
 
-.. list-table:: Antenna figures of the base abstract (run r27)
+.. list-table:: Antenna figures of the base abstract (run r29)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -773,4 +773,4 @@ fails where a read input has no gate area or an output no diffusion area.
      - 1.414 um2 each
    * - wire inside the block, all layers
      - 191
-     - 2.4 to 16.8 um2 (``fe_q1[11]``)
+     - 1.6 to 15.9 um2 (``fe_q1[11]``)

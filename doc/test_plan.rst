@@ -359,8 +359,9 @@ before r13 the change of 107 was drawn as 108. The function run at commit
 bc7de53 (``signoff run --only lock,design,bench,coverage,mutants``) caught
 30 of 30 in the whole draw and 18 of 20 in the control draw, with survivors
 93 and 107, set mutant 96 aside by rule and redrew it. The base revision's
-whole run of run r27 (commit cd7c806) caught 30 of 30 and 17 of 20, with
-survivors 93, 96 and 107; its draw did not set 96 aside.
+whole runs of runs r27 (commit cd7c806) and r29 (commits f8ff871 and
+f75d247) caught 30 of 30 and 17 of 20, with survivors 93, 96 and 107; their
+draws did not set 96 aside.
 
 The ECO revisions draw from their patched RTL. In run r18, with the ID
 register's revision field in both patches, the survivors were 8, 24 (the

@@ -46,6 +46,9 @@ Runs
    r27   cd7c806  make signoff, hold    +0.115    0         +0.021   0          0      1.090 mm2
    e11-1 4b07f9f  ECO 2 on r27          +0.115    0         +0.021   n/a        0      1.091 mm2
    e12-1 4b07f9f  ECO revision on r27   +0.115    0         +0.021   n/a        0      1.092 mm2
+   r29   f8ff871  make signoff, core    +0.108    0         +0.022   0          0      1.100 mm2
+   e13-1 f8ff871  ECO 2 on r29          +0.107    0         +0.022   n/a        0      1.101 mm2
+   e14-1 f8ff871  ECO revision on r29   +0.107    0         +0.022   n/a        0      1.102 mm2
    ===== ======== ===================== ========= ========= ======== ========== ====== ============
 
 WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no
@@ -84,4 +87,9 @@ signoff`` of commit 5880bc8, and rows e9-1 and e10-1 are its ECO revisions
 revisions at commit a71892c on r26's layouts, which compared the renewed
 record rows (runs/r27). Row r27 is the base revision of a
 ``make signoff`` from a fresh clone run in three parts on one build folder,
-and rows e11-1 and e12-1 are its ECO revisions (runs/r27).
+and rows e11-1 and e12-1 are its ECO revisions (runs/r27). Row r29 is the
+base revision of a ``make signoff`` of commit f8ff871 from a fresh clone and
+an empty build folder, stopped before its ECO revisions' sign-off runs, and
+rows e13-1 and e14-1 are its ECO revisions; the figures of all three come
+from whole sign-off runs at later commits that change no stage input
+(runs/r29).

@@ -20,73 +20,65 @@ Git tags do not travel with the main branch, so releases are named by commit.
 |---|---|---|---|
 | 1.0 | f5883cb | r15 (`make signoff`), `signoff run --release` at 03cd567 | signed off (runs/r15) |
 | 1.1 | 5a30ecd | r23 and r24 (two clean `make signoff` runs, the same layouts), `signoff run --release` on r24's build | signed off (runs/r24) |
-| 1.2 | 4b07f9f (layouts; later commits change documents only) | r27 (`make signoff` from a clean clone, in three parts on one build, below) | signed off: SIGNOFF PASS on base, `eco2` and `eco` (runs/r27) |
+| 1.2 | 4b07f9f (layouts; later commits change documents only) | r27 (`make signoff` from a clean clone, in three parts on one build, runs/r27) | signed off: SIGNOFF PASS on base, `eco2` and `eco` (runs/r27) |
+| 1.3 candidate | 35f3bab (record rows; f8ff871 layouts; later commits change documents only) | r29 (`make signoff` of f8ff871 from an empty build, stopped before the ECO sign-off runs; whole sign-off runs at f75d247, 3579156 and 35f3bab on its build) | SIGNOFF PASS on base, `eco2` and `eco` in whole runs (runs/r29); not a release until one uninterrupted `make signoff` of its final commit |
 
-**Release 1.2** holds the repaired RTL (design review R3-2 to R3-6 and
-R3-8), the ECO patches rebased on it, the ECO sign-off that holds the power
-grid and the memories to the start layout, a last repair round that places
-no weak buffer, and a hold stage after the repair rounds. Its layouts are
-new. Its figures come from run r27 (runs/r27), on an AMD EPYC host with 15
-cores:
+**Release candidate 1.3** holds the per-word first-tap loads of the
+combiner (design review R3-7) with the `check-window` own simulation, and a
+core that takes the fixed die less margins of 16 sites and 2 rows, so that
+the grown netlist starts at 46.18%. Its layouts are new and come from run r29
+(runs/r29), on an AMD EPYC host with 15 cores; the table below gives
+their figures:
 
-- Part 1, `make signoff` in a fresh clone of ecbe61e (the RTL) with an empty
-  build folder, built every stage to GDS. Its base sign-off read hold
-  -0.0138 ns at the fast corner on one scan hop that all four repair rounds
-  had left, and the run was stopped.
-- Part 2, `make signoff` at cd7c806 (the new hold stage) on the same build:
-  every stage to the fourth round was up to date, the hold stage placed one
-  delay cell (hold +0.021 ns), and the base revision's whole run gave
-  **SIGNOFF PASS, 30 checks** with lock and record compared; its own checks
-  all passed. Its `eco2` stage stopped inside the ECO hold repair (RSZ-3009),
-  and the run was stopped after the base revision's checks.
-- Part 3, at 4b07f9f (ECO hold repair only where the region needs it):
-  `make eco` in a fresh clone on part 2's base layout, then each ECO
-  revision's part of `make signoff` by hand, with the same commands.
-  `eco2` gave **SIGNOFF PASS, 31 checks** in its second whole run (the first failed its frozen and goals checks,
-  since part 3's build folder lacked the start layout's path; runs/r27); `eco` gave
-  **SIGNOFF PASS, 31 checks**. Each ECO's limits held against the layout
-  that it starts from: 132 and 136 cells added, 0 and 0 moved,
-  no change of ports, pins, outline, clock tree or the TopMetal1 grid, and
-  the floorplan check held 39,578 Metal5 supply shapes and vias and the 14
-  memories of each ECO revision to its start layout. Scan flush, hand-off
-  views and abstract passed on both.
-- The commits after ecbe61e change flow scripts, the Makefile and documents,
-  not the RTL or the patches, and every stage through the fourth repair
-  round that part 1 built was up to date in parts 2 and 3 by the content of
-  its inputs. No single
-  uninterrupted `make signoff` of 4b07f9f has been run.
-- Whole runs at a71892c (release candidate of the earlier layouts) on run
-  r26's layouts gave SIGNOFF PASS on all three revisions (base 30, `eco2` 31,
-  `eco` 31 checks; runs/r27). Those layouts predate R3-8 and the hold stage.
+- Part 1, `make signoff` in a fresh clone of f8ff871 with an empty build
+  folder, built every stage to GDS and both ECO revisions. Its base
+  sign-off failed two checks whose inputs are not the layout: IR, whose
+  feed points named the TopMetal1 straps of the earlier core, and the
+  record, whose rows held release 1.1's cell area. Every other check and
+  every own check of the base revision passed. The run was stopped before
+  the ECO revisions' sign-off runs.
+- Part 2, at the commits that move the feed points (cfcfdd9) and renew the
+  record rows (f75d247 base, 3579156 `eco2`, 35f3bab `eco`), which
+  change no stage input: one whole `signoff run` a revision on part 1's
+  layouts, in fresh clones, and the own checks of each ECO revision with
+  the commands of `make signoff`. Base (f75d247) gave **SIGNOFF PASS, 30
+  checks**, `eco2` (3579156) and `eco` (35f3bab) **SIGNOFF PASS, 31 checks**,
+  and every own check of the three revisions passed.
+- No single uninterrupted `make signoff` of the final commit from an empty
+  build folder has been run, so 1.3 is a candidate, not a release; release
+  1.2 (below) stays the signed-off release.
+
+**Release 1.2** (4b07f9f, run r27) holds the repaired RTL of design review
+R3-2 to R3-6 and R3-8 on the earlier core; its figures are in runs/r27.
 
 | target | specification | base | eco2 | eco | run |
 |---|---|---|---|---|---|
-| sign-off, `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | r27 |
-| core clock setup, slow corner, `func` | 7.142 ns, slack >= 0 | +0.1147 ns | +0.1151 ns | +0.1150 ns | r27 |
-| front-end and APB clock setup | 10 ns and 20 ns | met | met | met | r27 |
-| hold, every corner, both modes | slack >= 0 | +0.0209 ns (fast) | +0.0209 ns | +0.0209 ns | r27 |
-| scan shift, 25 MHz (`shift`) | 40 ns | +3.840 ns at slow; 8 chains flush | +3.538 ns; flush | +3.535 ns; flush | r27 |
-| port registers' skew to mean arrival | 0.5 ns | 0.221 ns | 0.221 ns | 0.221 ns | r27 |
-| `clk_core` insertion and skew, slow | reported | 2.980 ns, 0.694 ns | 2.982 ns, 0.695 ns | 2.982 ns, 0.695 ns | r27 |
-| register clock-pin slew at typical | 150 ps | 73.7 ps | 73.7 ps | 74.0 ps | r27 |
-| clock slew at tree buffer and gate pins, slow | 230 ps | 185.9 ps (clock report) | not run on the ECO layouts | not run | r27 |
-| slew, load and fanout limits | none over | none over at any corner | none over | none over | r27 |
-| antenna | no net over | none | none | none | r27 |
-| throughput per channel | >= 5.36 Msym/s at every offered size | 7.001 Msym/s (bench, LANES = 4); 5.385 and 7.001 Msym/s at LANES = 3 and 4 with no drop at the line rate (`check-rate`) | 7.001 Msym/s | 7.001 Msym/s | r27 |
-| logic cells | planned 45,825 (requirement about 31,000; locked ceiling 62,000) | 46,590 | 46,556 | 46,429 | r27 |
-| die area | 4,870,000 to 4,880,000 um2 | 4,874,567 um2 (1939.2 x 2513.7 um) | same outline | same outline | r27 |
-| starting utilization | 46% | 46.42% (51.09% final) | 51.11% final | 51.14% final | r27 |
-| outline, height to width | 1.3 : 1 | 1.301 (1915.2 x 2491.0 um core) | held | held | r27 |
-| PLL keep-out 300 x 300 um | no cells, no routing, free in the abstract | clear | clear | clear | r27 |
-| power grid and memories of an ECO revision | as in its start layout | n/a | TopMetal1 unchanged (`frozen`); Metal5 supply shapes and memories held (floorplan check) | TopMetal1 unchanged; Metal5 supply shapes and memories held (floorplan check) | r27 |
-| static IR drop per rail | within 3% | 0.238% (2.86 mV, `VDD`) | 0.238% | 0.238% | r27 |
-| power, workload at typical | none | 161.14 mW | 161.16 mW | 161.18 mW | r27 |
-| DRC, LVS | clean | clean (kit deck, no waiver) | clean | clean | r27 |
-| equivalence of netlist and RTL | proven | proven | proven, to the patched RTL | proven, to the patched RTL | r27 |
-| coverage, lines and branches | 90% | 99.31%, 98.14% | 99.32%, 98.17% | 99.32%, 98.19% | r27 |
-| mutants, all and control draws | caught or listed | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | r27 |
-| cells added by the ECO | at most 150 | n/a | 132 | 136 | r27 |
-| cells moved by the ECO | at most 300 | n/a | 0 | 0 | r27 |
+| sign-off, whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 30 checks (f75d247) | SIGNOFF PASS, 31 checks (3579156) | SIGNOFF PASS, 31 checks (35f3bab) | r29 |
+| core clock setup, slow corner, `func` | 7.142 ns, slack >= 0 | +0.1076 ns | +0.1074 ns | +0.1072 ns | r29 |
+| front-end and APB clock setup | 10 ns and 20 ns | met | met | met | r29 |
+| hold, every corner, both modes | slack >= 0 | +0.0217 ns (fast) | +0.0217 ns | +0.0217 ns | r29 |
+| scan shift, 25 MHz (`shift`) | 40 ns | +3.929 ns at slow; 8 chains flush | +3.841 ns; flush | +3.807 ns; flush | r29 |
+| port registers' skew to mean arrival | 0.5 ns | 0.248 ns | 0.248 ns | 0.247 ns | r29 |
+| `clk_core` insertion and skew, slow | reported | 2.731 ns, 0.936 ns | 2.732 ns, 0.936 ns | 2.733 ns, 0.933 ns | r29 |
+| register clock-pin slew at typical | 150 ps | 66.6 ps | 66.6 ps | 66.6 ps | r29 |
+| clock slew at tree buffer and gate pins, slow | 230 ps | 186.0 ps (clock report) | not run on the ECO layouts | not run | r29 |
+| slew, load and fanout limits | none over | none over at any corner | none over | none over | r29 |
+| antenna | no net over | none | none | none | r29 |
+| throughput per channel | >= 5.36 Msym/s at every offered size | 7.001 Msym/s (bench, LANES = 4); 5.385 and 7.001 Msym/s at LANES = 3 and 4 with no drop at the line rate (`check-rate`) | 7.001 Msym/s | 7.001 Msym/s | r29 |
+| logic cells | planned 45,825 (requirement about 31,000; locked ceiling 62,000) | 46,936 | 46,859 | 47,286 | r29 |
+| die area | 4,870,000 to 4,880,000 um2 | 4,874,567 um2 (1939.2 x 2513.7 um) | same outline | same outline | r29 |
+| starting utilization | 46% | 46.18% (50.93% final) | 50.94% final | 50.97% final | r29 |
+| outline, height to width | 1.3 : 1 | 1.299 (1923.84 x 2498.58 um core) | held | held | r29 |
+| PLL keep-out 300 x 300 um | no cells, no routing, free in the abstract | clear | clear | clear | r29 |
+| power grid and memories of an ECO revision | as in its start layout | n/a | TopMetal1 unchanged (`frozen`); Metal5 supply shapes and memories held (floorplan check) | TopMetal1 unchanged; Metal5 supply shapes and memories held (floorplan check) | r29 |
+| static IR drop per rail | within 3% | 0.147% (1.76 mV, `VDD`) | 0.147% | 0.147% | r29 |
+| power, workload at typical | none | 159.96 mW | 159.98 mW | 160.00 mW | r29 |
+| DRC, LVS | clean | clean (kit deck, no waiver) | clean | clean | r29 |
+| equivalence of netlist and RTL | proven | proven | proven, to the patched RTL | proven, to the patched RTL | r29 |
+| coverage, lines and branches | 90% | 99.31%, 98.14% | 99.32%, 98.17% | 99.32%, 98.19% | r29 |
+| mutants, all and control draws | caught or listed | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | r29 |
+| cells added by the ECO | at most 150 | n/a | 122 | 128 | r29 |
+| cells moved by the ECO | at most 300 | n/a | 0 | 2 | r29 |
 
 The `eco2` column counts against the base layout and the `eco` column against
 the `eco2` layout, as each ECO's sign-off configuration freezes its start.
@@ -97,7 +89,22 @@ RTL and bench changes as patches in eco/; the integration notes, section
 Revisions, say how the revisions differ. The ID register's bits 15:8 read 1
 in the base revision, 2 in `eco2` and 3 in `eco`.
 
-What changed since release 1.1:
+What changed since release 1.2:
+
+* **First-tap loads** (design review R3-7). Each of the combiner's four
+  first-tap words takes the window data on its own window write and its
+  update otherwise, so a window read, or a write of another word, in the
+  cycle of a first-tap update leaves the update in place. With `LANES` = 3
+  the window slot at the end of the interval after a pass is that pass's
+  predictor update cycle. `make check-window` times window accesses across
+  a pass at `LANES` = 3 and 4.
+* **Core margins**. The die stays at 1,939.2 x 2,513.7 um; the core takes it
+  less margins of 16 sites and 2 rows (1,923.84 x 2,498.58 um), since the
+  per-word loads took the netlist to 46.53% of the earlier core. The
+  TopMetal1 supply straps moved 4.32 um west with the core (integration
+  notes, Power grid), and the IR check's feed points with them.
+
+What changed from release 1.1 to release 1.2:
 
 * **First-tap window writes** (design review R3-4). A first-tap word that the
   window wrote after its channel's pass read it for the products skips that
@@ -134,7 +141,7 @@ What changed since release 1.1:
   `rst_apb_n` row, the clock-stop clause, request meeting and wait-state
   bounds, and the specification's Resets section follow the RTL.
 
-The layout picture is the base revision's, run r27. No script or patch of an
+The layout picture is the base revision's, run r29. No script or patch of an
 earlier ECO or metal change is left over: both ECO patches in eco/ serve the
 new layouts, rebased on the repaired RTL.
 
@@ -150,7 +157,7 @@ constraints by mode, the flow from synthesis to GDS with lane anchors, west
 input buffers and clock root buffers beside their pins, four repair rounds on
 correlated parasitics and a hold stage, both functional ECOs as scripted
 stages with their own sign-off configurations, the layouts of all three
-revisions (run r27), all three signed off, their hand-off views with the
+revisions (run r29), all three with SIGNOFF PASS in whole sign-off runs, their hand-off views with the
 abstract and timing view checks, and the project's own scripts (scan flush of
 each revision's netlist, four-state reset check, line rate of each offered
 lane count, one ALPHA per detect update, first-tap updates beside window
@@ -161,11 +168,15 @@ known to fail at this commit.
 
 Open, and known weaknesses:
 
-* release 1.2's layouts come from one `make signoff` run in three parts on
-  one build folder, each part at a later commit (runs/r27); no single
-  uninterrupted `make signoff` of 4b07f9f has been run. runs/signoff.csv
-  holds run r26's rows, which r27's figures lie within 2% of, with equal
-  counts;
+* release candidate 1.3's layouts come from `make signoff` of f8ff871 and
+  whole sign-off runs at later commits on its build (runs/r29); no single
+  uninterrupted `make signoff` of the final commit from an empty build
+  folder has been run. Release 1.2's layouts likewise came from one run in
+  three parts (runs/r27);
+* the memory clock pins of `clk_core` reach 295.7 ps of slew at the slow
+  corner in run r29 (126.1 ps in run r27), within Liberty's limit; the
+  project's 230 ps bound holds register, buffer and gate pins only, and the
+  cause was not analysed;
 * the hold stage judges its cells on estimates (+0.05 ns) and finds misses
   under +0.01 ns only; it mended the one miss of r27 (+0.021 ns once
   extracted). Why each repair round's `repair_timing -hold` read that miss
@@ -228,7 +239,7 @@ copied).
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after installing what is missing |
-| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the own simulations of the line rate, ALPHA, first-tap updates beside window accesses and reset races, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (704 s for `bash .ci/run` in a fresh clone of commit b081d7d with an empty HOME, confined to four cores beside a `make signoff` run) |
+| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the own simulations of the line rate, ALPHA, first-tap updates beside window accesses and reset races, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (814 s for `bash .ci/run` in a fresh clone of commit f8ff871 with an empty HOME, confined to four cores beside a `make signoff` run) |
 | `make place`, `cts`, `route`, `repair` to `repair4`, `hold`, `finish` | the flow into build/flow (or `FLOW=...`), one checkpoint a stage, each redone when its inputs' content changes; `hold` gives each hold miss that the repair rounds leave on their last extraction a cell of its own |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and a standalone SDC per mode into build/handoff/base; `VARIANT=eco` or `eco2` takes an ECO's final layout from build/eco or build/eco2 |
 | `make signoff` | both revisions: every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks on the base, the ECO stages meanwhile, then each ECO revision's whole `signoff` run, scan flush, hand-off views and floorplan check of its final layout, which also holds the Metal5 grid and the memories to the start layout |
@@ -241,7 +252,8 @@ copied).
 `make signoff` of both revisions from an empty build folder took 11,263 s
 in run r15, 9,949 s in run r16, 11,173 s in run r24 and 13,713 s in run r26, with other runs beside it (timed end to end,
 eight flow threads, sign-off on eight and then twice seven cores). Run r27
-ran in three parts (runs/r27).
+ran in three parts (runs/r27), and run r29 was stopped before its ECO
+revisions' sign-off runs (runs/r29).
 
 ## Documents
 
