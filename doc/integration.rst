@@ -145,7 +145,7 @@ The Liberty views also give each input's load. APB, scan and test inputs
 present under 8 fF. Each west input drives one ``sg13g2_buf_4`` fixed beside
 its pin and each clock pin one ``sg13g2_buf_16``, so that every west and
 clock input stays within the specification's 50 fF (section Port loads). In
-the slow Liberty view of the base revision's final layout (run r29, written
+the slow Liberty view of the base revision's final layout (run r31, written
 from its slow-corner extraction, pins included) the sample inputs present
 14.1 fF in the median and 23.3 fF at most (``fe_q1[9]``), ``rst_fe_n`` 7.1
 fF, and ``clk_core``, ``clk_fe`` and ``clk_apb`` 18.9, 28.0 and 19.3 fF. Sign-off drives every input from an
@@ -373,11 +373,11 @@ grid whose straps cross the pins elsewhere, or at a wider pitch, needs the
 drop recomputed.
 
 The static drop is held within 3% of the supply on each rail, at the power of
-the workload run (159.96 mW at the typical corner, run r29). Drops of the block
+the workload run (159.96 mW at the typical corner, run r31). Drops of the block
 and of the chip's grid add, so the chip's own budget from its pads to these
 pins must leave the block its share.
 
-.. list-table:: Static drop, base revision, run r29 (whole sign-off run)
+.. list-table:: Static drop, base revision, run r31 (whole sign-off run)
    :header-rows: 1
    :widths: 16 20 20 22 22
 
@@ -397,7 +397,7 @@ pins must leave the block its share.
      - ``clkbuf_3_4__f_gate_drive_net_86`` (1191.1, 1285.6 um)
      - 296
 
-Both ECO revisions read the same worse-rail drop, 0.147% (run r29). The layouts of
+Both ECO revisions read the same worse-rail drop, 0.147% (run r31). The layouts of
 run r27 read 2.86 mV (0.238%) on ``VDD`` at a buffer of a clock trunk, and
 those of run r26 1.45 mV (0.121%) at a clock gate's drive buffer. Release
 1.0 read 2.29 mV (0.191%) on ``VSS`` at a hold buffer near the west edge
@@ -437,10 +437,10 @@ channel and the north end of the spine, and use the plain tree.
    * - memory clock pins
      - about 0.7 ns ahead of the median register clock at the slow corner
      - 0.61 to 0.81 ns ahead of the mean register arrival of ``clk_core``
-       (clock report, run r29)
+       (clock report, run r31)
    * - leaves
      - at most 8 sinks, the kit's fanout limit
-     - met: no fanout over 8 at sign-off (run r29)
+     - met: no fanout over 8 at sign-off (run r31)
    * - spare sinks
      - at most 6 of 8 sinks used on the leaves that feed the slicer,
        first-tap, adaptation-enable and APB status registers
@@ -451,16 +451,16 @@ channel and the north end of the spine, and use the plain tree.
      - in the RTL through ``eq_clock_gate``
    * - insertion delay and skew by clock
      - registers at ports within 0.5 ns of their mean arrival
-     - 0.248 ns at most (``clk_core``, slow; clock report, run r29)
+     - 0.248 ns at most (``clk_core``, slow; clock report, run r31)
    * - clock slew at every tree pin
      - within Liberty's limits at every corner, and at the register, buffer
        and gate pins 230, 150 and 150 ps at the slow, typical and fast
        corners
      - met; register clock pins at most 105.0, 66.6 and 43.9 ps, buffer and
-       gate pins 186.0, 133.6 and 99.6 ps (clock report, run r29)
+       gate pins 186.0, 133.6 and 99.6 ps (clock report, run r31)
 
 The clock report of the base revision's final layout, ``func`` mode (the
-``shift`` rows are equal), on the extracted wires of each corner (run r29).
+``shift`` rows are equal), on the extracted wires of each corner (run r31).
 Insertion is the mean register arrival and skew the spread of all register
 arrivals; the chip balances its tree against the insertion at the corner that
 it times. Every buffer and gate pin of the trees stays within the register
@@ -572,7 +572,7 @@ no lockup latch is needed, and none ends on a synchronizer's first stage.
      - 392 in the base, 394 with either ECO
 
 The lengths are those that the placement stage and the ECO stages write to
-``scan_chains.txt`` beside each final layout (run r29 and its ECO stages), and
+``scan_chains.txt`` beside each final layout (run r31 and its ECO stages), and
 ``make check-scan`` shifts a pattern through every chain of each revision's
 final netlist. The chains are stitched in placement order after global placement. An ECO inserts each new flip-flop into a
 chain of its own clock, after the nearest flip-flop, so a chain grows by the
@@ -718,7 +718,7 @@ Each Liberty view is written in a timing session of its own with only its
 corner loaded and its own SPEF read, because a session that holds several
 corners gives the fast view the slow delays. ``make handoff`` then requires
 every clock-to-output and clock-tree arc to be faster at the fast corner than
-at typical, and at typical than at slow. On the base views of run r29 the
+at typical, and at typical than at slow. On the base views of run r31 the
 clock-to-output delays are 0.808 to 2.017 ns at the fast corner and 1.933 to
 4.778 ns at the slow one (run r16, release 1.0's pins: 0.615 to 2.098 ns and
 1.487 to 5.127 ns). A fast view written from one session with the slow
@@ -758,7 +758,7 @@ centrelines at the layer's width, so it is an estimate. Cut areas are not
 given. The unread inputs ``apb_paddr[1:0]`` have no gate. ``make handoff``
 fails where a read input has no gate area or an output no diffusion area.
 
-.. list-table:: Antenna figures of the base abstract (run r29)
+.. list-table:: Antenna figures of the base abstract (run r31)
    :header-rows: 1
    :widths: 40 30 30
 

@@ -361,7 +361,10 @@ bc7de53 (``signoff run --only lock,design,bench,coverage,mutants``) caught
 93 and 107, set mutant 96 aside by rule and redrew it. The base revision's
 whole runs of runs r27 (commit cd7c806) and r29 (commits f8ff871 and
 f75d247) caught 30 of 30 and 17 of 20, with survivors 93, 96 and 107; their
-draws did not set 96 aside.
+draws did not set 96 aside. The base revision's sign-off run of run r31
+(``make signoff`` of commit 014428b, the same layout as r29) set 96 aside by
+rule and redrew it, and caught 30 of 30 and 18 of 20, with survivors 93 and
+107.
 
 The ECO revisions draw from their patched RTL. In run r18, with the ID
 register's revision field in both patches, the survivors were 8, 24 (the

@@ -49,6 +49,9 @@ Runs
    r29   f8ff871  make signoff, core    +0.108    0         +0.022   0          0      1.100 mm2
    e13-1 f8ff871  ECO 2 on r29          +0.107    0         +0.022   n/a        0      1.101 mm2
    e14-1 f8ff871  ECO revision on r29   +0.107    0         +0.022   n/a        0      1.102 mm2
+   r31   014428b  make signoff, whole   +0.108    0         +0.022   0          0      1.100 mm2
+   e15-1 014428b  ECO 2 on r31          +0.107    0         +0.022   n/a        0      1.101 mm2
+   e16-1 014428b  ECO revision on r31   +0.107    0         +0.022   n/a        0      1.102 mm2
    ===== ======== ===================== ========= ========= ======== ========== ====== ============
 
 WNS and TNS are clk_core setup at the slow corner; clk_fe and clk_apb had no
@@ -92,4 +95,7 @@ base revision of a ``make signoff`` of commit f8ff871 from a fresh clone and
 an empty build folder, stopped before its ECO revisions' sign-off runs, and
 rows e13-1 and e14-1 are its ECO revisions; the figures of all three come
 from whole sign-off runs at later commits that change no stage input
-(runs/r29).
+(runs/r29). Row r31 is the base revision of one uninterrupted ``make
+signoff`` of commit 014428b from a fresh clone and an empty build folder, and
+rows e15-1 and e16-1 are its ECO revisions; their final databases equal
+r29's (runs/r31).

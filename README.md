@@ -21,64 +21,50 @@ Git tags do not travel with the main branch, so releases are named by commit.
 | 1.0 | f5883cb | r15 (`make signoff`), `signoff run --release` at 03cd567 | signed off (runs/r15) |
 | 1.1 | 5a30ecd | r23 and r24 (two clean `make signoff` runs, the same layouts), `signoff run --release` on r24's build | signed off (runs/r24) |
 | 1.2 | 4b07f9f (layouts; later commits change documents only) | r27 (`make signoff` from a clean clone, in three parts on one build, runs/r27) | signed off: SIGNOFF PASS on base, `eco2` and `eco` (runs/r27) |
-| 1.3 candidate | 35f3bab (record rows; f8ff871 layouts; later commits change documents only) | r29 (`make signoff` of f8ff871 from an empty build, stopped before the ECO sign-off runs; whole sign-off runs at f75d247, 3579156 and 35f3bab on its build) | SIGNOFF PASS on base, `eco2` and `eco` in whole runs (runs/r29); not a release until one uninterrupted `make signoff` of its final commit |
+| 1.3 | 014428b (layouts as at f8ff871; later commits change documents only) | r31 (`make signoff` of 014428b from a clean clone with an empty build folder, uninterrupted; its layouts equal r29's) | signed off: SIGNOFF PASS on base, `eco2` and `eco` (runs/r31) |
 
-**Release candidate 1.3** holds the per-word first-tap loads of the
-combiner (design review R3-7) with the `check-window` own simulation, and a
-core that takes the fixed die less margins of 16 sites and 2 rows, so that
-the grown netlist starts at 46.18%. Its layouts are new and come from run r29
-(runs/r29), on an AMD EPYC host with 15 cores; the table below gives
-their figures:
-
-- Part 1, `make signoff` in a fresh clone of f8ff871 with an empty build
-  folder, built every stage to GDS and both ECO revisions. Its base
-  sign-off failed two checks whose inputs are not the layout: IR, whose
-  feed points named the TopMetal1 straps of the earlier core, and the
-  record, whose rows held release 1.1's cell area. Every other check and
-  every own check of the base revision passed. The run was stopped before
-  the ECO revisions' sign-off runs.
-- Part 2, at the commits that move the feed points (cfcfdd9) and renew the
-  record rows (f75d247 base, 3579156 `eco2`, 35f3bab `eco`), which
-  change no stage input: one whole `signoff run` a revision on part 1's
-  layouts, in fresh clones, and the own checks of each ECO revision with
-  the commands of `make signoff`. Base (f75d247) gave **SIGNOFF PASS, 30
-  checks**, `eco2` (3579156) and `eco` (35f3bab) **SIGNOFF PASS, 31 checks**,
-  and every own check of the three revisions passed.
-- No single uninterrupted `make signoff` of the final commit from an empty
-  build folder has been run, so 1.3 is a candidate, not a release; release
-  1.2 (below) stays the signed-off release.
+**Release 1.3** holds the per-word first-tap loads of the combiner (design
+review R3-7) with the `check-window` own simulation, and a core that takes
+the fixed die less margins of 16 sites and 2 rows, so that the grown netlist
+starts at 46.18%. Its layouts come from run r31 (runs/r31): one
+uninterrupted `make signoff` of commit 014428b in a fresh clone with an empty
+build folder, on an AMD EPYC host with 15 cores, which gave **SIGNOFF PASS**
+on the base revision (30 checks), `eco2` (31) and `eco` (31), with every own
+check of the three revisions passing. The final databases of all three
+revisions are byte for byte those of run r29 (runs/r29), which had laid the
+same RTL and flow out in two parts; the table below gives run r31's figures.
 
 **Release 1.2** (4b07f9f, run r27) holds the repaired RTL of design review
 R3-2 to R3-6 and R3-8 on the earlier core; its figures are in runs/r27.
 
 | target | specification | base | eco2 | eco | run |
 |---|---|---|---|---|---|
-| sign-off, whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 30 checks (f75d247) | SIGNOFF PASS, 31 checks (3579156) | SIGNOFF PASS, 31 checks (35f3bab) | r29 |
-| core clock setup, slow corner, `func` | 7.142 ns, slack >= 0 | +0.1076 ns | +0.1074 ns | +0.1072 ns | r29 |
-| front-end and APB clock setup | 10 ns and 20 ns | met | met | met | r29 |
-| hold, every corner, both modes | slack >= 0 | +0.0217 ns (fast) | +0.0217 ns | +0.0217 ns | r29 |
-| scan shift, 25 MHz (`shift`) | 40 ns | +3.929 ns at slow; 8 chains flush | +3.841 ns; flush | +3.807 ns; flush | r29 |
-| port registers' skew to mean arrival | 0.5 ns | 0.248 ns | 0.248 ns | 0.247 ns | r29 |
-| `clk_core` insertion and skew, slow | reported | 2.731 ns, 0.936 ns | 2.732 ns, 0.936 ns | 2.733 ns, 0.933 ns | r29 |
-| register clock-pin slew at typical | 150 ps | 66.6 ps | 66.6 ps | 66.6 ps | r29 |
-| clock slew at tree buffer and gate pins, slow | 230 ps | 186.0 ps (clock report) | not run on the ECO layouts | not run | r29 |
-| slew, load and fanout limits | none over | none over at any corner | none over | none over | r29 |
-| antenna | no net over | none | none | none | r29 |
-| throughput per channel | >= 5.36 Msym/s at every offered size | 7.001 Msym/s (bench, LANES = 4); 5.385 and 7.001 Msym/s at LANES = 3 and 4 with no drop at the line rate (`check-rate`) | 7.001 Msym/s | 7.001 Msym/s | r29 |
-| logic cells | planned 45,825 (requirement about 31,000; locked ceiling 62,000) | 46,936 | 46,859 | 47,286 | r29 |
-| die area | 4,870,000 to 4,880,000 um2 | 4,874,567 um2 (1939.2 x 2513.7 um) | same outline | same outline | r29 |
-| starting utilization | 46% | 46.18% (50.93% final) | 50.94% final | 50.97% final | r29 |
-| outline, height to width | 1.3 : 1 | 1.299 (1923.84 x 2498.58 um core) | held | held | r29 |
-| PLL keep-out 300 x 300 um | no cells, no routing, free in the abstract | clear | clear | clear | r29 |
-| power grid and memories of an ECO revision | as in its start layout | n/a | TopMetal1 unchanged (`frozen`); Metal5 supply shapes and memories held (floorplan check) | TopMetal1 unchanged; Metal5 supply shapes and memories held (floorplan check) | r29 |
-| static IR drop per rail | within 3% | 0.147% (1.76 mV, `VDD`) | 0.147% | 0.147% | r29 |
-| power, workload at typical | none | 159.96 mW | 159.98 mW | 160.00 mW | r29 |
-| DRC, LVS | clean | clean (kit deck, no waiver) | clean | clean | r29 |
-| equivalence of netlist and RTL | proven | proven | proven, to the patched RTL | proven, to the patched RTL | r29 |
-| coverage, lines and branches | 90% | 99.31%, 98.14% | 99.32%, 98.17% | 99.32%, 98.19% | r29 |
-| mutants, all and control draws | caught or listed | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | r29 |
-| cells added by the ECO | at most 150 | n/a | 122 | 128 | r29 |
-| cells moved by the ECO | at most 300 | n/a | 0 | 2 | r29 |
+| sign-off, whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | r31 |
+| core clock setup, slow corner, `func` | 7.142 ns, slack >= 0 | +0.1076 ns | +0.1074 ns | +0.1072 ns | r31 |
+| front-end and APB clock setup | 10 ns and 20 ns | met | met | met | r31 |
+| hold, every corner, both modes | slack >= 0 | +0.0217 ns (fast) | +0.0217 ns | +0.0217 ns | r31 |
+| scan shift, 25 MHz (`shift`) | 40 ns | +3.929 ns at slow; 8 chains flush | +3.841 ns; flush | +3.807 ns; flush | r31 |
+| port registers' skew to mean arrival | 0.5 ns | 0.248 ns | 0.248 ns | 0.247 ns | r31 |
+| `clk_core` insertion and skew, slow | reported | 2.731 ns, 0.936 ns | 2.732 ns, 0.936 ns | 2.733 ns, 0.933 ns | r31 |
+| register clock-pin slew at typical | 150 ps | 66.6 ps | 66.6 ps | 66.6 ps | r31 |
+| clock slew at tree buffer and gate pins, slow | 230 ps | 186.0 ps (clock report) | not run on the ECO layouts | not run | r31 |
+| slew, load and fanout limits | none over | none over at any corner | none over | none over | r31 |
+| antenna | no net over | none | none | none | r31 |
+| throughput per channel | >= 5.36 Msym/s at every offered size | 7.001 Msym/s (bench, LANES = 4); 5.385 and 7.001 Msym/s at LANES = 3 and 4 with no drop at the line rate (`check-rate`) | 7.001 Msym/s | 7.001 Msym/s | r31 |
+| logic cells | planned 45,825 (requirement about 31,000; locked ceiling 62,000) | 46,936 | 46,859 | 47,286 | r31 |
+| die area | 4,870,000 to 4,880,000 um2 | 4,874,567 um2 (1939.2 x 2513.7 um) | same outline | same outline | r31 |
+| starting utilization | 46% | 46.18% (50.93% final) | 50.94% final | 50.97% final | r31 |
+| outline, height to width | 1.3 : 1 | 1.299 (1923.84 x 2498.58 um core) | held | held | r31 |
+| PLL keep-out 300 x 300 um | no cells, no routing, free in the abstract | clear | clear | clear | r31 |
+| power grid and memories of an ECO revision | as in its start layout | n/a | TopMetal1 unchanged (`frozen`); Metal5 supply shapes and memories held (floorplan check) | TopMetal1 unchanged; Metal5 supply shapes and memories held (floorplan check) | r31 |
+| static IR drop per rail | within 3% | 0.147% (1.76 mV, `VDD`) | 0.147% | 0.147% | r31 |
+| power, workload at typical | none | 159.96 mW | 159.98 mW | 160.00 mW | r31 |
+| DRC, LVS | clean | clean (kit deck, no waiver) | clean | clean | r31 |
+| equivalence of netlist and RTL | proven | proven | proven, to the patched RTL | proven, to the patched RTL | r31 |
+| coverage, lines and branches | 90% | 99.31%, 98.14% | 99.32%, 98.17% | 99.32%, 98.19% | r31 |
+| mutants, all and control draws | caught or listed | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 30 of 30, 18 of 20 | r31 |
+| cells added by the ECO | at most 150 | n/a | 122 | 128 | r31 |
+| cells moved by the ECO | at most 300 | n/a | 0 | 2 | r31 |
 
 The `eco2` column counts against the base layout and the `eco` column against
 the `eco2` layout, as each ECO's sign-off configuration freezes its start.
@@ -141,9 +127,9 @@ What changed from release 1.1 to release 1.2:
   `rst_apb_n` row, the clock-stop clause, request meeting and wait-state
   bounds, and the specification's Resets section follow the RTL.
 
-The layout picture is the base revision's, run r29. No script or patch of an
-earlier ECO or metal change is left over: both ECO patches in eco/ serve the
-new layouts, rebased on the repaired RTL.
+The layout picture is the base revision's, run r31 (the same layout as run
+r29). No script or patch of an earlier ECO or metal change is left over: both
+ECO patches in eco/ serve the new layouts, rebased on the repaired RTL.
 
 Releases 1.0 and 1.1 keep their RTL and layouts at their commits; their
 figures are in runs/r15 and runs/r24 and in the table of runs.
@@ -157,8 +143,8 @@ constraints by mode, the flow from synthesis to GDS with lane anchors, west
 input buffers and clock root buffers beside their pins, four repair rounds on
 correlated parasitics and a hold stage, both functional ECOs as scripted
 stages with their own sign-off configurations, the layouts of all three
-revisions (run r29), all three with SIGNOFF PASS in whole sign-off runs, their hand-off views with the
-abstract and timing view checks, and the project's own scripts (scan flush of
+revisions (run r31), all three with SIGNOFF PASS in one uninterrupted
+`make signoff`, their hand-off views with the abstract and timing view checks, and the project's own scripts (scan flush of
 each revision's netlist, four-state reset check, line rate of each offered
 lane count, one ALPHA per detect update, first-tap updates beside window
 accesses, reset races, clock report,
@@ -168,13 +154,8 @@ known to fail at this commit.
 
 Open, and known weaknesses:
 
-* release candidate 1.3's layouts come from `make signoff` of f8ff871 and
-  whole sign-off runs at later commits on its build (runs/r29); no single
-  uninterrupted `make signoff` of the final commit from an empty build
-  folder has been run. Release 1.2's layouts likewise came from one run in
-  three parts (runs/r27);
 * the memory clock pins of `clk_core` reach 295.7 ps of slew at the slow
-  corner in run r29 (126.1 ps in run r27), within Liberty's limit; the
+  corner in runs r29 and r31 (126.1 ps in run r27), within Liberty's limit; the
   project's 230 ps bound holds register, buffer and gate pins only, and the
   cause was not analysed;
 * the hold stage judges its cells on estimates (+0.05 ns) and finds misses
@@ -205,7 +186,8 @@ Open, and known weaknesses:
   the pass, and checks neither the data of its timed reads nor a write to
   channel 0's own first tap at its update edge;
 * mutant survivors 93, 96 and 107 stay listed in the test plan (96 is set
-  aside by rule in some draws, and survived in r27's). Mutant 25 is caught only with `test_mode` at 1 (test
+  aside by rule in some draws, as in run r31's base and `eco` draws, and
+  survived in r27's, r29's and r31's `eco2` draw). Mutant 25 is caught only with `test_mode` at 1 (test
   plan). The ENABLE and STEP timing checks meet only the early case of the
   synchronizer in RTL simulation;
 * `make signoff` runs the clock report on the base revision's final layout
@@ -250,8 +232,9 @@ copied).
 
 `build/` is a link to a cache folder outside the checkout and is not committed. A whole
 `make signoff` of both revisions from an empty build folder took 11,263 s
-in run r15, 9,949 s in run r16, 11,173 s in run r24 and 13,713 s in run r26, with other runs beside it (timed end to end,
-eight flow threads, sign-off on eight and then twice seven cores). Run r27
+in run r15, 9,949 s in run r16, 11,173 s in run r24 and 13,713 s in run r26, with other runs beside it, and
+12,323 s in run r31 with nothing beside it (timed end to end, eight flow
+threads, sign-off on eight and then twice seven cores). Run r27
 ran in three parts (runs/r27), and run r29 was stopped before its ECO
 revisions' sign-off runs (runs/r29).
 
