@@ -86,7 +86,8 @@ exit status 0.
 
 CI: ``bash .ci/run`` passed in a fresh clone of 014428b with an empty HOME,
 confined to four cores, in 903 s (``ci: 6 passed, 0 failed``), before this
-run.
+run, and in a fresh clone of 846b8b7 (this record's first commit) in 590 s,
+with nothing beside it.
 
 Left as they were: the memory clock pins' slew at the slow corner (295.7 ps,
 within Liberty's limit, cause not analysed), which this run repeats, and the

@@ -221,7 +221,7 @@ copied).
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after installing what is missing |
-| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the own simulations of the line rate, ALPHA, first-tap updates beside window accesses and reset races, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (814 s for `bash .ci/run` in a fresh clone of commit f8ff871 with an empty HOME, confined to four cores beside a `make signoff` run) |
+| `make ci` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the own simulations of the line rate, ALPHA, first-tap updates beside window accesses and reset races, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check (590 s for `bash .ci/run` in a fresh clone of commit 846b8b7 with an empty HOME, confined to four cores) |
 | `make place`, `cts`, `route`, `repair` to `repair4`, `hold`, `finish` | the flow into build/flow (or `FLOW=...`), one checkpoint a stage, each redone when its inputs' content changes; `hold` gives each hold miss that the repair rounds leave on their last extraction a cell of its own |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF per corner and a standalone SDC per mode into build/handoff/base; `VARIANT=eco` or `eco2` takes an ECO's final layout from build/eco or build/eco2 |
 | `make signoff` | both revisions: every stage to GDS, the whole `signoff` run, the hand-off views and the project's own checks on the base, the ECO stages meanwhile, then each ECO revision's whole `signoff` run, scan flush, hand-off views and floorplan check of its final layout, which also holds the Metal5 grid and the memories to the start layout |
